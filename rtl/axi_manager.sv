@@ -5,6 +5,7 @@ module axi_manager
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
 
   input  logic [NUM_BANKS-1:0]       ar_valid,
   input  logic [LINE_ADDR_WIDTH-1:0] ar_line [NUM_BANKS],
@@ -148,7 +149,7 @@ module axi_manager
   end
 
   assign ar_accept = ar_accept_q;
-  assign axi_arvalid = ar_valid_q && rst_n;
+  assign axi_arvalid = ar_valid_q && port_rst_n;
   assign axi_arid = ar_id_q;
   assign axi_araddr = {ar_line_q, 6'b0};
 
@@ -205,7 +206,7 @@ module axi_manager
   end
 
   assign aw_accept = aw_accept_q;
-  assign axi_awvalid = aw_valid_q && rst_n;
+  assign axi_awvalid = aw_valid_q && port_rst_n;
   assign axi_awid = aw_id_q;
   assign axi_awaddr = {aw_line_q, 6'b0};
 
@@ -318,7 +319,7 @@ module axi_manager
     end
   end
 
-  assign axi_wvalid = w_valid_q && rst_n;
+  assign axi_wvalid = w_valid_q && port_rst_n;
   assign axi_wlast = w_last_q;
   assign axi_wdata = w_data_q;
 
@@ -371,7 +372,7 @@ module axi_manager
     end
   end
 
-  assign axi_rready = r_ready_q && rst_n;
+  assign axi_rready = r_ready_q && port_rst_n;
 
   // R to the banks
   // A refill has exactly two beats, and rlast marks the second.
@@ -410,7 +411,7 @@ module axi_manager
     b_error_q <= axi_bresp != 2'b00;
   end
 
-  assign axi_bready = b_ready_q && rst_n;
+  assign axi_bready = b_ready_q && port_rst_n;
   assign b_valid = b_valid_q;
   assign b_entry = b_entry_q;
   assign b_error = b_error_q;

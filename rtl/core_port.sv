@@ -5,6 +5,7 @@ module core_port
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     stall,
 
   input  logic                     req_valid,
@@ -118,7 +119,7 @@ module core_port
   assign head_request = head_request_q;
 
   // Drop ready at once when reset asserts
-  assign req_ready = ready_q && rst_n;
+  assign req_ready = ready_q && port_rst_n;
 
   // Present the head
   assign head_valid = entry_valid[read_pointer];
@@ -146,7 +147,7 @@ module core_port
     rsp_error <= rsp_in_error;
   end
 
-  assign rsp_valid = rsp_valid_q && rst_n;
+  assign rsp_valid = rsp_valid_q && port_rst_n;
 
   // Check the buffer
   assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);

@@ -169,6 +169,7 @@ module humenne_l1d
   logic reg_rst_n;
   logic core_rst_in_reg_n;
   logic reg_rst_in_core_n;
+  logic port_rst_n;
 
   reset_sync u_core_reset (
     .clk         (clk_core),
@@ -192,6 +193,14 @@ module humenne_l1d
     .clk         (clk_core),
     .rst_async_n (rst_reg_n),
     .rst_sync_n  (reg_rst_in_core_n)
+  );
+
+  // Give the port gates a synchronizer of their own, so that the outputs do
+  // not wait behind the buffer tree of the reset that every register gets.
+  reset_sync u_port_reset (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .rst_sync_n  (port_rst_n)
   );
 
   // Core port heads
@@ -274,6 +283,7 @@ module humenne_l1d
   core_port u_core0 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core0_req_valid),
     .req_ready    (core0_req_ready),
@@ -305,6 +315,7 @@ module humenne_l1d
   core_port u_core1 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core1_req_valid),
     .req_ready    (core1_req_ready),
@@ -336,6 +347,7 @@ module humenne_l1d
   core_port u_core2 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core2_req_valid),
     .req_ready    (core2_req_ready),
@@ -367,6 +379,7 @@ module humenne_l1d
   core_port u_core3 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core3_req_valid),
     .req_ready    (core3_req_ready),
@@ -398,6 +411,7 @@ module humenne_l1d
   core_port u_core4 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core4_req_valid),
     .req_ready    (core4_req_ready),
@@ -429,6 +443,7 @@ module humenne_l1d
   core_port u_core5 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core5_req_valid),
     .req_ready    (core5_req_ready),
@@ -460,6 +475,7 @@ module humenne_l1d
   core_port u_core6 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core6_req_valid),
     .req_ready    (core6_req_ready),
@@ -491,6 +507,7 @@ module humenne_l1d
   core_port u_core7 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .stall        (core_stall),
     .req_valid    (core7_req_valid),
     .req_ready    (core7_req_ready),
@@ -618,6 +635,7 @@ module humenne_l1d
   axi_manager u_axi_manager (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .ar_valid    (ar_valid),
     .ar_line     (ar_line),
     .ar_entry    (ar_entry),
