@@ -60,7 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +interleave +wstall",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=flush",
+      "+test=errors",
+      "+test=review_refill",
+      "+test=review_pipeline",
+      "+test=review_queues"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,9 +79,9 @@ The plan was reviewed against the requirements before design work, by working co
      - Victim rows move at 128 bits a cycle, the M6 grid stays sparse over the macro row, and every floorplan is judged at global route, with two rows of R90 macros as the fallback.
      - global-route congestion map and overflow of each floorplan, recorded in ``runs/``
    * - C1
-     - Set 5 holds a clean line V in its LRU way. A store to V is followed in the next cycle by a load of a third line of set 5. The store's dirty bit is still in the tag write buffer when the load reads the tag macro, so the load's miss sees V clean, evicts it without write-back, and the store is lost.
+     - Set 5 holds a clean line V in its LRU way. A store to V is followed in the next cycle by a load of a third line of set 5. The store's dirty bit is still in the tag write buffer when the load reads the tag macro, so the load's miss sees V clean, evicts it without write-back, and the store is lost. A refill has the same gap: its tag write would replace a dirty bit that was buffered after its tag read.
      - high
-     - The data stage takes the tag write buffer's word when the sets match. The select is computed in the tag stage from the buffer as it will be at the end of that cycle and is registered.
+     - The data stage takes the tag write buffer's word when the sets match. The select is computed in the tag stage from the buffer as it will be at the end of that cycle and is registered. The refill's tag write is a read-modify-write that passes through the pipeline like an operation, with the same bypass, after the pipeline has drained.
      - pipeline model, ``+test=review_pipeline``
    * - C2
      - A load L, a store S and a load N to three different sets arrive back to back. N's LRU update takes the one-entry tag write buffer while S's dirty bit is waiting in it, so S's line is later evicted clean and the store is lost.
@@ -94,10 +94,10 @@ The plan was reviewed against the requirements before design work, by working co
      - When a refill completes, admission stops, the pipeline drains, and the refill's tag write, the missing operation and the queued operations of the line run first. Admission resumes after the line's last replay.
      - pipeline model, ``+test=review_pipeline``
    * - C4
-     - During a miss, a store to the set's other way sets its dirty bit through the tag write buffer. A refill that read the tag macro directly would write that way back as clean, and the line would later be dropped without write-back.
+     - The core reset's minimum length was derived from its own synchronizer alone, about 5 core cycles. A pulse that short can fall between two edges of ``clk_reg`` (5 ns), so the register side never sees it, keeps its handshake state and does not send the configuration again, while the core side runs on reset defaults.
      - high
-     - The refill's tag write is a read-modify-write that passes through the pipeline like an operation, with the same tag word bypass.
-     - pipeline model, ``+test=review_queues``
+     - Each reset reaches the other domain through a synchronizer that asserts asynchronously, so a pulse of any length is seen there. The minimum length of both resets is 20 ns, four ``clk_reg`` periods, which covers the release of every synchronizer and the handshake clear.
+     - ``+test=reset_min``
 
 Testbench runs
 ==============
@@ -115,10 +115,10 @@ The covers above name these runs of the top-level testbench.
    * - ``+test=review_pipeline``
      - a miss followed by a store to its victim line and by a second miss in its set, atomic chains of every length, and cases C1 to C3
    * - ``+test=review_queues``
-     - eight banks answering one core at once, a store to the other way during a miss with the eviction that follows, and case C4
+     - eight banks answering one core at once, and a store to the other way during a miss with the eviction that follows
    * - ``+test=core_reset``, ``+test=reg_reset``
      - each reset alone in mid-traffic, and an access in the first cycle allowed after it
    * - ``+test=reset_min``
-     - both resets at their minimum length, alone and together, from a random state and in each cycle of a register access
+     - both resets at their minimum length, alone and together, from a random state and in each cycle of a register access, and case C4
    * - ``+test=errors``
      - AXI read and write errors and tag parity injection

@@ -7,6 +7,19 @@ synth = "build/synth/humenne_l1d.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[platform]
+lef = [
+  "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
