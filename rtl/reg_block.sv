@@ -411,6 +411,10 @@ module reg_block
     end
   end
 
+  // Read the error place as 0 until an error has set it, since it has no reset
+  logic [SET_BITS+BANK_BITS-1:0] info_place;
+  assign info_place = info_valid_q ? {info_set_q, info_bank_q} : '0;
+
   // Read the core registers
   always_ff @(posedge clk_core) begin
     if (take) begin
@@ -419,7 +423,7 @@ module reg_block
         WORD_PARITY_ERRORS:    hs_rdata_q <= parity_count_q;
         WORD_AXI_READ_ERRORS:  hs_rdata_q <= read_count_q;
         WORD_AXI_WRITE_ERRORS: hs_rdata_q <= write_count_q;
-        WORD_PARITY_INFO:      hs_rdata_q <= REG_DATA_WIDTH'({info_dirty_lost_q, info_set_q, info_bank_q, info_valid_q});
+        WORD_PARITY_INFO:      hs_rdata_q <= REG_DATA_WIDTH'({info_dirty_lost_q, info_place, info_valid_q});
         default:                       hs_rdata_q <= '0;
       endcase
     end
