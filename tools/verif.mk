@@ -1,0 +1,82 @@
+# Tool command lines of the project's own checks
+
+VERIF_THREADS = 4
+
+# Kit cell models, read where the kit installs them
+# The kit has Verilog models of its RVT cells alone, so netlists are mapped
+# onto them before they are simulated.
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+# Four-state simulation: $(call simulate,TOP,FILES,LOG)
+simulate = $(SIM) --timescale 1ns/1ps --threads $(VERIF_THREADS) --top $(1) $(2) > $(3) 2>&1
+
+# Netlist simulation from X without timing: $(call simulate_netlist,TOP,FILES,LOG,PLUSARG_FILE)
+# The specify blocks of the kit's models are switched off, so that the
+# netlist runs with zero delays like the RTL.
+simulate_netlist = $(SIM) --timescale 1ns/1ps -nospecify --threads $(VERIF_THREADS) --top $(1) \
+  $(KIT_MODELS) $(2) $(if $(4),-f $(4)) > $(3) 2>&1
+
+# Netlist of a layout database: $(call write_layout_netlist,DATABASE,NETLIST,LOG)
+write_layout_netlist = VERIF_DB=$(1) VERIF_NETLIST=$(2) \
+  laypnr -no_init -no_splash -threads $(VERIF_THREADS) -exit tests/write_netlist.tcl > $(3) 2>&1
+
+# Libraries of the equivalence check, by their real paths
+# The checker refuses a path through a symbolic link, and the platform copy
+# links to the kit.
+EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT, \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_32x46.lib)
+EQUIV_LIB_COUNT = 17
+verif_comma = ,
+verif_space = $(subst x,,x x)
+
+# Job of the equivalence check
+# Both clocks are listed and control_rule is off, because the design has two
+# asynchronous clocks. Scan is held off and its outputs are compared nowhere.
+EQUIV_JOB_LINES = \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'humenne_l1d'" \
+  "verilog_design2_top: 'humenne_l1d'" \
+  "liberty_files: [$(subst $(verif_space),$(verif_comma) ,$(patsubst %,'%',$(EQUIV_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk_core', 'clk_reg']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(VERIF_THREADS)" \
+  "budget_wall_s: 1800" \
+  "report_json: report.json" \
+  "log_file: equiv.log"
+
+# Prove a netlist equal to the RTL: $(call prove_equal,FOLDER,NETLIST)
+# The checker runs in the real folder with its inputs one folder below. Its
+# exit status goes to FOLDER/status, where only 0 is a proof.
+define prove_equal
+	@test -s $(2) || { echo "equiv: no netlist $(2)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "equiv: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }
+	@test $(words $(EQUIV_LIBS)) -eq $(EQUIV_LIB_COUNT) || { echo "equiv: $(words $(EQUIV_LIBS)) of $(EQUIV_LIB_COUNT) libraries found"; exit 1; }
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@echo "equiv: writing the reference of the RTL"
+	@$(SYNTH) ref --top humenne_l1d --threads $(VERIF_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; echo "equiv: the reference could not be written"; exit 1; }
+	@tclsh tests/remove_output.tcl $(2) scan_out $(1)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@printf '%s\n' $(EQUIV_JOB_LINES) > $(1)/job.yaml
+	@echo "equiv: proving $(2) equal to the RTL, log in $(1)/equiv.log"
+	@cd $$(readlink -f $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h 'Verdict' $(1)/run.log $(1)/equiv.log 2>/dev/null | tail -1 || tail -5 $(1)/run.log
+	@echo "equiv: exit status $$(cat $(1)/status)"
+endef
