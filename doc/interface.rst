@@ -2,7 +2,7 @@
 Humenne-L1D Interface
 ======================
 
-.. |first_ready_cycle| replace:: **[open: cycle count measured on the RTL]**
+.. |first_ready_cycle| replace:: 34
 
 Humenne-L1D has eight core ports, one AXI4 manager port, a register port, two clocks with their resets, and scan. Every port is a scalar or a packed vector, and core ``N`` runs from 0 to 7. The core ports and the AXI4 port are synchronous to ``clk_core``, the register port to ``clk_reg``, and the resets are asynchronous. This document gives what you see at these ports and registers, in enough detail to verify the block from it. The internal design and the port budgets are in *Humenne-L1D Specification*.
 

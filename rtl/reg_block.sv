@@ -222,9 +222,6 @@ module reg_block
 
   // Core clock side
 
-  logic core_regs_rst_n;
-  assign core_regs_rst_n = core_rst_n && reg_rst_in_core_n;
-
   // Take one access for each request
   logic take;
   logic take_write;
@@ -311,7 +308,7 @@ module reg_block
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_regs_rst_n) begin
+    if (!core_rst_n) begin
       flush_done_q <= 1'b0;
     end else if (flush_accept) begin
       flush_done_q <= 1'b0;
@@ -332,7 +329,7 @@ module reg_block
   logic [NUM_BANKS-1:0] write_error_q;
 
   always_ff @(posedge clk_core) begin
-    if (!core_regs_rst_n) begin
+    if (!core_rst_n) begin
       parity_error_q <= '0;
       dirty_lost_q <= '0;
       read_error_q <= '0;
@@ -355,7 +352,7 @@ module reg_block
   logic [31:0] write_count_q;
 
   always_ff @(posedge clk_core) begin
-    if (!core_regs_rst_n) begin
+    if (!core_rst_n) begin
       parity_count_q <= '0;
       read_count_q <= '0;
       write_count_q <= '0;
@@ -384,7 +381,7 @@ module reg_block
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_regs_rst_n) begin
+    if (!core_rst_n) begin
       info_valid_q <= 1'b0;
       info_dirty_lost_q <= 1'b0;
     end else begin
