@@ -148,13 +148,16 @@ module bank
     end
   end
 
+  // Write the free slot whether or not a request arrives
+  // An empty slot may take anything, and leaving in_valid and in_ready out of the enable keeps the
+  // crossbar loop off the enables of the whole buffer.
   always_ff @(posedge clk) begin
     if (buffer_pop && buffer_count == 2'd2) begin
       buffer_request[0] <= buffer_request[1];
-    end else if (arrival && buffer_after_pop == 2'd0) begin
+    end else if (buffer_after_pop == 2'd0) begin
       buffer_request[0] <= incoming;
     end
-    if (arrival && buffer_after_pop == 2'd1) begin
+    if (buffer_after_pop == 2'd1) begin
       buffer_request[1] <= incoming;
     end
   end
@@ -271,36 +274,39 @@ module bank
     end
   end
 
-  // Pick a read to send, starting the search at a rotating entry
-  logic [ENTRY_BITS-1:0] ar_start;
-  logic                  ar_waiting_any;
-  logic [ENTRY_BITS-1:0] ar_pick;
-  logic                  ar_blocked;
-  logic                  ar_ready_any;
+  // Hold a read behind a write-back of the same line
+  // AXI does not order a read behind a write, so the B response must come first. Each entry is
+  // compared on its own, so the compare does not wait for the pick below.
+  logic [NUM_MISS_ENTRIES-1:0] entry_read_blocked;
+  logic [NUM_MISS_ENTRIES-1:0] entry_read_ready;
 
   always_comb begin
-    ar_waiting_any = 1'b0;
+    for (int entry = 0; entry < NUM_MISS_ENTRIES; entry++) begin
+      entry_read_blocked[entry] = 1'b0;
+      for (int other = 0; other < NUM_MISS_ENTRIES; other++) begin
+        if (entry_writeback[other] && entry_victim_line[other] == entry_line[entry]) begin
+          entry_read_blocked[entry] = 1'b1;
+        end
+      end
+      entry_read_ready[entry] = entry_ar_waiting[entry] && !entry_read_blocked[entry];
+    end
+  end
+
+  // Pick a read to send, starting the search at a rotating entry
+  logic [ENTRY_BITS-1:0] ar_start;
+  logic                  ar_ready_any;
+  logic [ENTRY_BITS-1:0] ar_pick;
+
+  always_comb begin
+    ar_ready_any = 1'b0;
     ar_pick = ar_start;
     for (int step = NUM_MISS_ENTRIES - 1; step >= 0; step--) begin
-      if (entry_ar_waiting[ar_start + ENTRY_BITS'(step)]) begin
-        ar_waiting_any = 1'b1;
+      if (entry_read_ready[ar_start + ENTRY_BITS'(step)]) begin
+        ar_ready_any = 1'b1;
         ar_pick = ar_start + ENTRY_BITS'(step);
       end
     end
   end
-
-  // Hold a read behind a write-back of the same line
-  // AXI does not order a read behind a write, so the B response must come first.
-  always_comb begin
-    ar_blocked = 1'b0;
-    for (int other = 0; other < NUM_MISS_ENTRIES; other++) begin
-      if (entry_writeback[other] && entry_victim_line[other] == entry_line[ar_pick]) begin
-        ar_blocked = 1'b1;
-      end
-    end
-  end
-
-  assign ar_ready_any = ar_waiting_any && !ar_blocked;
 
   // Sequencer state
 
@@ -320,7 +326,8 @@ module bank
   logic [SET_BITS-1:0]   flush_set;
   logic [1:0]            flush_dirty;
   logic [TAG_WIDTH-1:0]  flush_way_tag [2];
-  logic [6:0]            flush_writes;
+  logic [ENTRY_BITS-1:0] flush_id;
+  logic [NUM_MISS_ENTRIES-1:0] flush_id_busy;
 
   assign init_done = init_done_q;
   assign flush_busy = flush_pending;
@@ -728,13 +735,12 @@ module bank
   assign lru_changes = word_lru == hit_way;
 
   // Set LRU and dirty of a hit
-  // While parity is injected, LRU-only words are not written, so every write carries the injected parity.
   always_comb begin
     hit_word = tag_word;
     hit_word[TW_LRU] = !hit_way;
+    hit_word[TW_PARITY] = tag_word[TW_PARITY] ^ hit_must ^ cfg_parity_inject;
     if (hit_must) begin
       hit_word[TW_DIRTY + (hit_way ? TW_WAY1_LSB : 0)] = 1'b1;
-      hit_word[TW_PARITY] = !tag_word[TW_PARITY] ^ cfg_parity_inject;
     end
   end
 
@@ -764,7 +770,7 @@ module bank
     flush_dirty_found = 2'b00;
     if (data_stage_active && hit_any) begin
       // Update a hit, or invalidate its set on bad parity
-      new_tag_write = !parity_good || hit_must || (lru_changes && !cfg_parity_inject);
+      new_tag_write = !parity_good || hit_must || lru_changes;
       new_tag_must = !parity_good || hit_must;
       new_tag_word = parity_good ? hit_word : invalid_word;
     end else if (data_stage_parity_fail) begin
@@ -874,6 +880,7 @@ module bank
   logic                       row_stage_follower;
   logic                       chain_continues;
   logic [ROW_WIDTH-1:0]       merged_row;
+  logic [WORD_WIDTH-1:0]      new_word;
 
   logic                       refill_write_valid;
   logic [ENTRY_BITS-1:0]      refill_write_entry;
@@ -894,16 +901,16 @@ module bank
   always_comb begin
     if (sram_read) begin
       sram_addr = {data_stage_set, read_way, data_stage_operation.request.addr[ROW_MSB:ROW_LSB]};
-      sram_wdata = merged_row;
     end else if (sram_write_execute) begin
       sram_addr = {execute_stage_request.addr[ADDR_TAG_LSB-1:ADDR_SET_LSB], execute_stage_way,
                    execute_stage_request.addr[ROW_MSB:ROW_LSB]};
-      sram_wdata = merged_row;
     end else begin
       sram_addr = {entry_set[refill_write_entry], entry_way[refill_write_entry], refill_write_beat, refill_write_row};
-      sram_wdata = refill_write_data;
     end
   end
+
+  // Select write data by the refill flop alone, so the merged row meets one multiplexer
+  assign sram_wdata = sram_write_refill ? refill_write_data : merged_row;
 
   data_sram u_data_sram (
     .clk   (clk),
@@ -947,23 +954,29 @@ module bank
     end
   end
 
-  // Capture the row every cycle, since only a store or atomic in the execute stage reads it.
+  // Capture the row with the addressed word in the low half
+  // A follower read no row, so the leader's result is kept instead. The row register then also serves
+  // as the hold register of a chain, which keeps the operand select out of the execute stage.
   always_ff @(posedge clk) begin
-    row_register <= sram_rdata;
+    if (chain_continues) begin
+      row_register <= {row_register[127:64], new_word};
+    end else if (row_stage_request.addr[ADDR_WORD_BIT]) begin
+      row_register <= {sram_rdata[63:0], sram_rdata[127:64]};
+    end else begin
+      row_register <= sram_rdata;
+    end
   end
 
   assign load_word = row_stage_request.addr[ADDR_WORD_BIT] ? sram_rdata[127:64] : sram_rdata[63:0];
 
   // Execute stage
 
-  logic [ROW_WIDTH-1:0]  hold_register;
-  logic [ROW_WIDTH-1:0]  source_row;
+  logic                  execute_stage_store;
   logic [WORD_WIDTH-1:0] old_word;
+  logic [WORD_WIDTH-1:0] other_word;
   logic [WORD_WIDTH-1:0] atomic_word;
   logic [WORD_WIDTH-1:0] atomic_result;
   logic [WORD_WIDTH-1:0] store_word;
-  logic [WORD_WIDTH-1:0] new_word;
-  logic                  execute_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -979,13 +992,12 @@ module bank
     if (row_stage_execute) begin
       execute_stage_request <= row_stage_request;
       execute_stage_way <= row_stage_way;
+      execute_stage_store <= row_stage_request.op == OP_STORE;
     end
   end
 
-  // Take the operand from the hold register in a chain
-  assign source_row = execute_stage_follower ? hold_register : row_register;
-  assign old_word = execute_stage_request.addr[ADDR_WORD_BIT] ? source_row[127:64] : source_row[63:0];
-  assign execute_store = execute_stage_request.op == OP_STORE;
+  assign old_word = row_register[63:0];
+  assign other_word = row_register[127:64];
 
   atomic_unit u_atomic_unit (
     .op       (execute_stage_request.op),
@@ -1005,15 +1017,8 @@ module bank
     end
   end
 
-  assign new_word = execute_store ? store_word : atomic_word;
-  assign merged_row = execute_stage_request.addr[ADDR_WORD_BIT] ? {new_word, source_row[63:0]} : {source_row[127:64], new_word};
-
-  // Keep the running row of a chain
-  always_ff @(posedge clk) begin
-    if (chain_continues) begin
-      hold_register <= merged_row;
-    end
-  end
+  assign new_word = execute_stage_store ? store_word : atomic_word;
+  assign merged_row = execute_stage_request.addr[ADDR_WORD_BIT] ? {new_word, other_word} : {other_word, new_word};
 
   // Response queue
 
@@ -1023,7 +1028,7 @@ module bank
   logic [2:0]               response_count;
 
   assign execute_response = {execute_stage_request.core, execute_stage_request.tag,
-                             execute_store ? {WORD_WIDTH{1'b0}} : atomic_result, 1'b0};
+                             execute_stage_store ? {WORD_WIDTH{1'b0}} : atomic_result, 1'b0};
   assign row_response = {row_stage_request.core, row_stage_request.tag,
                          row_stage_error ? {WORD_WIDTH{1'b0}} : load_word, row_stage_error};
 
@@ -1097,7 +1102,8 @@ module bank
   logic [ENTRY_BITS-1:0]      start_entry;
 
   assign readout_start_entry = !readout_active && victim_free && main_state == MAIN_RUN && victim_wait_any;
-  assign readout_start_flush = !readout_active && victim_free && main_state == MAIN_FLUSH_WAY && flush_dirty != 2'b00;
+  assign readout_start_flush = !readout_active && victim_free && main_state == MAIN_FLUSH_WAY && flush_dirty != 2'b00
+                               && !flush_id_busy[flush_id];
   assign readout_start = readout_start_entry || readout_start_flush;
 
   always_comb begin
@@ -1105,7 +1111,7 @@ module bank
       start_way = !flush_dirty[0];
       start_tag = flush_dirty[0] ? flush_way_tag[0] : flush_way_tag[1];
       start_set = flush_set;
-      start_entry = '0;
+      start_entry = flush_id;
     end else begin
       start_way = entry_way[victim_wait_pick];
       start_tag = entry_victim_tag[victim_wait_pick];
@@ -1178,7 +1184,7 @@ module bank
       end else if (ar_accept) begin
         ar_valid <= 1'b0;
       end
-      if (ar_waiting_any && ar_blocked) begin
+      if (ar_load) begin
         ar_start <= ar_pick + 1'b1;
       end
     end
@@ -1293,7 +1299,7 @@ module bank
         end
         MAIN_FLUSH_END: begin
           // Wait for the last write-back and every B response
-          if (!readout_active && victim_free && flush_writes == 7'd0) begin
+          if (!readout_active && victim_free && flush_id_busy == '0) begin
             main_state <= MAIN_RUN;
             flush_pending <= 1'b0;
           end
@@ -1312,16 +1318,29 @@ module bank
     end
   end
 
-  // Count flush write-backs until their B responses
+  // Hand out flush write IDs in turn
+  // The flush borrows the miss entries' IDs, which are idle because every miss has finished, and
+  // holds each one from its readout until its B response, so no write ID is ever outstanding twice.
   logic flush_b;
 
-  assign flush_b = b_valid && flush_writes != 7'd0;
+  assign flush_b = b_valid && flush_id_busy[b_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_writes <= 7'd0;
+      flush_id <= '0;
+      flush_id_busy <= '0;
     end else begin
-      flush_writes <= flush_writes + 7'(aw_accept && victim_owner_flush) - 7'(flush_b);
+      if (readout_start_flush) begin
+        flush_id <= flush_id + 1'b1;
+      end
+      for (int entry = 0; entry < NUM_MISS_ENTRIES; entry++) begin
+        if (flush_b && b_entry == ENTRY_BITS'(entry)) begin
+          flush_id_busy[entry] <= 1'b0;
+        end
+        if (readout_start_flush && flush_id == ENTRY_BITS'(entry)) begin
+          flush_id_busy[entry] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1569,6 +1588,45 @@ module bank
   // Beats arrive only for a read in flight
   beat_for_refill: assert property (@(posedge clk) disable iff (!rst_n)
     r_valid |-> entry_state[r_entry] == ENTRY_REFILL);
+
+  // No AXI ID of the bank is outstanding twice
+  logic [NUM_MISS_ENTRIES-1:0] write_id_outstanding;
+  logic [NUM_MISS_ENTRIES-1:0] read_id_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_id_outstanding <= '0;
+      read_id_outstanding <= '0;
+    end else begin
+      for (int entry = 0; entry < NUM_MISS_ENTRIES; entry++) begin
+        if (b_valid && b_entry == ENTRY_BITS'(entry)) begin
+          write_id_outstanding[entry] <= 1'b0;
+        end
+        if (aw_accept && aw_entry == ENTRY_BITS'(entry)) begin
+          write_id_outstanding[entry] <= 1'b1;
+        end
+        if (r_valid && r_beat && r_entry == ENTRY_BITS'(entry)) begin
+          read_id_outstanding[entry] <= 1'b0;
+        end
+        if (ar_accept && ar_entry == ENTRY_BITS'(entry)) begin
+          read_id_outstanding[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  write_id_unique: assert property (@(posedge clk) disable iff (!rst_n)
+    aw_valid |-> !write_id_outstanding[aw_entry]);
+
+  read_id_unique: assert property (@(posedge clk) disable iff (!rst_n)
+    ar_valid |-> !read_id_outstanding[ar_entry]);
+
+  b_for_outstanding_write: assert property (@(posedge clk) disable iff (!rst_n)
+    b_valid |-> write_id_outstanding[b_entry]);
+
+  // A flush write-back takes only an idle ID
+  flush_id_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    readout_start_flush |-> entry_free[flush_id] && !entry_writeback[flush_id]);
 
   // A follower of a chain executes right behind its leader
   follower_has_leader: assert property (@(posedge clk) disable iff (!rst_n)
