@@ -1,0 +1,68 @@
+# Layout stages
+
+FLOW_DIR ?= build/flow
+OPENROAD ?= openroad
+FLOW_SETTINGS = flow/settings.tcl
+FLOW_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_32x46.lef)
+FLOW_SDC = $(wildcard constraints/*.sdc)
+
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR)/reduced_stack.log
+GRID_INPUTS = flow/grid.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.odb
+PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/synchronizers.tcl \
+  $(FLOW_SETTINGS) $(FLOW_DIR)/grid.odb $(FLOW_SDC) design.json $(RTL_FILES)
+
+# Rewrite a stage's stamp only when the content of an input changes
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(PNR)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)) inputs changed"; fi
+endef
+
+# Run a stage's script and show its own progress lines
+define flow_stage
+	@echo "$(1): log in $(FLOW_DIR)/$(1).log"
+	@rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def
+	@FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; echo "$(1) failed"; exit 1; }
+	@grep -E '^($(1)|scan_|synchronizers)' $(FLOW_DIR)/$(1).log
+	@test -s $(FLOW_DIR)/$(1).odb && test -s $(FLOW_DIR)/$(1).def
+endef
+
+$(FLOW_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
+	$(call flow_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	$(call flow_stage,floorplan)
+
+$(FLOW_DIR)/grid.sha256: FORCE | $(FLOW_DIR)/floorplan.odb
+	$(call flow_stamp,$(GRID_INPUTS))
+
+$(FLOW_DIR)/grid.odb: $(FLOW_DIR)/grid.sha256
+	$(call flow_stage,grid)
+
+$(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/grid.odb
+	$(call flow_stamp,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
+	$(call flow_stage,place)
+
+# Hold the placed design to the floorplan and scan targets
+check_floorplan: $(FLOW_DIR)/place.odb
+	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
+
+# Draw the placed layout and its congestion at global route
+place_images: $(FLOW_DIR)/place.odb
+	@IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_PNG=$(FLOW_DIR)/place_layout.png \
+	  IMAGE_CONGESTION_PNG=$(FLOW_DIR)/place_congestion.png IMAGE_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/place_images.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/place_images.log; exit 1; }
+	@grep '^layout_image' $(FLOW_DIR)/place_images.log
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+grid: $(FLOW_DIR)/grid.odb
+place: $(FLOW_DIR)/place.odb
+
+.PHONY: floorplan grid place check_floorplan place_images FORCE

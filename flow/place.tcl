@@ -1,0 +1,110 @@
+# Placement and scan
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the grid
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $flow_dir/grid.odb
+read_sdc $func_sdc
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $flow_dir/reports
+
+# Swap the flops for their scan twins
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains by location and buffer the scan enable
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Join the supply pins of the cells added since the grid
+global_connect
+
+# Report area and timing at SS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/place_electrical.txt
+
+# Report the loops that the architecture fixes at one cycle
+proc report_loop {name args} {
+  global flow_dir
+  set file_name $flow_dir/reports/place_$name.txt
+  if {[catch {report_checks -path_delay max -digits 1 {*}$args > $file_name} message]} {
+    puts "place: $name: $message"
+    return
+  }
+  set text [read [set handle [open $file_name]]]
+  close $handle
+  if {[regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    puts "place: $name worst slack $slack ps"
+  } else {
+    puts "place: $name matches no path"
+  }
+}
+report_loop request_grant -from [get_cells u_core?.*] -to [get_cells {u_core?.* u_req_xbar.*}]
+report_loop response_grant -from [get_cells g_bank*.u_bank.u_response_queue.*] \
+  -to [get_cells {g_bank*.u_bank.u_response_queue.* u_rsp_xbar.*}]
+report_loop execute -from [get_cells {g_bank*.u_bank.row_register* g_bank*.u_bank.execute_stage_*}]
+report_loop hold -from [get_cells g_bank*.u_bank.hold_register*] -to [get_cells g_bank*.u_bank.hold_register*]
+
+# Group the endpoints near or past the limit by register
+# Bit and generate indices are replaced by *, so that a group names one
+# register of every bank or core and the RTL change it needs.
+proc register_group {pin} {
+  set name [get_full_name $pin]
+  regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
+  regsub {\$_[A-Z0-9_]+_} $name {} name
+  regsub {/(D|SI|SE|QN|Q|CLK)$} $name {} name
+  return $name
+}
+set groups {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $report_slack] {
+  set key "[register_group [get_property $path startpoint]] -> [register_group [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list $slack 0 0.0]
+  }
+  lassign [dict get $groups $key] worst count total
+  dict set groups $key [list [expr {min($worst, $slack)}] [incr count] [expr {$total + $slack}]]
+}
+set ranked [lsort -real -index 1 [lmap {key value} $groups {list $key [lindex $value 0] [lindex $value 1] [lindex $value 2]}]]
+set report [open $flow_dir/reports/place_path_groups.txt w]
+puts $report [format "%8s %6s %10s  %s" "worst ps" ends "total ps" "start -> end"]
+foreach item $ranked {
+  lassign $item key worst count total
+  puts $report [format "%8.1f %6d %10.1f  %s" $worst $count $total $key]
+}
+close $report
+puts "place: [dict size $groups] groups of endpoints under $report_slack ps in $flow_dir/reports/place_path_groups.txt"
+
+# Judge congestion at global route
+global_route -verbose -congestion_report_file $flow_dir/reports/place_congestion.rpt -allow_congestion
+
+# Save the placement
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+puts "place: wrote $flow_dir/place.odb"

@@ -1,0 +1,94 @@
+# Layout settings
+
+# Design
+set top humenne_l1d
+set flow_dir build/flow
+set netlist build/synth/humenne_l1d.v
+set func_sdc constraints/func.sdc
+set design_json design.json
+
+# Let a trial point the flow at another netlist and folder
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist $::env(FLOW_NETLIST)
+}
+if {[info exists ::env(FLOW_DESIGN_JSON)]} {
+  set design_json $::env(FLOW_DESIGN_JSON)
+}
+file mkdir $flow_dir
+
+# Kit on the reduced stack
+set platform_dir build/platform/asap7_m7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set data_macro fakeram_256x128
+set tag_macro fakeram_32x46
+set macro_lefs [list $platform_dir/lef/$data_macro.lef $platform_dir/lef/$tag_macro.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform_dir/lib/NLDM/$data_macro.lib $platform_dir/lib/NLDM/$tag_macro.lib
+set rc_script $platform_dir/setRC.tcl
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFHQx4* DFFLQ*}
+
+# Floorplan: outline
+set utilization 0.58
+set aspect_ratio 2.5
+set core_margin 2.16
+set width_step 0.432
+set height_step 2.16
+
+# Floorplan: feed point grid on M7
+set feed_pitch 40.0
+set feed_inset_min 10.0
+set feed_inset_max 20.0
+
+# Floorplan: macros
+set bank_count 8
+set macro_halo 2.16
+set tag_offset 62.64
+
+# Floorplan: tracks kept for the top level
+set reserved_layer M7
+set reserved_offset 0.016
+set reserved_pitch 0.192
+
+# Floorplan: pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_corner_space 4.0
+
+# Grid: taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# Grid: rails and straps (width, spacing between the two nets, pitch)
+set rail_width 0.018
+set m5_strap {0.12 0.072 2.7}
+set m6_strap {0.544 0.096 5.0}
+set m6_strap_macro_row {0.544 0.096 10.0}
+set m7_strap_pitch 0.576
+set m6_m7_cut_pitch 0.078
+set macro_m5_strap {0.12 0.072 1.08}
+
+# Placement
+set place_density 0.62
+set core_chains 16
+set reg_chain 16
+set scan_en_fanout 32
+set scan_en_buffer BUFx4_ASAP7_75t_R
+set report_slack 50
+set signal_layers M2-M7
+set clock_layers M4-M7
