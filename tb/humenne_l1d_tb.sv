@@ -11,6 +11,7 @@ module humenne_l1d_tb;
   localparam int REG_CORE_ACCESS_LIMIT = 8;
   localparam int FIRST_READY_EDGE = 34;
   localparam int REG_FIRST_ACCESS_CYCLES = 2;
+  localparam int MISS_ENTRIES = 4;
   localparam real MIN_RESET_NS = 20.0;
 
   // Clocks and resets
@@ -1000,6 +1001,22 @@ module humenne_l1d_tb;
     $display("FIGURE reg_core_access_cycles %0d", reg_cycles);
     if (reg_cycles > REG_CORE_ACCESS_LIMIT) fail($sformatf("a clk_core register answers after %0d cycles, the limit is %0d", reg_cycles, REG_CORE_ACCESS_LIMIT));
 
+    // Sweep the gap between accesses over the handshake's phases
+    begin
+      int slowest = 0;
+      for (int access = 0; access < 32; access++) begin
+        repeat (access % 8) @(posedge clk_reg);
+        reg_access(access[0], access[1] ? REG_AXI_READ_ERRORS : REG_PARITY_ERRORS, 0, data, acked, reg_cycles);
+        if (!acked || (!access[0] && data !== 0))
+          fail($sformatf("clk_core register access %0d: ack %0d data %h", access, acked, data));
+        if (reg_cycles > slowest) slowest = reg_cycles;
+        if (reg_cycles > REG_CORE_ACCESS_LIMIT)
+          fail($sformatf("clk_core register access %0d answers after %0d cycles, the limit is %0d", access, reg_cycles,
+                         REG_CORE_ACCESS_LIMIT));
+      end
+      note($sformatf("latency: 32 clk_core register accesses, the slowest after %0d cycles", slowest));
+    end
+
     // Register map
     reg_expect(REG_CONFIG, 0, "map");
     reg_write_word(REG_CONFIG, 32'hFFFF_FFFE);
@@ -1276,7 +1293,12 @@ module humenne_l1d_tb;
   endtask
 
   // Errors: refill errors, write errors and parity
-  task automatic parity_case(bit dirty, bit [27:0] line, bit [27:0] partner, int expected_count);
+  // The probe line is the partner, which hits, or a third line of the set, which misses. Slow misses
+  // to other sets of the bank hold the lowest miss entries, so a missing probe takes entry busy_entries.
+  task automatic parity_case(bit dirty, bit [27:0] line, bit [27:0] partner, bit [27:0] probe_line,
+                             int busy_entries, int expected_count);
+    int probe_reads;
+    int writes_before;
     flush("parity");
     preload('{line});
     preload('{partner});
@@ -1292,16 +1314,31 @@ module humenne_l1d_tb;
 
     // The next access fails parity and loses the set
     model.observed.delete();
+    probe_reads = axi.line_reads.exists(probe_line) ? axi.line_reads[probe_line] : 0;
+    writes_before = axi.writes;
+    axi.latency_min = 80;
+    axi.latency_max = 80;
+    for (int entry = 0; entry < busy_entries; entry++)
+      issue(4, operation(OP_LOAD, word_address(line_at(20'h00DF0 + 20'(entry), 5'(line[7:3] + 1 + entry), line[2:0]), 0)));
+    if (busy_entries > 0) wait_cycles(12 + 2 * busy_entries);
     begin
-      request_t probe = operation(OP_LOAD, word_address(partner, 6));
+      request_t probe = operation(OP_LOAD, word_address(probe_line, 6));
       probe.exact = 0;
       probe.record = 1;
       issue(1, probe);
     end
     wait_idle("parity");
+    axi.latency_min = 4;
+    axi.latency_max = 30;
     if (model.observed.size() != 1 || model.observed[0].error !== 1 || model.observed[0].data !== 0)
-      fail($sformatf("parity: the access after injection did not return an error response (line %h)", partner));
+      fail($sformatf("parity: the access after injection did not return an error response (line %h)", probe_line));
     model.observed.delete();
+
+    // A miss with bad parity gives up its entry, so it neither refills nor writes back
+    if ((axi.line_reads.exists(probe_line) ? axi.line_reads[probe_line] : 0) != probe_reads)
+      fail($sformatf("parity: line %h was refilled after its access failed parity", probe_line));
+    if (axi.writes != writes_before)
+      fail($sformatf("parity: %0d write-backs after the parity error, expected none", axi.writes - writes_before));
     if (dirty) model.image.copy_line(axi.image, line);
     reg_expect(REG_PARITY_ERRORS, expected_count, "parity: PARITY_ERRORS");
     reg_expect(REG_PARITY_INFO, {dirty, set_of(line_address(line)), bank_of(line_address(line)), 1'b1},
@@ -1386,7 +1423,7 @@ module humenne_l1d_tb;
 
     // Parity injection
     note("errors: parity injection on a dirty line");
-    parity_case(1, line_at(20'h00D20, 11, 3), line_at(20'h00D21, 11, 3), 1);
+    parity_case(1, line_at(20'h00D20, 11, 3), line_at(20'h00D21, 11, 3), line_at(20'h00D21, 11, 3), 0, 1);
 
     // Registers kept in clk_core survive a register reset
     note("errors: error registers through a register reset");
@@ -1397,10 +1434,22 @@ module humenne_l1d_tb;
     reg_write_word(REG_PARITY_INFO, 0);
     reg_expect(REG_PARITY_INFO, 0, "errors: PARITY_INFO cleared");
     note("errors: parity injection on a clean line");
-    parity_case(0, line_at(20'h00D22, 12, 6), line_at(20'h00D23, 12, 6), 1);
+    parity_case(0, line_at(20'h00D22, 12, 6), line_at(20'h00D23, 12, 6), line_at(20'h00D23, 12, 6), 0, 1);
     reg_write_word(REG_PARITY_ERRORS, 0);
     reg_expect(REG_PARITY_ERRORS, 0, "errors: PARITY_ERRORS cleared");
     reg_write_word(REG_PARITY_INFO, 0);
+
+    // A miss that fails parity, in every miss entry of every bank
+    note("errors: parity injection under a miss");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        bit [19:0] base = 20'h00D40 + 20'(entry * 4);
+        parity_case(0, line_at(base, 14, 3'(bank)), line_at(base + 1, 14, 3'(bank)), line_at(base + 2, 14, 3'(bank)),
+                    entry, 1);
+        reg_write_word(REG_PARITY_ERRORS, 0);
+        reg_write_word(REG_PARITY_INFO, 0);
+      end
+    end
 
     // CONFIG written during a core reset reaches the core when the reset ends
     note("errors: CONFIG written during a core reset");
@@ -1933,6 +1982,31 @@ module humenne_l1d_tb;
           fail($sformatf("R6: written-back word %0d of line %h is %h, expected %h", word, stored,
                          axi.image.read({stored, 3'(word)}), model.image.read({stored, 3'(word)})));
       end
+    end
+
+    // LRU order, seen through the line that each miss evicts
+    note("review queues: a hit to way 0 makes way 1 the victim");
+    flush("LRU");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bit [27:0] first = line_at(20'h01600, 17, 3'(bank));
+      bit [27:0] second = line_at(20'h01601, 17, 3'(bank));
+      bit [27:0] third = line_at(20'h01602, 17, 3'(bank));
+      bit [27:0] order [$] = '{first, second, first, third, first, second, first};
+      int first_reads;
+      int second_reads;
+
+      // Fill way 0, then way 1, and hit way 0 while LRU points at it
+      foreach (order[step]) begin
+        issue(bank, operation(OP_LOAD, word_address(order[step], step)));
+        wait_idle("LRU");
+      end
+
+      // Only the second line was evicted, and only once
+      first_reads = axi.line_reads.exists(first) ? axi.line_reads[first] : 0;
+      second_reads = axi.line_reads.exists(second) ? axi.line_reads[second] : 0;
+      if (first_reads != 1 || second_reads != 2)
+        fail($sformatf("LRU: bank %0d read line %h %0d times and line %h %0d times, expected 1 and 2",
+                       bank, first, first_reads, second, second_reads));
     end
   endtask
 
