@@ -2,7 +2,7 @@
 Humenne-L1D Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review of the bank pipeline after the first fixes. The design itself is described in *Humenne-L1D Specification*.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,17 @@ The plan was reviewed against the requirements before design work, by working co
    * - R2
      - Core 1 loads line A of set 5, which misses and picks way 0. One cycle later core 2 stores to line C, which sits in way 0. The miss entry is written only at the end of the data stage, so the store hits and writes way 0, and the refill of A then overwrites it. A second miss in that slot picks the same victim.
      - high
-     - The tag stage compares with every operation ahead of it, and an operation behind a missing or queued one, in the same line or victim line, joins the replay queue.
+     - The tag stage compares with the miss entries and the replay queue as they will stand after the data-stage operation has allocated or queued, and an operation behind a missing or queued one, in the same line or victim line, joins the replay queue.
      - pipeline model, ``+test=review_pipeline``
    * - R3
      - Response queue space was reserved only up to the miss decision, which leaves out the operations in the row and execute stages. Four pushes meet three free entries while the core's arbiter serves another bank, and one response is lost.
      - high
-     - Admission counts every operation admitted and not yet pushed, replays included.
-     - ``+test=review_queues`` (all eight banks answer one core at once, one response checked per request)
+     - Admission reserves a response slot for every operation admitted and not yet pushed. Replay queue room is reserved only for new arrivals, because a replay keeps its own entry and the primary never waits (P1).
+     - ``+test=review_queues`` (all eight banks answer one core at once, one response checked per request), pipeline model and ``+test=review_pipeline`` (P1)
    * - R4
      - Atomics A1 and A2 to word W are followed by a load of W. The chain's row was written in the next free macro cycle while the hold register still held only A1's result, so A2's add was lost, and the late write met the load's read.
      - high
-     - The hold register keeps the whole row, and the last atomic of a chain writes its merged row in its own execute cycle.
+     - The row register doubles as the chain's hold register and keeps the whole row, and the last atomic of a chain writes its merged row in its own execute cycle.
      - pipeline model, ``+test=review_pipeline`` (chains of 1 to 8 atomics, then a load, a store and an atomic to the same word, the same row and another row)
    * - R5
      - An unchained ``UMAX64`` that reads its row in the data stage and writes it one cycle later must fit word select, a 64-bit compare, result select and merge between two macro edges. At SS in RVT that is about 200 ps longer than the time left after the macro's clock to output and setup.
@@ -86,13 +86,13 @@ The plan was reviewed against the requirements before design work, by working co
    * - C2
      - A load L, a store S and a load N to three different sets arrive back to back. N's LRU update takes the one-entry tag write buffer while S's dirty bit is waiting in it, so S's line is later evicted clean and the store is lost.
      - high
-     - Words that change valid, dirty, tag or parity are marked ``must`` and are never displaced by an LRU-only word. Two ``must`` words of different sets never meet, because each store leaves a free tag cycle, and an assertion checks this.
-     - pipeline model, ``+test=review_pipeline`` (S's line then evicted and its written-back data checked)
+     - Words that change valid, dirty, tag or parity are marked ``must`` and are never displaced by an LRU-only word. A word that replaces a buffered word of its own set keeps the ``must`` flag of either (P3). Two ``must`` words of different sets never meet, because the tag stage leaves the port free to drain a buffered ``must`` word before a word of another set can reach it (P3), and an assertion checks this.
+     - pipeline model, ``+test=review_pipeline`` (S's line then evicted and its written-back data checked, and the P3 cases)
    * - C3
      - A store P misses. Right after its refill completes, a load N to the same word is admitted ahead of P's replay, hits the refilled line and returns the old data.
      - high
-     - When a refill completes, admission stops, the pipeline drains, and the refill's tag write, the missing operation and the queued operations of the line run first. Admission resumes after the line's last replay.
-     - pipeline model, ``+test=review_pipeline``
+     - When a refill completes, admission stops, the pipeline drains, and the refill's tag write, the missing operation and the queued operations of the line run first. The line's replay takes every queued operation of the line, oldest first, whatever it was queued for (P2). An operation that misses during its own line's replay replays afterwards as a new miss (P4). Admission resumes after the line's last replay.
+     - pipeline model, ``+test=review_pipeline`` (C3, P2 and P4)
    * - C4
      - The core reset's minimum length was derived from its own synchronizer alone, about 5 core cycles. A pulse that short can fall between two edges of ``clk_reg`` (5 ns), so the register side never sees it, keeps its handshake state and does not send the configuration again, while the core side runs on reset defaults.
      - high
@@ -113,7 +113,7 @@ The covers above name these runs of the top-level testbench.
    * - ``+test=review_refill``
      - refill beats back to back and interleaved under store traffic, and W held behind R
    * - ``+test=review_pipeline``
-     - a miss followed by a store to its victim line and by a second miss in its set, atomic chains of every length, and cases C1 to C3
+     - a miss followed by a store to its victim line and by a second miss in its set, atomic chains of every length, cases C1 to C3, and the directed cases of rules P1 to P4
    * - ``+test=review_queues``
      - eight banks answering one core at once, and a store to the other way during a miss with the eviction that follows
    * - ``+test=core_reset``, ``+test=reg_reset``

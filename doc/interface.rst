@@ -2,8 +2,6 @@
 Humenne-L1D Interface
 ======================
 
-.. |first_ready_cycle| replace:: 34
-
 Humenne-L1D has eight core ports, one AXI4 manager port, a register port, two clocks with their resets, and scan. Every port is a scalar or a packed vector, and core ``N`` runs from 0 to 7. The core ports and the AXI4 port are synchronous to ``clk_core``, the register port to ``clk_reg``, and the resets are asynchronous. This document gives what you see at these ports and registers, in enough detail to verify the block from it. The internal design and the port budgets are in *Humenne-L1D Specification*.
 
 Core ports
@@ -198,7 +196,7 @@ A load returns its word, a store returns 0, and an atomic returns the old value 
    * - its tag word failed parity
      - both ways of the set are invalidated without write-back, ``PARITY_ERRORS`` counts it, ``PARITY_INFO`` records it
 
-A B response with an error has no request to answer. It is counted in ``AXI_WRITE_ERRORS``, and the written-back data is lost.
+A B response with an error has no request to answer. It is counted in ``AXI_WRITE_ERRORS``, and the written-back data is lost. A parity error found by a refill's tag write or by a flush has no request to answer either. It is counted and recorded like any other. After a refill it costs the set's other way, which is lost without write-back, and during a flush the set's dirty lines are not written back.
 
 Latency and throughput
 ----------------------
@@ -240,15 +238,15 @@ Operations of one core to one 64-bit word complete in the order that core issued
    * - atomic chains from several cores
      - Consecutive atomics to one word form one chain, whichever core sent them. Each sees the result of the one before it, so the final value is the operations applied in the order served, and the returned old values are the partial results of that order. The interleaving of cores is free.
    * - hits under a miss
-     - Requests to other lines, the set's other way included, are served while the miss waits and may respond before it, even from the same core. Requests to the missing line or to the line it evicts wait and complete after the refill, in the order they arrived. A second miss in the same set waits until the first refill has finished. A bank has at most four misses outstanding, and further misses wait.
+     - Requests to other lines, the set's other way included, are served while the miss waits and may respond before it, even from the same core. Requests to the missing line or to the line it evicts wait and complete after the refill, in the order they arrived. A second miss in the same set waits until the first refill has finished. A bank has at most four misses outstanding, and further misses wait. A miss that wrote back a dirty line counts among the four until that write's B response has arrived.
    * - refill against requests
      - When a refill completes, the bank takes no new request until the missing request and every request waiting on that line have been served. A request that arrives meanwhile sees all their stores.
    * - write-back and refill of one line
      - A line is not read over AR until the B response of an earlier write-back of that line has arrived.
    * - flush against traffic
-     - While a flush runs, ``coreN_req_ready`` is low at every core. Requests that reached a bank before the flush started complete normally. Requests still in a skid buffer wait and are served after it. Every store and atomic whose response came before the ``FLUSH`` write was acknowledged is in L2 memory when ``FLUSH.BUSY`` reads 0. With no request waiting at a core port, every line is invalid then.
-   * - a count and its clear in one cycle
-     - The counter reads 0 or 1 afterwards, which is free.
+     - While a flush runs, ``coreN_req_ready`` is low at every core. Requests that reached a bank before the flush started complete normally. Requests still in a skid buffer wait and are served after it. Every store and atomic whose response came before the ``FLUSH`` write was acknowledged is in L2 memory when ``FLUSH.BUSY`` reads 0. With no request waiting at a core port, every line is invalid then. A flush written before the reset sweep has finished starts when it has finished.
+   * - an error and a counter clear
+     - Errors that reach the counter in the cycle in which the clear takes effect are kept. Which errors close to a clear are kept is free.
    * - a register access during a core reset
      - See `Register port`_.
    * - a register access during a register reset
@@ -268,7 +266,7 @@ AXI4 manager
    * - ``axi_awid``
      - out
      - 5
-     - ``{bank, miss entry}``
+     - ``{bank, miss entry}``, or ``{bank, n}`` for a flush
    * - ``axi_awaddr``
      - out
      - 34
@@ -336,7 +334,7 @@ AXI4 manager
    * - ``axi_bready``
      - out
      - 1
-     - high outside reset
+     -
    * - ``axi_arid``
      - out
      - 5
@@ -384,7 +382,11 @@ AXI4 manager
 
 Every transaction moves one 64-byte line in two beats. Beat 0 carries bytes 0 to 31 of the line (rows 0 and 1) and beat 1 bytes 32 to 63 (rows 2 and 3). Within a beat, the even row is ``data[127:0]`` and the odd row ``data[255:128]``.
 
-Each ID has at most one read and one write outstanding, so up to 32 of each can be outstanding. R beats of different IDs may be interleaved. ``axi_rready`` can be low while the bank that a beat belongs to has no room, but the manager never waits for W progress before it takes R, so the subordinate may hold W behind R. The W beats of a write never precede its AW handshake and follow the order of the AW handshakes. An R beat with an error fails the whole refill.
+No two outstanding reads share an ID, and no two outstanding writes share an ID, so up to 32 of each can be outstanding. A read and a write with the same ID can be outstanding together, because a miss reads its line while the write-back of its victim still waits for B. The write-back of a miss carries the miss entry's ID. A flush gives each bank's write-backs the IDs ``{bank, 0}`` to ``{bank, 3}`` in turn, and an ID is used again only after its B response.
+
+The manager sends at most one AR and one AW every two cycles, and at most one W beat every two cycles. At most eight writes can have had their AW handshake without all their W beats. The W beats of a write never precede its AW handshake and follow the order of the AW handshakes.
+
+``axi_rready`` comes from a register and allows one beat a cycle. R beats of different IDs may be interleaved, and the beat with ``axi_rlast`` high is taken as beat 1 of its line. ``axi_rready`` can be low while the bank that a beat belongs to has no room, but the manager never waits for W progress before it takes R, so the subordinate may hold W behind R. An R beat with an error fails the whole refill. ``axi_bready`` is high outside reset.
 
 Register port
 =============
@@ -425,25 +427,33 @@ Register port
 Protocol
 --------
 
-Cycles here are ``clk_reg`` cycles. You raise ``reg_req`` and hold it, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, until you see ``reg_ack``. ``reg_ack`` is high for exactly one cycle, and for a read ``reg_rdata`` is valid in that cycle. The block ignores ``reg_req`` in the acknowledge cycle, and a ``reg_req`` seen high in the cycle after it starts a new access.
+Cycles here are ``clk_reg`` cycles. You raise ``reg_req`` and hold it, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, until you see ``reg_ack``. ``reg_ack`` is high for exactly one cycle, and for a read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` is 0 in every other cycle and in the acknowledge cycle of a write. The block ignores ``reg_req`` in the acknowledge cycle, and a ``reg_req`` seen high in the cycle after it starts a new access.
+
+The table gives the cycle of ``reg_ack`` when ``reg_req`` is first high in cycle 0. These counts hold at the target clock periods, whatever their phase.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
-   * - Register kept in
-     - ``reg_ack`` after ``reg_req`` is first seen high
-   * - ``clk_reg``
-     - in the next cycle
-   * - ``clk_core``
-     - within 8 cycles, varying with the phase of the clocks
+   * - Access
+     - ``reg_ack`` in cycle
+   * - ``ID``, ``CONFIG``, ``STATUS`` or an unmapped address
+     - 1
+   * - register kept in ``clk_core``, handshake idle
+     - 4
+   * - register kept in ``clk_core``, requested in the cycle after the previous acknowledge
+     - 5
+   * - register kept in ``clk_core`` while the core domain is in reset
+     - 1
+
+After a write to ``CONFIG`` and after either reset ends, the configuration is sent to the core domain ahead of any waiting access, which delays an access to a register kept in ``clk_core`` by one handshake.
 
 While the core domain is in reset, a register kept in ``clk_core`` is answered like one kept in ``clk_reg``, with ``reg_rdata`` = 0. A write to it is dropped, and ``STATUS.ACCESS_DROPPED`` is set. An access that is crossing to ``clk_core`` when the core reset starts is answered the same way, and any effect it had is undone by that reset. Registers kept in ``clk_reg`` work normally. While the register domain is in reset, ``reg_ack`` stays low and no access is taken. A request still held when that reset ends is taken as a new access.
 
 Register map
 ------------
 
-Addresses not listed read 0, ignore writes, and are acknowledged.
+Only ``reg_wdata[0]`` is used, by ``CONFIG`` and ``FLUSH``, and a write of any value clears a counter or ``PARITY_INFO``. Writes to read-only or unmapped addresses are acknowledged and ignored, and unmapped addresses read 0.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +514,7 @@ Addresses not listed read 0, ignore writes, and are acknowledged.
      - 0
      - ``[0] VALID``, ``[3:1] BANK``, ``[8:4] SET``, ``[9] DIRTY_LOST``
 
-Unused bits read 0. The three counters saturate at 0xFFFF_FFFF, and a write of any value clears them.
+Unused bits read 0. The three counters saturate at 0xFFFF_FFFF. Errors of several banks in one cycle are all counted.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +523,9 @@ Unused bits read 0. The three counters saturate at 0xFFFF_FFFF, and a write of a
    * - Field
      - Meaning
    * - ``CONFIG.PARITY_INJECT``
-     - Tag writes store inverted parity, so later reads of those sets fail parity. The reset sweep and the invalidation after a parity error always store correct parity.
+     - Every tag word written while it is set stores inverted parity, so the next access to that set fails parity. This includes the LRU update of a load hit and the invalid words that a flush writes. A hit that changes neither the LRU bit nor a dirty bit writes no tag word. A request that misses usually gets an error response itself, because its own replay is the next access to the refilled set. The reset sweep and the invalidation after a parity error always store correct parity.
    * - ``FLUSH.BUSY``
-     - A flush runs. It is set by the write that starts the flush and falls when every bank has written back its dirty lines, invalidated every set and received every B response. A write of 1 while ``BUSY`` is set is acknowledged and ignored.
+     - A flush runs. It is set by the write that starts the flush and falls when every bank has written back its dirty lines, invalidated every set and received every B response. It does not wait for responses that are still on their way to the cores. A write of 1 while ``BUSY`` is set is acknowledged and ignored.
    * - ``FLUSH.DONE``
      - Set when a flush ends, cleared when one starts.
    * - ``STATUS.CORE_IN_RESET``
@@ -523,9 +533,9 @@ Unused bits read 0. The three counters saturate at 0xFFFF_FFFF, and a write of a
    * - ``STATUS.ACCESS_DROPPED``
      - An access to a register kept in ``clk_core`` was answered during a core reset.
    * - ``PARITY_INFO.VALID``, ``BANK``, ``SET``
-     - Set on every parity error, with the bank and set of the last one.
+     - Set on every parity error, with the bank and set of the last one. When several banks report in one cycle, the lowest bank is recorded. ``BANK`` and ``SET`` read 0 while ``VALID`` is 0.
    * - ``PARITY_INFO.DIRTY_LOST``
-     - Sticky. A valid dirty way was invalidated by a parity error.
+     - Sticky. A valid dirty way was invalidated by a parity error. A write to ``PARITY_INFO`` clears it together with the other fields.
 
 Clocks and resets
 =================
@@ -555,7 +565,7 @@ Both clocks must run while a reset is asserted. The minimum length of each reset
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. Each reset can be asserted alone, with this effect.
+No port accepts a transfer while the logic behind it is in reset. The gated outputs (``coreN_req_ready``, ``coreN_rsp_valid``, the AXI valids, ``axi_rready``, ``axi_bready`` and ``reg_ack``) fall as soon as their reset input falls. Each reset can be asserted alone, with this effect.
 
 .. list-table::
    :header-rows: 1
@@ -573,14 +583,14 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
    * - AXI4 port
      - every valid and ``axi_rready``, ``axi_bready`` low, transactions in flight dropped
      - untouched
-   * - registers kept in ``clk_core``
+   * - registers kept in ``clk_core`` (``FLUSH``, the counters, ``PARITY_INFO``)
      - reset values, a running flush abandoned
      - keep their values, a running flush continues
-   * - registers kept in ``clk_reg``
+   * - registers kept in ``clk_reg`` (``CONFIG``, ``STATUS``)
      - keep their values, ``STATUS.CORE_IN_RESET`` set
      - reset values
    * - ``CONFIG`` in the core domain
-     - sent again after the reset ends
+     - sent again first after the reset ends
      - sent again after the reset ends, so the core sees 0
    * - register port
      - see `Protocol`_
@@ -588,7 +598,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
 
 Because transactions in flight are dropped, the cores and the AXI subordinate must be reset together with ``rst_core_n``.
 
-After ``rst_core_n`` rises, every bank clears its tag macro before ``coreN_req_ready`` can rise, and the AXI valids stay low until then. Counting the first rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high as edge 0, ``coreN_req_ready`` is first high after edge |first_ready_cycle|. A request offered in the first cycle in which ready is high is taken and served normally. After ``rst_reg_n`` rises, the first register access is taken in the first cycle after the register domain leaves reset, two ``clk_reg`` edges later.
+After ``rst_core_n`` rises, every bank clears its tag macro before ``coreN_req_ready`` can rise, and the AXI valids stay low until then. Counting the first rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high as edge 0, ``coreN_req_ready`` is first high after edge 34. A request offered in the first cycle in which ready is high is taken and served normally. After ``rst_reg_n`` rises, the first register access is taken in the first cycle after the register domain leaves reset, two ``clk_reg`` edges later.
 
 Scan
 ====

@@ -44,13 +44,13 @@ Units
      - Function
    * - Core port (8)
      - ``core_port``
-     - two-entry request skid buffer with registered ready, response output register
+     - two-entry request skid buffer with registered ready and a registered bank request, response output register
    * - Request crossbar
      - ``req_xbar``
      - a round-robin arbiter and an 8:1 multiplexer for each bank
    * - Bank (8)
      - ``bank``
-     - pipeline, tag write buffer, hold register, row register, miss entries, replay queue, response queue, refill and victim buffers, flush sequencer, reset sweep
+     - pipeline, tag write buffer, row register, miss entries, replay queue, response queue, refill and victim buffers, flush sequencer, reset sweep
    * - Atomic unit (one per bank)
      - ``atomic_unit``
      - 64-bit add, magnitude compare, compare-swap and result select
@@ -59,7 +59,7 @@ Units
      - a round-robin arbiter for each core over the banks' response queues
    * - AXI manager
      - ``axi_manager``
-     - AR and AW arbitration over the banks, W beats in AW order, R and B steered by ID
+     - AR and AW arbitration over the banks into output registers, W beats in AW order, R input buffer, R and B steered by ID
    * - Register block
      - ``reg_block``
      - registers in ``clk_reg``, the handshake to ``clk_core``, error counters
@@ -67,7 +67,7 @@ Units
      - ``data_sram``, ``tag_sram``, ``clock_gate``, ``sync_cell``, ``reset_sync``
      - macros, integrated clock gate, two-flop synchronizer, reset synchronizer
 
-``NUM_BANKS`` is the sizing parameter. The interleave takes the bank from address bits, so only 4 or 8 are possible. With 8 banks the tag is 20 bits and the tag word of a set is 46 bits wide, which is exactly the width of the tag macro. With 4 banks the tag word grows to 48 bits and no longer fits, so 8 is the only size that this macro supports.
+``NUM_BANKS`` is the sizing parameter. The interleave takes the bank from address bits, so only 4 or 8 are possible. With 8 banks the tag is 20 bits and the tag word of a set is 46 bits wide, which is exactly the width of the tag macro. With 4 banks the tag word grows to 48 bits and no longer fits, so 8 is the only size that this macro supports. ``tag_sram`` stops elaboration with an error for any other tag word width, so a wrong size never reaches synthesis.
 
 Memories
 --------
@@ -119,7 +119,7 @@ The tag word is laid out as follows.
      - way 0 ``dirty``, ``valid``
      -
 
-Parity leaves out the LRU bit because a wrong LRU bit only changes which way is replaced. A hit to way *w* and a refill into way *w* both set ``lru`` to the other way. A miss takes an invalid way as its victim (way 0 first), or else way ``lru``.
+Parity leaves out the LRU bit because a wrong LRU bit only changes which way is replaced. A hit to way *w* and a refill into way *w* both set ``lru`` to the other way. A hit that changes neither the LRU bit nor a dirty bit writes no tag word. A miss takes an invalid way as its victim (way 0 first), or else way ``lru``.
 
 Bank pipeline
 =============
@@ -141,67 +141,126 @@ A request accepted at a core port moves through these stages, each of which ends
      - The bank's arbiter grants a skid buffer head, and the request is written into the bank's two-entry input buffer.
    * - 2
      - tag
-     - The input buffer head is checked against every hazard below. If it may go, the tag macro read is issued.
+     - The next operation is checked against the holds below, and the tag macro read is issued.
    * - 3
      - data
-     - The tag word (or the bypassed buffer word) is checked: parity, tag compare, hit and way. The data macro read is issued with ``{set, way, addr[5:4]}``.
+     - The tag word (or the bypassed buffer word) is checked for parity, tag match and way. The operation hits, misses or waits in the replay queue, and a hit or a victim read issues the data macro read with ``{set, way, addr[5:4]}``.
    * - 4
      - row
-     - A load selects its word into the response queue. A store or atomic captures the whole row in the row register.
+     - A load selects its word into the response queue. A store or atomic captures the whole row in the row register, with the addressed 64-bit word in its low half.
    * - 5
      - execute
-     - A store merges its bytes, or an atomic computes its word from the row register or the hold register. The merged row is written to the data macro and the response is pushed.
+     - A store merges its bytes, or an atomic computes its word from the row register. The merged row is written to the data macro and the response is pushed.
 
-A response crosses the response crossbar in the cycle after it is pushed and is driven from the core port's output register in the cycle after that. The row stage holds only a word select for loads, because a path from the macro output through the atomic unit back to the macro write pins does not fit the period (see `Timing budgets`_).
+The tag stage serves, in this order, a victim read, the next step of a replay or a flush, a queued operation that may replay, and the input buffer head. A response crosses the response crossbar in the cycle after it is pushed and is driven from the core port's output register in the cycle after that. A path from the macro output through the atomic unit back to the macro write pins does not fit the period (see `Timing budgets`_), so a store or atomic executes one stage after a load answers.
 
 A store or an unchained atomic reads its row in the data stage and writes it at the end of the execute stage, so it takes two data macro cycles. The operation right behind it may read in the row stage's cycle if it does not touch that row. The write then takes the next macro cycle, ahead of any read.
 
-An atomic followed by an atomic to the same 64-bit word starts a chain, whatever cores they come from. The hold register keeps the whole 128-bit row with the running result, and each following atomic of the chain takes its operand from the hold register, so a chain runs at one atomic per cycle. The last atomic of a chain is known when the operation behind it does not continue the chain, and it writes its merged row in its own execute cycle, as an unchained atomic does.
+Atomic chains
+-------------
 
-Load hits update the LRU bit without a free tag macro cycle. Their tag word goes into the one-entry tag write buffer, which drains in the next free tag cycle.
+An atomic to the same 64-bit word as the atomic directly ahead of it in the data stage is that atomic's follower, whatever cores they come from. A follower reads no row. While its leader executes, the row register takes the leader's result instead of a macro read, so the row register doubles as the chain's hold register and the follower executes on it in the next cycle. A chain therefore runs at one atomic a cycle. The leader writes its row unless the row stage holds an executing follower, so the row is written once, by the last atomic of the chain, in its own execute cycle. If the leader does not execute because it waits in the replay queue, its follower has no row and waits in the replay queue too.
 
-Hazards
--------
+Admission
+---------
 
-The bank input stage applies every hold below. While it holds, ``in_ready`` is low, and the crossbar grants nothing to that bank.
+``in_ready`` is a register. Its next value assumes that a request arrives whenever ``in_ready`` is high, which keeps the request crossbar out of this logic. It is high in the next cycle only when every condition below holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Rule
+   * - bank state
+     - The reset sweep is done, and no flush is started or active, no victim is being read out, no finished refill waits for its replay, and no line is replaying.
+   * - input buffer
+     - The input buffer will hold at most one request.
+   * - response queue
+     - responses held + responses reserved + ``in_ready`` + 1 <= 5, or <= 6 when the queue pops in this cycle
+   * - replay queue
+     - operations queued + queue entries reserved + ``in_ready`` + 1 <= 4
+
+A request reserves a response slot from its arrival until its response is pushed, because every operation pushes exactly one response. It reserves a replay queue entry only until it leaves the data stage, because only a new arrival can join the queue. A replay that waits again keeps its own entry, and the primary never waits, so neither the primary nor the replays of a filled line need a free entry (rule P1).
+
+The response queue holds five responses, a head register and a four-slot ring. Five is the least depth at which a conflict-free load stream is taken at one request a cycle.
+
+Holds
+-----
+
+The tag stage holds its operation for the reasons below and no others. A held operation stays where it is, in the input buffer, the replay queue or the sequencer.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - Hazard
+   * - Hold
      - Rule
-   * - Row being written
-     - An operation that touches a row whose write is pending waits until that write has been made. Other operations go ahead.
-   * - Atomic chain
-     - The chained atomic takes its operand from the hold register, never from the macro. The chain's row is written once, by its last atomic.
-   * - Tag word in the buffer
-     - The data stage uses the tag write buffer's word instead of the macro's output when the sets match. The select is computed in the tag stage from the buffer as it will be at the end of that cycle, including a word that the data stage writes into it on that edge, and is registered.
-   * - Tag write buffer occupied
-     - A word for the buffer's own set replaces it. A word that changes valid, dirty, tag or parity is marked ``must``. An LRU-only word that finds the buffer holding another set is dropped. A ``must`` word replaces an LRU-only word of any set. A ``must`` word never meets a ``must`` word of another set that is not draining in that cycle, because every store and unchained atomic leaves a free tag cycle. An assertion checks this.
-   * - Follower of a miss
-     - The tag stage compares set and line with every operation in the data, row and execute stages, with the miss entries and with the replay queue. An operation behind one that misses or joins the replay queue, in the same line or its victim line, joins the replay queue too, because the miss entry is written only at the end of the data stage.
+   * - Row stage writes
+     - An operation that reads the data macro waits while the row stage holds a store or atomic, which writes the macro in the next cycle.
+   * - Refill row
+     - An operation that reads the data macro waits while a refill row is pending, because refill writes go first.
+   * - Row written later
+     - An operation that reads the data macro waits while the data stage holds a store or atomic to the same row.
+   * - Must word drain
+     - An operation that reads the tag waits while the tag write buffer holds a ``must`` word and the data stage holds an operation, a refill tag write or a flush step of another set. The tag port then drains the buffer (rule P3).
+
+A follower reads no row, so only the must word drain holds it.
+
+Data stage outcome
+------------------
+
+The compares against the miss entries and the replay queue are made in the tag stage, against the entries and the queue as they will stand after the clock edge. That includes a miss entry or a queue entry that the data-stage operation adds in the same cycle. The result is registered, so the data stage only reads it. An operation that waits goes to the replay queue if it is a new request, and keeps its entry if it is a replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Outcome
    * - Locked line
-     - An operation to a line or victim line that a miss has locked joins the replay queue. Hits to the set's other way go ahead.
+     - An operation to a line or victim line that a miss entry locks waits. The line's own primary and the replays of its line's replay phase are exempt from that entry's lock. Hits to the set's other way go ahead.
+   * - Line already queued
+     - A new request to a line that has an operation in the replay queue waits, so that it stays behind it. Together with the lock, this keeps every operation behind a missing or queued operation of its line or victim line (review case R2).
+   * - Follower without a leader
+     - A follower whose leader did not execute waits.
    * - Second miss in a set
-     - It joins the replay queue and replays when the first miss of the set has finished, so a set never has two misses.
+     - A miss to a set whose miss entry is still locking waits, so a set never has two misses.
    * - Miss entries full
-     - A new miss joins the replay queue and replays when an entry is free.
-   * - Queue space
-     - An operation is admitted only while the replay queue and the response queue keep a free entry for every operation already admitted and not yet pushed into them, replays included. The response queue is deep enough that this never throttles a conflict-free load stream.
-   * - Victim read-out
-     - A dirty victim is read into the victim buffer in four data macro reads, during which the bank admits nothing.
-   * - Refill write
-     - Refill writes have priority over new requests at the data macro.
-   * - Write-back pending
-     - A miss whose line still has a write-back without its B response issues no AR until that response arrives.
-   * - Refill completion
-     - See `Replay`_.
+     - A miss waits when no miss entry is free.
+   * - Hit or miss
+     - Otherwise a hit executes and a miss takes a miss entry.
+
+Locks and queueing take precedence over the parity check, so an operation that waits is not checked. What a parity error does is given in `Errors`_.
+
+Tag word and write buffer
+-------------------------
+
+Every tag word that the data stage writes goes into the one-entry tag write buffer, which drains in the next cycle in which the tag stage leaves the port free. The tag stage reads the macro for any waiting operation that needs the tag, even one that is held for another reason, and the read of a held operation is discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - Behaviour
+   * - Bypass
+     - The data stage uses the tag write buffer's word instead of the macro's output when the sets match. The select is computed in the tag stage from the buffer as it will be at the end of that cycle, including a word that the data stage writes into it on that edge, and is registered.
+   * - Same set
+     - A word for the buffer's own set replaces it, and the ``must`` flag becomes the OR of both words' flags (rule P3).
+   * - ``must``
+     - A word that changes valid, dirty, tag or parity is marked ``must``. A ``must`` word replaces an LRU-only word of any set.
+   * - LRU-only word
+     - An LRU-only word that finds the buffer holding another set is dropped.
+   * - Two ``must`` words
+     - A ``must`` word never meets a ``must`` word of another set that is not draining, because of the must word drain hold. An assertion checks this.
 
 Misses and replay
 =================
 
-A miss takes one of the bank's four miss entries and locks its line and its victim line. A dirty victim is read into the 512-bit victim buffer and written back over AW and W, at 128 bits a cycle to the AXI manager. The refill is requested over AR only once the victim is clean or has been read out, so accepting R never depends on W making progress. A miss to a line whose write-back has not yet had its B response waits for it, because AXI does not order a read behind a write.
+A miss takes one of the bank's four miss entries in the data stage and locks its line and its victim line. A dirty victim is read into the 512-bit victim buffer and written back over AW and W, at 128 bits a cycle to the AXI manager. The refill is requested over AR only once the victim is clean or has been read out, so accepting R never depends on W making progress.
+
+A miss entry stays busy until the B response of its write-back has arrived, even after its line's lock is released, because its number is the AXI ID of both its AR and its AW. An ID is therefore never reused before its B. The AR of an entry whose line matches a write-back still waiting for B is held until that B arrives, because AXI does not order a read behind a write. Each entry makes this compare on its own, and a rotating pick chooses among the entries that are ready to send AR.
 
 The two R beats go into the bank's full-line refill buffer. The AXI manager registers R at the east edge, drives ``axi_rready`` from a register, and passes a beat to a bank only while that bank's ``r_room`` is high. Because refill writes have priority at the data macro, a waiting beat is always drained, and no wait forms a cycle. The refill writes the four rows of the victim way.
 
@@ -210,16 +269,20 @@ The refill's tag write is a read-modify-write that passes through the pipeline l
 Replay
 ------
 
-When a refill completes or fails, the bank stops admitting new requests and lets its pipeline drain. It then runs the refill's tag write, then the missing operation, then the queued operations of that line in arrival order. Replays are exempt from the follower rule for their own line. Admission resumes after the line's last replay has entered the pipeline, and the lock is released then. An operation that was queued because every miss entry was busy, or because of a second miss in the same set, replays when its cause has cleared, after the replays of the finishing line.
+When a refill completes or fails, the bank stops admitting new requests and lets its pipeline drain. At the end of the drain it marks every queued operation of that line, compared by line whatever it was queued for (rule P2). It then runs the refill's tag write, the primary, and the marked operations oldest first. One queued replay is in flight at a time, so they issue one every second cycle. A replay is unmarked when it issues. A replay that must wait again keeps its entry and its age. A marked replay that misses during its own line's replay therefore stays queued and replays later as a new miss (rule P4). Once no marked operation is left and the last one has reached the data stage, the line's lock is released and admission resumes.
+
+An unmarked queued operation replays when it is the oldest queued operation of its line, its set has no miss and a miss entry is free. These replays go ahead of new requests.
 
 Errors
 ------
 
-A refill that returns an error response leaves the line invalid. Its missing and queued operations return error responses and change no memory. Each failed refill is counted once, and each B response with an error is counted.
+A refill that returns an error on either beat still writes its rows, and its tag write leaves the way invalid. The bank reports the failed refill once, when the second beat is written. The primary and the marked operations of the line answer with error responses and change no memory. Each B response with an error is reported.
 
-A tag word that fails parity is counted, its operation returns an error response, and both ways of the set are invalidated without write-back. When a valid dirty way is lost that way, a sticky flag is set. The bank and set of the last parity error are kept.
+A tag word that fails parity in the data stage is reported, its operation returns an error response, and both ways of the set are invalidated without write-back. A miss with bad parity still takes its miss entry, which is cancelled one cycle later, so the parity check stays off the allocation path. A miss with bad parity that cannot take an entry waits in the replay queue instead and is checked again when it replays. Every parity error reports the set, and whether a valid dirty way was lost.
 
-While ``PARITY_INJECT`` is set, every tag write except the reset sweep and the parity invalidation stores inverted parity, so the next read of that set fails parity.
+A refill's tag write that reads bad parity reports the error, drops the set's other way (a lost dirty line is reported if that way was valid and dirty), and installs the refilled way. A flush step that reads bad parity reports the error and writes nothing back.
+
+While ``PARITY_INJECT`` is set, every tag word written carries inverted parity, the LRU-only words of load hits and the invalid words of a flush included. Only the reset sweep and the parity invalidation write correct parity. A miss whose refill word was injected makes the next access to its set fail parity, which is often the primary's own replay.
 
 Other bank functions
 ====================
@@ -227,28 +290,53 @@ Other bank functions
 Flush
 -----
 
-A flush start makes every bank stop admitting, finish its misses and pending write-backs, then walk all 32 sets. Each valid dirty way is written back through the victim buffer, and an invalid word is written to the set. A bank's busy flag falls when it is done and every B response has arrived. Operations admitted before the flush starts complete normally. The core ports hold ``coreN_req_ready`` low while any bank flushes.
+A flush start makes every bank stop admitting. Queued and in-flight operations finish first, and every miss entry becomes free, its B response included. The bank then walks sets 0 to 31. For each set it reads the tag word through the pipeline, writes an invalid word, and writes back each valid dirty way through the victim buffer. Flush write-backs take the IDs ``{bank, 0}`` to ``{bank, 3}`` in turn, and an ID is not used again before its B response, so up to four are outstanding per bank. A bank's busy flag falls when the walk is done and every B response has arrived. It does not wait for responses still in the response queue. A start that arrives during the reset sweep is remembered and runs after it. The core ports hold ``coreN_req_ready`` low while a flush is active.
 
 Reset sweep
 -----------
 
-No flop reset reaches the valid and dirty bits, which live in the tag macro. After its reset ends, each bank writes 32 all-zero tag words (sets 0 to 31), which are invalid with correct parity, and then raises ``init_done``. Ready stays low at every core port and the AXI valids stay low until every bank has done so. The macro models power up unknown, so a missed sweep shows as unknown values in simulation.
+No flop reset reaches the valid and dirty bits, which live in the tag macro. While its reset is held, each bank writes the all-zero word to set 0 in every cycle. After the reset ends, it writes the word to sets 0 to 31, one a cycle, and then raises ``init_done``. The all-zero word is invalid with correct parity. ``init_done`` is high after the 34th ``clk_core`` edge after ``rst_core_n`` rises (two edges for the reset synchronizer and 32 for the sweep). Ready stays low at every core port and the AXI valids stay low until every bank has done so. The macro models power up unknown, so a missed sweep shows as unknown values in simulation.
 
 Clock gates
 -----------
 
 The refill buffer and the victim buffer are loaded through ``clock_gate`` cells, because they are wide and written only during misses.
 
+Rules from model checking
+-------------------------
+
+Four of the rules above were found by the model checking in `Model checking`_, and the design review refers to them by these names. The section *Counterexamples and rules* there gives the counterexample that each model switch shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Rule
+     - Stated in
+     - Model switch
+   * - P1
+     - `Admission`_
+     - ``RESERVE_ALL_REPLAYS``
+   * - P2
+     - `Replay`_
+     - ``REPLAY_BY_LINE``
+   * - P3
+     - `Holds`_, `Tag word and write buffer`_
+     - ``STICKY_MUST``, ``MUST_DRAIN_HOLD``
+   * - P4
+     - `Replay`_
+     - ``LATE_REPLAY_WAITS``
+
 .. include:: model_checking.rst
 
 Crossbars and AXI manager
 =========================
 
-Each bank's arbiter grants one of the eight skid buffer heads a cycle, round-robin, while the bank's ``in_ready`` is high. The pointer moves past the granted core. A grant pops the head at the end of the cycle. ``coreN_req_ready`` comes from a register, so no path runs from a request input to the ready output. Each core's response arbiter takes one response a cycle from the heads of the banks' response queues, also round-robin.
+Each bank's arbiter grants one of the eight skid buffer heads a cycle, round-robin, while the bank's ``in_ready`` is high. The pointer moves past the granted core. A grant pops the head at the end of the cycle. Each core port presents its head's bank as a registered one-hot request (``head_request``), so the grant loop starts at a flop rather than at an address decoder. ``coreN_req_ready`` comes from a register, so no path runs from a request input to the ready output. Each core's response arbiter takes one response a cycle from the heads of the banks' response queues, also round-robin.
 
 Both crossbars close a grant loop in one cycle, from a queue head to its arbiter and back to pop the head. The longest runs from core 0 to bank 7, across most of the die width and back. These loops decide where the arbiters are placed, and SLVT cells may be used on them. If a loop cannot close at placement, the seventh cycle of load latency that the requirements allow goes to a registered grant.
 
-The AXI manager arbitrates AR and AW round-robin over the banks into output registers. It pushes the bank number into a W order queue at each AW handshake, takes the four victim rows of the bank at the queue's head and assembles them into two beats. R and B are steered to their bank by ID.
+The AXI manager arbitrates AR and AW round-robin over the banks into output registers. Each output register loads only when it is empty, which keeps ``axi_arready`` and ``axi_awready`` off the arbiters. An AW is taken only while the eight-entry W order queue has room. The manager pushes the bank number into that queue at each AW handshake, takes the four victim rows of the bank at the queue's head, one a cycle, and assembles them into two beats. R enters a two-entry input buffer, which gives the full beat rate with ``axi_rready`` from a register, and a beat's number within its line is taken from ``axi_rlast``. R is steered to its bank by ID. B is registered once before it reaches the banks.
 
 Crossings and resets
 ====================
@@ -256,7 +344,9 @@ Crossings and resets
 Register block
 --------------
 
-The register port, ``ID``, ``CONFIG`` and ``STATUS`` are kept in ``clk_reg``. The flush control, the error counters and ``PARITY_INFO`` are kept in ``clk_core``, where their events occur. Every access to a register kept in ``clk_core`` crosses through one four-phase level handshake whose request and acknowledge are idle at 0. The configuration is sent over the same handshake after each write and again after either reset ends.
+The register port, ``ID``, ``CONFIG`` and ``STATUS`` are kept in ``clk_reg``. The flush control, the error counters and ``PARITY_INFO`` are kept in ``clk_core``, where their events occur. Every access to a register kept in ``clk_core`` crosses through one four-phase level handshake whose request and acknowledge are idle at 0. The configuration is sent over the same handshake after each write and again after either reset ends, and a pending send goes ahead of a waiting access so that writes reach the core side in order.
+
+The error pulses of the banks are registered once near the register block and then counted, so several banks can add to a counter in one cycle. The flush control drives ``flush_active``, which is ``FLUSH.BUSY`` and stalls the core ports, and it holds a flush start until ``init_done_all`` shows that every bank's reset sweep is done.
 
 .. list-table::
    :header-rows: 1
@@ -279,14 +369,14 @@ The register port, ``ID``, ``CONFIG`` and ``STATUS`` are kept in ``clk_reg``. Th
      - not synchronized, held stable from the rise of the acknowledge until the request falls
    * - ``rst_core_n``, ``rst_reg_n``
      - asynchronous
-     - a ``reset_sync`` into each clock (four in all)
+     - ``reset_sync`` cells (see `Reset synchronizers`_)
 
 Every path that crosses between the clocks is held to a maximum delay of 0.9 ns, which keeps the held data well inside the two-flop synchronizer's delay. ``scan_en`` is constant in ``func`` and is not a crossing.
 
 Reset synchronizers
 -------------------
 
-Each reset input has a ``reset_sync`` in both clocks. All four sit at the west edge.
+Each reset input has a ``reset_sync`` in both clocks, and ``rst_core_n`` has a fifth one for the port gates.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +402,14 @@ Each reset input has a ``reset_sync`` in both clocks. All four sit at the west e
      - ``rst_reg_n``
      - ``clk_core``
      - the ``clk_core`` side of the handshake
+   * - ``port_rst_n``
+     - ``rst_core_n``
+     - ``clk_core``
+     - gates ``coreN_req_ready``, ``coreN_rsp_valid``, the AXI valids, ``axi_rready`` and ``axi_bready``
 
 A ``reset_sync`` asserts its output asynchronously and releases it after two edges of its own clock. Every other flop is reset synchronously by one of these outputs, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset (valid bits, pointers, counters and state machines), and datapath registers have none.
+
+The port gates have a synchronizer of their own with few loads, so the gated outputs fall as soon as ``rst_core_n`` falls and their paths do not run through the reset tree that reaches every register. ``reg_ack`` is gated in the same way by ``reg_rst_n``.
 
 Each side of the handshake is cleared while either domain is in reset. While the core domain is in reset, the ``clk_reg`` side answers an access to a register kept in ``clk_core`` at once. The effect of each reset at the ports is given in *Humenne-L1D Interface*, section *Resets*.
 
@@ -394,26 +490,46 @@ The outline follows from the cell and macro area at the starting utilization *u*
    A = \frac{N_{scan} a_{scan} + N_{other} a_{other} + A_{macro}}{u},
    \qquad W = \sqrt{k A}, \qquad H = W / k
 
-The estimate uses about 30,000 scan flops at 0.3645 um² (``SDFHx1``) and 55,000 other cells at a mean of about 0.10 um² (the kit's small gates and buffers lie between 0.058 and 0.131 um²). The macros take 8 x 16.72 x 84.0 + 8 x 6.08 x 11.2 = 11,780 um².
+The plan estimated about 30,000 scan flops at 0.3645 um² (``SDFHx1``) and 55,000 other cells at a mean of about 0.10 um², with 8 x 16.72 x 84.0 + 8 x 6.08 x 11.2 = 11,780 um² of macros. Synthesis replaces these counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 22 22 22
 
    * - Quantity
-     - Value
-   * - scan flops
-     - 10,935 um²
-   * - other cells
-     - 5,500 um²
-   * - macros
+     - Plan
+     - First synthesis
+     - Current synthesis
+   * - cells
+     - about 85,000
+     - 141,451
+     - 122,006
+   * - registers
+     - about 30,000
+     - 41,631
+     - 40,127
+   * - area, macros included
+     - 28,215 um²
+     - 34,421 um²
+     - 32,150 um²
+   * - macro area
      - 11,780 um²
-   * - total at u = 0.58
+     - about 11,500 um²
+     - about 11,500 um²
+   * - *A* at u = 0.58
      - 48,650 um²
+     - 59,350 um²
+     - 55,430 um²
    * - W x H at k = 2.5
      - 348.7 x 139.5 um, rounded to 350 x 140 um
+     - 385.2 x 154.1 um
+     - 372.3 x 148.9 um
 
-This figure is an estimate. The first synthesis replaces the cell counts and fixes the outline.
+The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The current synthesis differs from the first in that inferred clock gates replaced about 24,000 enable multiplexers.
+
+The cell count is above the plan for two reasons. First, the design has about 40,000 flops instead of 30,000. The replay queue and the held requests of the miss entries store whole requests, and each bank also has a response queue and two 512-bit buffers (refill and victim). Second, synthesis adds about 23,500 inverters, because the kit's flops that have a scan twin have only an inverted output. The bank count cannot be lowered to save area, because four banks need a 48-bit tag word and the tag macro is 46 bits wide.
+
+The die size is set by the floorplan script from the netlist's area. It measures the cells and macros of the netlist, solves the same equation for a die of ratio *k* whose core sits 2.16 um inside its edges, snaps the result to the row and track grid, and grows the die until the feed grid of `IR budget`_ fits. The IR and track budgets below were derived on the plan's 350 x 140 um. A larger die adds tracks across the cut and feed points, so those budgets are checked again on the placed outline.
 
 Timing budgets
 --------------
@@ -474,19 +590,19 @@ The logic of a stage gets (884 - launch - capture) / 1.05. SLVT cells in the kit
      - 7 levels, 300 ps
      - 275 ps
    * - row
-     - data macro, word select, response queue
+     - data macro, word select, response queue or row register
      - 240, 40
      - 575 ps
      - 4 levels, 160 ps
      - 415 ps
    * - execute
-     - row register, word select, atomic unit, result select, merge, data macro write pins
+     - row register, atomic unit, result select, merge, data macro write pins
      - 105, 55
      - 690 ps
      - 780 ps RVT, 515 ps SLVT
      - -90 ps RVT, 175 ps SLVT
    * - hold loop
-     - hold register, operand select, add or compare, result select, hold register
+     - row register, add or compare, result select, row register
      - 105, 40
      - 704 ps
      - 740 ps RVT, 490 ps SLVT
@@ -498,7 +614,7 @@ The logic of a stage gets (884 - launch - capture) / 1.05. SLVT cells in the kit
      - 840 ps RVT (942 ps with the launch)
      - -135 ps RVT
 
-The execute stage and the hold loop do not close in RVT, so their cells may be SLVT, as may the grant loops. The eight atomic units and their merge paths take about 12,000 cells, well inside the SLVT share. Most of a grant loop is wire, which SLVT does not speed up, so the registered grant is its fallback. If the execute stage still misses after synthesis, you can capture the selected 64-bit old word in the row stage, which has the slack to take the word select.
+The execute stage and the hold loop do not close in RVT by these estimates, so their cells may be SLVT, as may the grant loops. The eight atomic units and their merge paths take about 12,000 cells, well inside the SLVT share. Most of a grant loop is wire, which SLVT does not speed up, so the registered grant is its fallback. The row register captures the row with the addressed word in its low half, so the word select sits in the row stage, which has the slack for it. The estimates for the execute stage and the hold loop were made with the word select and an operand select still in them, so they are pessimistic by one or two logic levels.
 
 Port budgets
 ------------
