@@ -139,6 +139,8 @@ Some points were left open by the rules and were fixed in the models as follows.
 * A miss entry is free once its line's last replay has entered. Its write-back stays recorded under its AXI ID until B arrives, and the entry reads out a new dirty victim only after that B, so an ID never has two writes open.
 * A parity error on the tag word read by a refill's tag write is not modeled. The rule for it is open.
 
+The RTL differs from these choices in three places, each on the safe side of the checked rule. A queued operation that must wait again keeps its slot and its age instead of going to the end of the queue. A miss entry stays busy until its write-back's B response, not only until its line's last replay. A parity error on the refill's tag word read is settled in the specification (section *Errors*): the error is counted, the other way is dropped and the refilled way is installed. None of the three is checked by the models, and the testbench's ``review_pipeline`` and ``errors`` runs cover them.
+
 What the models leave out
 -------------------------
 
