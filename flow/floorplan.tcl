@@ -142,7 +142,8 @@ set tag_y [expr {$row_y + $tag_offset}]
 # Banks 2p and 2p+1 share one double slice: the even bank's data macro faces
 # east (MY) from the slice's west edge, the odd bank's faces west (R0) from
 # its east edge, and both tag macros stand back to back in the middle of the
-# channel between, each turned towards its own data macro.
+# channel between, each turned towards its own data macro. Their halos keep
+# them apart, because abutting obstructions of two macros count as too near.
 set slice [expr {$core_width / $bank_count}]
 set macro_places {}
 for {set pair 0} {$pair < $bank_count / 2} {incr pair} {
@@ -153,8 +154,8 @@ for {set pair 0} {$pair < $bank_count / 2} {incr pair} {
   set odd [expr {2 * $pair + 1}]
   lappend macro_places [dict get $data_insts $even] $west $row_y MY
   lappend macro_places [dict get $data_insts $odd] [expr {$east - $data_width}] $row_y R0
-  lappend macro_places [dict get $tag_insts $even] [expr {$middle - $tag_width}] $tag_y R0
-  lappend macro_places [dict get $tag_insts $odd] $middle $tag_y MY
+  lappend macro_places [dict get $tag_insts $even] [expr {$middle - $macro_halo - $tag_width}] $tag_y R0
+  lappend macro_places [dict get $tag_insts $odd] [expr {$middle + $macro_halo}] $tag_y MY
 }
 foreach {inst x y orient} $macro_places {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

@@ -69,7 +69,7 @@ report_loop request_grant -from [get_cells u_core?.*] -to [get_cells {u_core?.* 
 report_loop response_grant -from [get_cells g_bank*.u_bank.u_response_queue.*] \
   -to [get_cells {g_bank*.u_bank.u_response_queue.* u_rsp_xbar.*}]
 report_loop execute -from [get_cells {g_bank*.u_bank.row_register* g_bank*.u_bank.execute_stage_*}]
-report_loop hold -from [get_cells g_bank*.u_bank.hold_register*] -to [get_cells g_bank*.u_bank.hold_register*]
+report_loop hold -from [get_cells g_bank*.u_bank.row_register*] -to [get_cells g_bank*.u_bank.row_register*]
 
 # Group the endpoints near or past the limit by register
 # Bit and generate indices are replaced by *, so that a group names one
