@@ -1,0 +1,489 @@
+# Clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the placement at both corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $slow_libs {
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $flow_dir/place.odb
+read_sdc $func_sdc
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $flow_dir/reports
+
+# Price clock wires on M5
+# The platform prices clock wires at 51 ohm/um, more than any layer that the
+# tree will use, and the tree builder would then buffer it too finely.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+proc microns {value} {
+  return [expr {double($value) / $::units}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::units)}]
+}
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "cts: no cell $name"
+  }
+  return $found
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Cells of the tree
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_pattern ICG*
+
+# Find the centre line and the macro-free stretches along it
+# A trunk buffer needs a site on the line, so every block and its halo is
+# cut out of the core width there.
+set core_x0 [microns [$core xMin]]
+set core_x1 [microns [$core xMax]]
+set line_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+set free [list [list $core_x0 $core_x1]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$line_y < [microns [$box yMin]] - $macro_halo || $line_y > [microns [$box yMax]] + $macro_halo} {
+    continue
+  }
+  set cut_x0 [expr {[microns [$box xMin]] - $macro_halo}]
+  set cut_x1 [expr {[microns [$box xMax]] + $macro_halo}]
+  set pieces {}
+  foreach piece $free {
+    lassign $piece x0 x1
+    if {$cut_x1 <= $x0 || $cut_x0 >= $x1} {
+      lappend pieces $piece
+      continue
+    }
+    if {$cut_x0 > $x0} {
+      lappend pieces [list $x0 $cut_x0]
+    }
+    if {$cut_x1 < $x1} {
+      lappend pieces [list $cut_x1 $x1]
+    }
+  }
+  set free $pieces
+}
+if {![llength $free]} {
+  error "cts: the centre line at y = $line_y has no free site"
+}
+puts "cts: centre line at y = [format %.2f $line_y], free from [join [lmap piece $free {format {%.1f to %.1f} {*}$piece}] {, }]"
+
+# Move a point along the line to the nearest free site
+proc on_free {x} {
+  set inset 1.0
+  set best {}
+  foreach piece $::free {
+    lassign $piece x0 x1
+    set clamped [expr {min(max($x, $x0 + $inset), $x1 - $inset)}]
+    if {$best eq {} || abs($clamped - $x) < abs($best - $x)} {
+      set best $clamped
+    }
+  }
+  return $best
+}
+
+# Make a trunk buffer that drives a new net of its own name
+proc clock_buffer {cell name x y} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_insts $inst
+  return $inst
+}
+
+# Take the macros off the core clock
+# The tree builder would give the SRAMs a tree of their own and clock them
+# well before the flops, so their clock pins are hung on the register tree
+# once it stands.
+set clock_net [$block findNet clk_core]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off clk_core"
+
+set trunk_insts {}
+
+# Sort the sinks into the bank slices
+set slice_width [expr {($core_x1 - $core_x0) / $bank_count}]
+set slice_sinks [dict create]
+for {set slice 0} {$slice < $bank_count} {incr slice} {
+  dict set slice_sinks $slice {}
+}
+foreach iterm [$clock_net getITerms] {
+  lassign [center [$iterm getInst]] x y
+  set slice [expr {min($bank_count - 1, max(0, int(($x - $core_x0) / $slice_width)))}]
+  dict lappend slice_sinks $slice $iterm
+}
+
+# Place one tap for each slice on the line, near its sinks
+set taps {}
+dict for {slice sinks} $slice_sinks {
+  if {![llength $sinks]} {
+    error "cts: bank slice $slice has no clock sink"
+  }
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + [lindex [center [$iterm getInst]] 0]}]
+  }
+  set x [on_free [expr {$sum / [llength $sinks]}]]
+  set inst [clock_buffer $tap_buffer "clk_core_tap_$slice" $x $line_y]
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend taps [list $x [$inst findITerm A]]
+  puts [format "cts: tap %d at x = %6.1f drives %5d sinks" $slice $x [llength $sinks]]
+}
+
+# Join the taps in pairs up to one trunk root
+# Every tap is then the same number of buffers from the port, and each
+# node stands midway between the two it drives, so that the trunk is
+# balanced up to the shift to a free site.
+set level 0
+set nodes $taps
+while {[llength $nodes] > 1} {
+  incr level
+  set next {}
+  for {set index 0} {$index < [llength $nodes]} {incr index 2} {
+    set pair [lrange $nodes $index [expr {$index + 1}]]
+    set sum 0.0
+    foreach node $pair {
+      set sum [expr {$sum + [lindex $node 0]}]
+    }
+    set x [on_free [expr {$sum / [llength $pair]}]]
+    set inst [clock_buffer $trunk_buffer "clk_core_trunk_${level}_[expr {$index / 2}]" $x $line_y]
+    foreach node $pair {
+      [lindex $node 1] connect [[$inst findITerm Y] getNet]
+    }
+    lappend next [list $x [$inst findITerm A]]
+  }
+  set nodes $next
+}
+lassign [lindex $nodes 0] root_x root_input
+
+# Run the feed from the port to the trunk root
+# The feed runs east along the port's height and turns down to the line
+# at the root, with a repeater every feed_span of its length.
+set feed_span 120.0
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {max([microns [$port_box xMax]], $core_x0) + 1.0}]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set length [expr {abs($root_x - $port_x) + abs($port_y - $line_y)}]
+set repeaters [expr {int(ceil($length / $feed_span))}]
+set feed $clock_net
+for {set index 0} {$index < $repeaters} {incr index} {
+  set along [expr {$index * $length / $repeaters}]
+  set x [expr {min($port_x + $along, $root_x)}]
+  set y [expr {$port_y - max(0.0, $along - abs($root_x - $port_x)) * ($port_y > $line_y ? 1 : -1)}]
+  set inst [clock_buffer $trunk_buffer "clk_core_feed_$index" $x $y]
+  [$inst findITerm A] connect $feed
+  set feed [[$inst findITerm Y] getNet]
+}
+$root_input connect $feed
+puts [format "cts: trunk of %d levels, root at x = %.1f, feed of %.1f um with %d repeaters" \
+  $level $root_x $length $repeaters]
+
+# Legalize the trunk and hold it in place
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+}
+
+# Find the nets behind the clock gates, by depth
+set top_nets {}
+for {set slice 0} {$slice < $bank_count} {incr slice} {
+  lappend top_nets "clk_core_tap_$slice"
+}
+lappend top_nets clk_reg
+set gate_levels [list $top_nets]
+set pending $top_nets
+while {[llength $pending]} {
+  set next {}
+  foreach name $pending {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [[$output getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $next]} {
+    lappend gate_levels $next
+  }
+  set pending $next
+}
+
+# Build the trees from the deepest gates up to the taps
+# Each call leaves the trees behind the gates as they stand and counts
+# their delay when it balances its own, so that a gate's clock pin is
+# reached early by as much as its branch takes.
+for {set depth [expr {[llength $gate_levels] - 1}]} {$depth >= 0} {incr depth -1} {
+  set nets [lindex $gate_levels $depth]
+  puts "cts: trees on [llength $nets] nets at depth $depth"
+  clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -max_skew 20
+}
+
+# Find the leaf buffers below each tap
+# Only buffers that no clock gate precedes are taken, since a macro hung
+# behind a gate would stop with that gate's enable.
+set leaf_buffers {}
+set tap_flops [dict create]
+for {set slice 0} {$slice < $bank_count} {incr slice} {
+  set flops {}
+  set pending [list [list [$block findNet "clk_core_tap_$slice"] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    set drives_flop 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match $clock_gate_pattern $master_name]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {$master_name in $tree_buffers} {
+        lappend pending [list [[$inst findITerm Y] getNet] $gated]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend flops "[$inst getName]/[[$iterm getMTerm] getName]"
+        set drives_flop 1
+      }
+    }
+    if {$drives_flop && !$gated} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[lsearch -exact $trunk_insts $driver] < 0} {
+        lappend leaf_buffers $driver
+      }
+    }
+  }
+  dict set tap_flops $slice $flops
+}
+if {![llength $leaf_buffers]} {
+  error "cts: the tree has no ungated leaf buffer to hang the macros on"
+}
+
+# Hang each macro on the register tree
+# Each macro clock pin gets a copy of the leaf buffer nearest to it, driven
+# from that buffer's own input, so that the macro sees the latency of the
+# flops around it.
+set index 0
+foreach iterm $macro_pins {
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] placed pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+  set best {}
+  set best_distance {}
+  foreach leaf $leaf_buffers {
+    lassign [center $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set box [$macro getBBox]
+  set side [expr {$pin_x - [microns [$box xMin]] < [microns [$box xMax]] - $pin_x ? -1 : 1}]
+  set edge [expr {$side < 0 ? [microns [$box xMin]] : [microns [$box xMax]]}]
+  set x [expr {$edge + $side * ($macro_halo + 1.0)}]
+  set name "clk_core_macro_$index"
+  set inst [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$best findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  $inst setLocation [dbu $x] [dbu $pin_y]
+  $inst setPlacementStatus PLACED
+  puts [format "cts: %s/%s on a copy of %s, %.1f um away" [$macro getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Read the latency of a clock pin at SS
+proc slow_latency {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no clk_core arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Measure the depth of the tree below each tap
+set tap_depths [dict create]
+set target 0.0
+dict for {slice flops} $tap_flops {
+  set sum 0.0
+  foreach pin $flops {
+    set sum [expr {$sum + [slow_latency $pin]}]
+  }
+  set mean [expr {$sum / [llength $flops]}]
+  set input [slow_latency "clk_core_tap_$slice/A"]
+  dict set tap_depths $slice [expr {$mean - $input}]
+  set target [expr {max($target, $mean)}]
+  puts [format "cts: tap %d reached at %.1f ps, its flops at %.1f ps on average" $slice $input $mean]
+}
+
+# Delay the early taps
+# The trees below the taps differ in depth, so each tap gets delay buffers
+# at its input until its flops meet the mean of the latest tap's flops.
+set delay_buffer BUFx4_ASAP7_75t_L
+dict for {slice depth} $tap_depths {
+  set wanted [expr {$target - $depth}]
+  set arrival [slow_latency "clk_core_tap_$slice/A"]
+  set added 0
+  set step 20.0
+  while {$wanted - $arrival > $step / 2 + 2.0} {
+    lassign [center [$block findInst "clk_core_tap_$slice"]] x y
+    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "clk_core_tap_$slice/A"] \
+      -location [list [expr {$x - 2.0}] $y] -buffer_name "clk_core_delay_$slice" -net_name "clk_core_delay_$slice"]
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [slow_latency "clk_core_tap_$slice/A"]
+    set step [expr {$arrival - $before}]
+    incr added
+    if {$added > 12} {
+      error "cts: tap $slice still [format %.1f [expr {$wanted - $arrival}]] ps early after $added delay buffers"
+    }
+  }
+  puts [format "cts: tap %d delayed by %d buffers, %.1f ps from its aim" $slice $added [expr {$arrival - $wanted}]]
+}
+
+# Tune each macro to the flop mean
+# A macro clock pin loads its copy more than a leaf buffer's flops do, so
+# each copy tries the nets above its leaf and the sizes of the tree, and
+# keeps the pair that brings the macro nearest the taps' aim.
+for {set index 0} {$index < [llength $macro_pins]} {incr index} {
+  set inst [$block findInst "clk_core_macro_$index"]
+  set iterm [lindex $macro_pins $index]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set input [$inst findITerm A]
+  set candidates {}
+  set net [$input getNet]
+  while {1} {
+    lappend candidates $net
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $trunk_insts $driver] >= 0 || [[$driver getMaster] getName] ni $tree_buffers} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set best {}
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    foreach cell $tree_buffers {
+      $inst swapMaster [master $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([slow_latency $pin_name] - $target)}]
+      if {$best eq {} || $error < [lindex $best 0]} {
+        set best [list $error $net $cell]
+      }
+    }
+  }
+  lassign $best error net cell
+  $input disconnect
+  $input connect $net
+  $inst swapMaster [master $cell]
+  puts [format "cts: %s on %s from %s, %.1f ps from the aim" $pin_name $cell [$net getName] $error]
+}
+estimate_parasitics -placement
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_core_delay_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Time with the tree built
+# The port budgets count from the mean register arrival, which the
+# constraints read only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Report the worst slack of one side at one corner
+proc corner_slack {side corner} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    return "none"
+  }
+  return [format %.1f $worst]
+}
+puts "cts: before repair, setup [corner_slack max slow] ps at SS, hold [corner_slack min fast] ps at FF and [corner_slack min slow] ps at SS"
+
+# Repair setup at SS and hold at FF
+# Hold is repaired with a margin because the extracted sign-off reads
+# the short paths a few ps worse than these placement estimates.
+set hold_margin 10.0
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "cts: after repair, setup [corner_slack max slow] ps at SS, hold [corner_slack min fast] ps at FF and [corner_slack min slow] ps at SS"
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/cts_electrical.txt
+
+# Measure the tree
+set clock_report_file $flow_dir/reports/clock_cts.txt
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+
+# Save the tree
+write_db $flow_dir/cts.odb
+puts "cts: wrote $flow_dir/cts.odb"
