@@ -105,9 +105,11 @@ proc on_free {x} {
   return $best
 }
 
-# Make a trunk buffer that drives a new net of its own name
+# Make a trunk buffer that drives a new net of the given name
+# The buffer takes a suffix, because a netlist reader rejects a cell and a
+# net of one name.
 proc clock_buffer {cell name x y} {
-  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set inst [odb::dbInst_create $::block [master $cell] ${name}_buffer]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
@@ -134,6 +136,47 @@ foreach iterm $macro_pins {
 puts "cts: [llength $macro_pins] macro clock pins taken off clk_core"
 
 set trunk_insts {}
+
+# Move each clock gate to its flops
+# The branch behind a gate starts at the gate, so a gate left far from
+# its flops gets a long wire inside the branch, which the router detoured
+# around the macro row by three times its length. Each gate farther than
+# gate_reach from the middle of its sinks is moved there, and its enable
+# is repaired with the other paths once the tree stands.
+set gate_reach 10.0
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [center $inst] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+    $inst setLocation [dbu $x] [dbu $y]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved to their flops"
 
 # Sort the sinks into the bank slices
 set slice_width [expr {($core_x1 - $core_x0) / $bank_count}]
@@ -326,7 +369,7 @@ foreach iterm $macro_pins {
   set edge [expr {$side < 0 ? [microns [$box xMin]] : [microns [$box xMax]]}]
   set x [expr {$edge + $side * ($macro_halo + 1.0)}]
   set name "clk_core_macro_$index"
-  set inst [odb::dbInst_create $block [$best getMaster] $name]
+  set inst [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect [[$best findITerm A] getNet]
@@ -358,7 +401,7 @@ dict for {slice flops} $tap_flops {
     set sum [expr {$sum + [slow_latency $pin]}]
   }
   set mean [expr {$sum / [llength $flops]}]
-  set input [slow_latency "clk_core_tap_$slice/A"]
+  set input [slow_latency "clk_core_tap_${slice}_buffer/A"]
   dict set tap_depths $slice [expr {$mean - $input}]
   set target [expr {max($target, $mean)}]
   puts [format "cts: tap %d reached at %.1f ps, its flops at %.1f ps on average" $slice $input $mean]
@@ -370,16 +413,16 @@ dict for {slice flops} $tap_flops {
 set delay_buffer BUFx4_ASAP7_75t_L
 dict for {slice depth} $tap_depths {
   set wanted [expr {$target - $depth}]
-  set arrival [slow_latency "clk_core_tap_$slice/A"]
+  set arrival [slow_latency "clk_core_tap_${slice}_buffer/A"]
   set added 0
   set step 20.0
   while {$wanted - $arrival > $step / 2 + 2.0} {
-    lassign [center [$block findInst "clk_core_tap_$slice"]] x y
-    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "clk_core_tap_$slice/A"] \
-      -location [list [expr {$x - 2.0}] $y] -buffer_name "clk_core_delay_$slice" -net_name "clk_core_delay_$slice"]
+    lassign [center [$block findInst "clk_core_tap_${slice}_buffer"]] x y
+    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "clk_core_tap_${slice}_buffer/A"] \
+      -location [list [expr {$x - 2.0}] $y] -buffer_name "clk_core_delay_buffer_$slice" -net_name "clk_core_delay_$slice"]
     estimate_parasitics -placement
     set before $arrival
-    set arrival [slow_latency "clk_core_tap_$slice/A"]
+    set arrival [slow_latency "clk_core_tap_${slice}_buffer/A"]
     set step [expr {$arrival - $before}]
     incr added
     if {$added > 12} {
@@ -394,7 +437,7 @@ dict for {slice depth} $tap_depths {
 # each copy tries the nets above its leaf and the sizes of the tree, and
 # keeps the pair that brings the macro nearest the taps' aim.
 for {set index 0} {$index < [llength $macro_pins]} {incr index} {
-  set inst [$block findInst "clk_core_macro_$index"]
+  set inst [$block findInst "clk_core_macro_${index}_buffer"]
   set iterm [lindex $macro_pins $index]
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set input [$inst findITerm A]
