@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/humenne_l1d.toml
 SIGNOFF_JOBS ?= 4
 FLOW_DIR ?= build/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 LAYOUT_DIR = $(FLOW_DIR)
 
 include tools/tools.mk
@@ -41,6 +42,24 @@ placed-checks: $(FLOW_DIR)/place.odb
 routed-checks: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing,slack --out build/signoff/routed
 
+# Own checks of the final layout
+check-gds: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/final.gds
+
+check-vt: $(FLOW_DIR)/final.gds
+	python3 scripts/check_vt_share.py $(FLOW_DIR)/final.v
+
+# Show the own layout checks failing on planted faults
+check-gds-broken: $(FLOW_DIR)/final.gds
+	@mkdir -p build/faults
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/final.gds --bad build/faults/bad_layers.gds
+	! $(PYTHON_EXE) scripts/check_gds_layers.py build/faults/bad_layers.gds
+
+check-vt-broken: $(FLOW_DIR)/final.gds
+	@mkdir -p build/faults
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLOW_DIR)/final.v > build/faults/all_slvt.v
+	! python3 scripts/check_vt_share.py build/faults/all_slvt.v
+
 # Continuous integration
 ci:
 	$(MAKE) function
@@ -50,18 +69,19 @@ ci:
 	$(MAKE) placed-checks
 	$(MAKE) early
 	$(MAKE) gds
+	$(MAKE) check-gds check-vt
 	$(MAKE) routed-checks
 	$(MAKE) equiv-layout
 
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/humenne_l1d
-	$(MAKE) reset-x scan-shift equiv-layout
+	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt
 
 help:
 	@echo "sources:  function coverage mutants model model-faults reset-x-rtl"
 	@echo "layout:   stack synth floorplan grid place check_floorplan place_images cts route gds"
-	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout"
+	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
