@@ -12,7 +12,6 @@ foreach lib $slow_libs {
 }
 read_db $flow_dir/route.odb
 file mkdir $flow_dir/reports
-set block [ord::get_db_block]
 
 # Fill the rows
 # Only plain filler cells are used: a decap cell placed after routing can
