@@ -10,6 +10,47 @@ synth = "build/synth/humenne_l1d.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+  "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot", "axi_awaddr[0]",
+  "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awlen",
+  "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wstrb",
+]
+reason = "AXI transactions are always one line: two beats of 32 bytes (len 1, size 5, INCR), line-aligned addresses, full strobes and fixed cache and protection attributes"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "core0_req_addr[0]", "core0_req_addr[1]", "core1_req_addr[0]", "core1_req_addr[1]", "core2_req_addr[0]", "core2_req_addr[1]",
+  "core3_req_addr[0]", "core3_req_addr[1]", "core4_req_addr[0]", "core4_req_addr[1]", "core5_req_addr[0]", "core5_req_addr[1]",
+  "core6_req_addr[0]", "core6_req_addr[1]", "core7_req_addr[0]", "core7_req_addr[1]", "reg_addr[0]", "reg_addr[1]",
+  "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+  "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+  "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]",
+]
+reason = "addr[1:0] of a request selects below the 32-bit half that is the smallest access, reg_addr[1:0] addresses bytes of a 32-bit register, and only bit 0 of a register write carries a field"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer in every clock that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.hs_req_q", "u_reg_block.hs_ack_q"]
+reason = "request and acknowledge levels of the four-phase handshake between clk_reg and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.hs_addr_q", "u_reg_block.hs_write_q", "u_reg_block.hs_data_q", "u_reg_block.hs_rdata_q"]
+reason = "held stable from before the request level rises until the acknowledge falls, and taken only on the synchronized level"
+
 [platform]
 lef = [
   "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
@@ -131,3 +172,8 @@ VSS = [
   ["M7", 332.048, 136.680],
   ["M7", 371.792, 136.680],
 ]
+
+# Outline frozen with the RTL: 2.5:1 at 58% starting utilization, grown to the feed-point grid
+[[goal]]
+figure = "die_area_um2"
+max = 58831.6

@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slacks are worst setup slack (WNS), total negative slack (TNS) and worst hold slack at the corners named, from the flow's own analysis unless the row says sign-off. Overflow is global-route overflow; DRC is the router's violation count. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis (synthesis-first.rst)
+     - parent of fcb22f1
+     - synthesis
+     - -117 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 22,640
+   * - synthesis with inferred clock gates (synthesis-first.rst)
+     - parent of fcb22f1
+     - synthesis
+     - -80 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 20,370
+   * - placement, light grid (placement-first.rst)
+     - parent of 6437405
+     - placement
+     - -44.8 (SS)
+     - -542.7
+     - +26.0 (SS)
+     - 0
+     - 
+     - 20,648
+   * - placement, aligned grid (placement-first.rst)
+     - parent of 6437405
+     - placement
+     - +22.2 (SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 20,648
+   * - placement (placement-first.rst)
+     - 6437405
+     - placement
+     - +23.3 (SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 20,038
+   * - routing (routing-first.rst)
+     - 68949ed, tag spacing aside
+     - GDS
+     - -56.0 (SS, extracted)
+     - 
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 
+   * - whole sign-off (signoff-first.rst)
+     - 
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement.
