@@ -529,7 +529,7 @@ The macro area of the synthesis is the Liberty figure, which is about 280 um² b
 
 The cell count is above the plan for two reasons. First, the design has about 40,000 flops instead of 30,000. The replay queue and the held requests of the miss entries store whole requests, and each bank also has a response queue and two 512-bit buffers (refill and victim). Second, synthesis adds about 23,500 inverters, because the kit's flops that have a scan twin have only an inverted output. The bank count cannot be lowered to save area, because four banks need a 48-bit tag word and the tag macro is 46 bits wide.
 
-The die size is set by the floorplan script from the netlist's area. It measures the cells and macros of the netlist, solves the same equation for a die of ratio *k* whose core sits 2.16 um inside its edges, snaps the result to the row and track grid, and grows the die until the feed grid of `IR budget`_ fits. The IR and track budgets below were derived on the plan's 350 x 140 um. A larger die adds tracks across the cut and feed points, so those budgets are checked again on the placed outline.
+The die size is set by the floorplan script from the netlist's area. It measures the cells and macros of the netlist, solves the same equation for a die of ratio *k* whose core sits 2.16 um inside its edges, snaps the result to the row and track grid, and grows the die until the feed grid of `IR budget`_ fits. At RTL freeze the netlist's 20,038 um2 of cells and 11,781 um2 of macros give a 58% outline 377 um wide, and the feed grid grows it to a die of 383.616 x 153.360 um (2.501:1), 58,831 um2, with a starting utilization of 56.3%. That outline is now fixed. The IR and track budgets below were derived on the plan's 350 x 140 um. A larger die adds tracks across the cut and feed points, so those budgets are checked again on the placed outline.
 
 Timing budgets
 --------------

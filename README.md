@@ -27,6 +27,10 @@ The design is **not signed off**. The RTL, testbench, models, constraints and th
 
 All figures come from the commits named in the table. Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block.
 
+## RTL freeze
+
+The RTL is frozen as of commit d3c0c41, the last commit that changes rtl/ The 2.5:1 outline at 58% starting utilization of its synthesized area, grown to the 40 um grid of feed points, is a die of 383.616 x 153.360 um, 58,831 um2; the sign-off configuration holds it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
+
 ## Using the repository
 
 The project needs the installed tools named in tools/README.rst (synthesis, place and route, the simulator and the equivalence checker), OpenROAD, KLayout, Verilator, rumur for the models, and the `signoff` command, which is the project's sign-off. tools/ holds everything that names those tools.
