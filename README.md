@@ -29,7 +29,7 @@ All figures come from the commits named in the table. Timing figures of the layo
 
 ## RTL freeze
 
-The RTL is frozen as of commit d3c0c41, the last commit that changes rtl/ The 2.5:1 outline at 58% starting utilization of its synthesized area, grown to the 40 um grid of feed points, is a die of 383.616 x 153.360 um, 58,831 um2; the sign-off configuration holds it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen as of commit d3c0c41, the last commit that changes rtl/. The 2.5:1 outline at 58% starting utilization of its synthesized area, grown to the 40 um grid of feed points, is a die of 383.616 x 153.360 um, 58,831 um2; the sign-off configuration holds it as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
