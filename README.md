@@ -8,21 +8,21 @@ The picture is the placed design of commit 6437405: eight data macros in facing 
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and the flow through routing and GDS are in place at full size, and the function checks pass. The open items, each with its figure, are in `signoff/pending` and below.
+The design is **not signed off**. The RTL, testbench, models, constraints and the flow through routing and GDS are in place at full size. The first whole sign-off (runs/signoff-first.rst) passed 19 checks; IR drop, one 1.1 ps hold path, 45 slew pins and 40 unbuffered AXI ports are open, and four timing checks were not judged because the timer's session did not finish in its time-out. The open items, each with its figure, are in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Load throughput | at least 7.99 loads per cycle | 8.000 | bench `+test=workload`, commit b389a6c |
 | Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | bench `+test=latency`, commit b389a6c |
 | Bench, coverage, mutants | pass | pass (lines and branches over 90%; 4 survivors, see below) | `make function coverage mutants`, commit b389a6c |
-| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | placed +23.3 ps (commit 6437405); routed and extracted -7.7 ps (commit 11b3eca, flow's own analysis) | runs/placement-first.rst, runs/routing-first.rst |
-| Hold at FF | slack at least 0 | +1.6 ps after routing (commit 11b3eca, flow's own analysis) | runs/routing-first.rst |
+| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | placed +23.3 ps (commit 6437405); sign-off setup +21.5 ps (commit 11b3eca) | runs/placement-first.rst, runs/routing-first.rst |
+| Hold at FF | slack at least 0 | -1.1 ps on one path at sign-off: open (commit 11b3eca) | runs/signoff-first.rst |
 | Port-register skew | within 5% of the period (45.5 ps) | 17.3 ps at SS, 13.5 ps at FF (commit 11b3eca) | runs/routing-first.rst |
 | Router DRC and antennas | none | 0 and 0 (commit 11b3eca; the kit's LEF has no antenna rules) | runs/routing-first.rst |
 | Geometry above M7 or on a reserved M7 track | none | 0 shapes on the 1,998 reserved tracks, none above M7 (commit 11b3eca) | `make check-gds`, runs/routing-first.rst |
 | SLVT share | at most 25% of instances | 15.0% of the routed netlist (commit 11b3eca) | `make check-vt`, runs/routing-first.rst |
 | Outline | 2.5:1 at 58% starting utilization | 383.616 x 153.360 um (2.501:1), 56.3% | runs/placement-first.rst |
-| Static IR drop per rail | at most 3% (21 mV) | open: the layout tool's estimate was 32 mV; the sign-off figure is in runs/signoff-first.rst | runs/signoff-first.rst |
+| Static IR drop per rail | at most 3% (21 mV) | VDD 7.18% (50.3 mV), VSS 9.51% (66.6 mV): open | sign-off ir, commit 11b3eca, runs/signoff-first.rst |
 | Instances | about 85,000 planned | 118,024 synthesized (commit d3c0c41), 164,990 routed, taps aside (commit 11b3eca) | runs/synthesis-first.rst |
 
 All figures come from the commits named in the table. Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block.
