@@ -38,9 +38,11 @@ early: $(FLOW_DIR)/place.odb
 placed-checks: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/place --only placement,macros,grid --out build/signoff/placed
 
-# Router violations, unrouted nets and slack of the routed design
+# Router violations and unrouted nets of the routed design
+# Slack is judged by make signoff, whose timer sessions take about an hour
+# at this size, which does not fit the CI budget.
 routed-checks: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing,slack --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out build/signoff/routed
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds

@@ -37,7 +37,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants, full-size placement held to the floorplan targets, the early constraint check, routing to GDS, the router's and the timer's verdicts, and equivalence of the last netlist |
+| `make ci` | the test command: function checks, coverage and mutants, full-size placement held to the floorplan targets, the early constraint check, routing to GDS, the router's verdict, the GDS layer and SLVT checks, and equivalence of the last netlist |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own checks (outside CI) |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
 | `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
