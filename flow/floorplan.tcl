@@ -32,39 +32,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization
-# The die is aspect_ratio times as wide as it is high and the core sits
-# core_margin inside it, so (r h - 2 m)(h - 2 m) = core area gives h.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Take the frozen outline
+set width $die_width
+set height $die_height
 set margin $core_margin
-set ratio $aspect_ratio
-set height [expr {(($ratio + 1) * $margin + sqrt(pow(($ratio - 1) * $margin, 2) + $ratio * $core_target)) / $ratio}]
-
-# A side fits the feed grid when its outer nodes can lie between
-# feed_inset_min and feed_inset_max inside both edges.
-proc feed_nodes {length} {
-  global feed_pitch feed_inset_min feed_inset_max
-  set steps [expr {int(floor(($length - 2 * $feed_inset_min) / $feed_pitch))}]
-  set inset [expr {($length - $steps * $feed_pitch) / 2.0}]
-  if {$steps < 0 || $inset > $feed_inset_max} {
-    return {}
-  }
-  set nodes {}
-  for {set step 0} {$step <= $steps} {incr step} {
-    lappend nodes [expr {$inset + $step * $feed_pitch}]
-  }
-  return $nodes
-}
-
-# Snap the die to the row and track grid, growing it until the feed grid fits
-set height [expr {ceil($height / $height_step - 1e-9) * $height_step}]
-while {1} {
-  set width [expr {ceil($ratio * $height / $width_step - 1e-9) * $width_step}]
-  if {[llength [feed_nodes $height]] && [llength [feed_nodes $width]]} {
-    break
-  }
-  set height [expr {$height + $height_step}]
-}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$width - $margin}]

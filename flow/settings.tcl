@@ -42,17 +42,30 @@ set rc_script $platform_dir/setRC.tcl
 set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFHQx4* DFFLQ*}
 
+# Allow the hold buffers again
+# The xp pattern above also bars HB1xp67 to HB4xp67, and hold repair then
+# strings plain buffers where one delay cell would do.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Floorplan: outline
+# The die was fixed at RTL freeze: 2.5:1 at 58% of the frozen netlist's
+# cell and macro area, each side rounded to the row and track steps.
 set utilization 0.58
 set aspect_ratio 2.5
+set die_width 378.000
+set die_height 151.200
 set core_margin 2.16
-set width_step 0.432
-set height_step 2.16
 
-# Floorplan: feed point grid on M7
+# Floorplan: feed point grid on M7, one grid a rail
+# Each rail is fed at the nodes of its own grid. The rows lie 15.6 um inside
+# the south and north edges, so that each logic strip has one, and the VSS
+# row sits one M6 strap pitch above the VDD row, so that each contact lands
+# on an M6 strap of its own rail.
 set feed_pitch 40.0
-set feed_inset_min 10.0
-set feed_inset_max 20.0
+set feed_x0 9.0
+set feed_y0 15.6
+set feed_count_x 10
+set feed_count_y 4
 
 # Floorplan: macros
 set bank_count 8
@@ -77,18 +90,21 @@ set row_min_width 14.0
 # Grid: rails and straps (width, spacing between the two nets, pitch)
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7}
-set m6_strap {0.544 0.096 5.0}
-set m6_strap_macro_row {0.544 0.096 10.0}
-set m7_strap_pitch 0.576
+set m6_strap {0.544 5.0}
+set m6_strap_macro_row {0.544 5.0}
+set m6_separation 0.64
+set feed_strap_width 0
+set m7_strap_pitch 0.384
 set m6_m7_cut_pitch 0.078
 set macro_m5_strap {0.12 0.072 1.08}
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 set core_chains 16
 set reg_chain 16
-set scan_en_fanout 32
-set scan_en_buffer BUFx4_ASAP7_75t_R
+set scan_en_fanout 24
+set scan_en_buffer BUFx6f_ASAP7_75t_R
 set report_slack 50
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -42,11 +42,13 @@ proc microns {value} {
 }
 
 # Outline and utilization
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
-set ratio [expr {$die_width / $die_height}]
-verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-  [format "die %.3f x %.3f um, %.3f:1 against %.2f:1" $die_width $die_height $ratio $aspect_ratio]
+set measured_width [microns [$die dx]]
+set measured_height [microns [$die dy]]
+set ratio [expr {$measured_width / $measured_height}]
+verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio &&
+    abs($measured_width - $die_width) < 1e-3 && abs($measured_height - $die_height) < 1e-3}] \
+  [format "die %.3f x %.3f um, %.3f:1, against the frozen %.3f x %.3f um at %.2f:1" \
+    $measured_width $measured_height $ratio $die_width $die_height $aspect_ratio]
 verdict settings [expr {$utilization == 0.58 && $aspect_ratio == 2.5 && $bank_count == 8}] \
   "starting utilization $utilization, aspect $aspect_ratio, $bank_count banks"
 set cell_area 0.0
@@ -417,6 +419,50 @@ while {[llength $frontier]} {
 }
 verdict scan_en_tree [expr {$worst_fanout <= $scan_en_fanout && $tree_sinks >= $scan_flops}] \
   "scan_en reaches $tree_sinks pins with at most $worst_fanout loads a net (limit $scan_en_fanout)"
+
+# Feed rows per strip and rail
+# Each logic strip needs a feed row of each rail, and no die edge may lie
+# more than 20 um from the nearest row or column of feed points.
+set sources_file $flow_dir/power_sources.toml
+if {![file exists $sources_file]} {
+  verdict feed_rows 0 "no feed points at $sources_file"
+} else {
+  set text [read [set handle [open $sources_file]]]
+  close $handle
+  set macro_y0 [microns [$die yMax]]
+  set macro_y1 0.0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $data_macro} {
+      set macro_y0 [expr {min($macro_y0, [microns [[$inst getBBox] yMin]])}]
+      set macro_y1 [expr {max($macro_y1, [microns [[$inst getBBox] yMax]])}]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set start [string first "$net_name = \[" $text]
+    set end [string first "\n\]" $text $start]
+    set xs {}
+    set ys {}
+    if {$start >= 0 && $end >= 0} {
+      foreach {match x y} [regexp -all -inline {\["M7", ([0-9.]+), ([0-9.]+)\]} [string range $text $start $end]] {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      verdict feed_rows_$net_name 0 "no $net_name feed points in $sources_file"
+      continue
+    }
+    set rows [lsort -real -unique $ys]
+    set columns [lsort -real -unique $xs]
+    set south [llength [lmap y $rows {if {$y < $macro_y0} {set y} else continue}]]
+    set north [llength [lmap y $rows {if {$y > $macro_y1} {set y} else continue}]]
+    set edge_gap [expr {max([lindex $rows 0], $measured_height - [lindex $rows end],
+      [lindex $columns 0], $measured_width - [lindex $columns end])}]
+    verdict feed_rows_$net_name [expr {$south >= 1 && $north >= 1 && $edge_gap <= 20.0}] \
+      [format "%d rows at y = %s um, %d in the south strip and %d in the north strip, %d columns, edges at most %.1f um from a feed point" \
+        [llength $rows] [join [lmap y $rows {format %.3f $y}] " "] $south $north [llength $columns] $edge_gap]
+  }
+}
 
 # Verdict
 if {$failures} {

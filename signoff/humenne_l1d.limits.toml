@@ -95,3 +95,8 @@ macro_mw.fakeram_32x46 = 0.8
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 7.99
+
+# Outline frozen with the RTL: 2.5:1 at 58% starting utilization, 378.000 x 151.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 57160

@@ -2,6 +2,11 @@
 include = "signoff/humenne_l1d.limits.toml"
 design = "design.json"
 
+# The audit of the constraints in func at SS traces every one of the 2,834
+# ports on its own, before and after the exceptions, which took 2 s a port
+# at 165,000 instances: about three hours, against one at patience 3.
+patience = 9
+
 [vars]
 layout = "build/flow/final"
 
@@ -86,94 +91,91 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# Feed points on the M7 straps, written by flow/grid.tcl (build/flow/power_sources.toml)
+# Feed points on the M7 straps, one a node of each rail's 40 um grid. Generated: the grid
+# stage writes them, and scripts/power_sources.py copies them here (make sources);
+# make check-sources fails when the two differ.
 [power.sources]
 VDD = [
-  ["M7", 11.856, 16.680],
-  ["M7", 51.600, 16.680],
-  ["M7", 91.920, 16.680],
-  ["M7", 131.664, 16.680],
-  ["M7", 171.984, 16.680],
-  ["M7", 211.728, 16.680],
-  ["M7", 252.048, 16.680],
-  ["M7", 291.792, 16.680],
-  ["M7", 331.536, 16.680],
-  ["M7", 371.856, 16.680],
-  ["M7", 11.856, 56.680],
-  ["M7", 51.600, 56.680],
-  ["M7", 91.920, 56.680],
-  ["M7", 131.664, 56.680],
-  ["M7", 171.984, 56.680],
-  ["M7", 211.728, 56.680],
-  ["M7", 252.048, 56.680],
-  ["M7", 291.792, 56.680],
-  ["M7", 331.536, 56.680],
-  ["M7", 371.856, 56.680],
-  ["M7", 11.856, 96.680],
-  ["M7", 51.600, 96.680],
-  ["M7", 91.920, 96.680],
-  ["M7", 131.664, 96.680],
-  ["M7", 171.984, 96.680],
-  ["M7", 211.728, 96.680],
-  ["M7", 252.048, 96.680],
-  ["M7", 291.792, 96.680],
-  ["M7", 331.536, 96.680],
-  ["M7", 371.856, 96.680],
-  ["M7", 11.856, 136.680],
-  ["M7", 51.600, 136.680],
-  ["M7", 91.920, 136.680],
-  ["M7", 131.664, 136.680],
-  ["M7", 171.984, 136.680],
-  ["M7", 211.728, 136.680],
-  ["M7", 252.048, 136.680],
-  ["M7", 291.792, 136.680],
-  ["M7", 331.536, 136.680],
-  ["M7", 371.856, 136.680],
+  ["M7", 9.168, 15.312],
+  ["M7", 49.104, 15.312],
+  ["M7", 89.040, 15.312],
+  ["M7", 128.976, 15.312],
+  ["M7", 168.912, 15.312],
+  ["M7", 208.848, 15.312],
+  ["M7", 249.168, 15.312],
+  ["M7", 289.104, 15.312],
+  ["M7", 329.040, 15.312],
+  ["M7", 368.976, 15.312],
+  ["M7", 9.168, 55.312],
+  ["M7", 49.104, 55.312],
+  ["M7", 89.040, 55.312],
+  ["M7", 128.976, 55.312],
+  ["M7", 168.912, 55.312],
+  ["M7", 208.848, 55.312],
+  ["M7", 249.168, 55.312],
+  ["M7", 289.104, 55.312],
+  ["M7", 329.040, 55.312],
+  ["M7", 368.976, 55.312],
+  ["M7", 9.168, 95.312],
+  ["M7", 49.104, 95.312],
+  ["M7", 89.040, 95.312],
+  ["M7", 128.976, 95.312],
+  ["M7", 168.912, 95.312],
+  ["M7", 208.848, 95.312],
+  ["M7", 249.168, 95.312],
+  ["M7", 289.104, 95.312],
+  ["M7", 329.040, 95.312],
+  ["M7", 368.976, 95.312],
+  ["M7", 9.168, 135.312],
+  ["M7", 49.104, 135.312],
+  ["M7", 89.040, 135.312],
+  ["M7", 128.976, 135.312],
+  ["M7", 168.912, 135.312],
+  ["M7", 208.848, 135.312],
+  ["M7", 249.168, 135.312],
+  ["M7", 289.104, 135.312],
+  ["M7", 329.040, 135.312],
+  ["M7", 368.976, 135.312],
 ]
 VSS = [
-  ["M7", 11.792, 16.680],
-  ["M7", 51.536, 16.680],
-  ["M7", 91.856, 16.680],
-  ["M7", 131.600, 16.680],
-  ["M7", 171.920, 16.680],
-  ["M7", 211.664, 16.680],
-  ["M7", 251.984, 16.680],
-  ["M7", 291.728, 16.680],
-  ["M7", 332.048, 16.680],
-  ["M7", 371.792, 16.680],
-  ["M7", 11.792, 56.680],
-  ["M7", 51.536, 56.680],
-  ["M7", 91.856, 56.680],
-  ["M7", 131.600, 56.680],
-  ["M7", 171.920, 56.680],
-  ["M7", 211.664, 56.680],
-  ["M7", 251.984, 56.680],
-  ["M7", 291.728, 56.680],
-  ["M7", 332.048, 56.680],
-  ["M7", 371.792, 56.680],
-  ["M7", 11.792, 96.680],
-  ["M7", 51.536, 96.680],
-  ["M7", 91.856, 96.680],
-  ["M7", 131.600, 96.680],
-  ["M7", 171.920, 96.680],
-  ["M7", 211.664, 96.680],
-  ["M7", 251.984, 96.680],
-  ["M7", 291.728, 96.680],
-  ["M7", 332.048, 96.680],
-  ["M7", 371.792, 96.680],
-  ["M7", 11.792, 136.680],
-  ["M7", 51.536, 136.680],
-  ["M7", 91.856, 136.680],
-  ["M7", 131.600, 136.680],
-  ["M7", 171.920, 136.680],
-  ["M7", 211.664, 136.680],
-  ["M7", 251.984, 136.680],
-  ["M7", 291.728, 136.680],
-  ["M7", 332.048, 136.680],
-  ["M7", 371.792, 136.680],
+  ["M7", 9.104, 14.672],
+  ["M7", 49.040, 14.672],
+  ["M7", 88.976, 14.672],
+  ["M7", 128.912, 14.672],
+  ["M7", 168.848, 14.672],
+  ["M7", 209.168, 14.672],
+  ["M7", 249.104, 14.672],
+  ["M7", 289.040, 14.672],
+  ["M7", 328.976, 14.672],
+  ["M7", 368.912, 14.672],
+  ["M7", 9.104, 54.672],
+  ["M7", 49.040, 54.672],
+  ["M7", 88.976, 54.672],
+  ["M7", 128.912, 54.672],
+  ["M7", 168.848, 54.672],
+  ["M7", 209.168, 54.672],
+  ["M7", 249.104, 54.672],
+  ["M7", 289.040, 54.672],
+  ["M7", 328.976, 54.672],
+  ["M7", 368.912, 54.672],
+  ["M7", 9.104, 94.672],
+  ["M7", 49.040, 94.672],
+  ["M7", 88.976, 94.672],
+  ["M7", 128.912, 94.672],
+  ["M7", 168.848, 94.672],
+  ["M7", 209.168, 94.672],
+  ["M7", 249.104, 94.672],
+  ["M7", 289.040, 94.672],
+  ["M7", 328.976, 94.672],
+  ["M7", 368.912, 94.672],
+  ["M7", 9.104, 134.672],
+  ["M7", 49.040, 134.672],
+  ["M7", 88.976, 134.672],
+  ["M7", 128.912, 134.672],
+  ["M7", 168.848, 134.672],
+  ["M7", 209.168, 134.672],
+  ["M7", 249.104, 134.672],
+  ["M7", 289.040, 134.672],
+  ["M7", 328.976, 134.672],
+  ["M7", 368.912, 134.672],
 ]
-
-# Outline frozen with the RTL: 2.5:1 at 58% starting utilization, grown to the feed-point grid
-[[goal]]
-figure = "die_area_um2"
-max = 58831.6
