@@ -7,9 +7,10 @@ CELL_GDS = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22012
 BLACK_BOXES = fakeram*
 RESERVED_TRACKS = $(foreach name,reserved_layer reserved_offset reserved_pitch,$(shell sed -n 's/^set $(name) //p' flow/settings.tcl))
 
-CTS_INPUTS = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
+CTS_INPUTS = $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb flow/route.tcl scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
-FINISH_INPUTS = $(LAYOUT_DIR)/route.odb flow/finish.tcl scripts/merge_gds.py $(CELL_GDS) \
+ECO_INPUTS = $(LAYOUT_DIR)/route.odb flow/eco.tcl scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
+FINISH_INPUTS = $(LAYOUT_DIR)/eco.odb flow/finish.tcl scripts/merge_gds.py $(CELL_GDS) \
   $(LAYOUT_PLATFORM)/KLayout/asap7.lyt $(LAYOUT_SCRIPTS)
 
 # Rewrite a stage's stamp only when the content of an input changes
@@ -22,6 +23,7 @@ $(LAYOUT_DIR)/$(1).sha256: FORCE | $(filter $(LAYOUT_DIR)/%,$(2))
 endef
 $(eval $(call layout_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call layout_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call layout_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call layout_stamp,finish,$(FINISH_INPUTS)))
 
 # Run a layout stage script on the layout folder
@@ -30,7 +32,7 @@ define layout_stage
 	@echo "$(notdir $(1)) on $(LAYOUT_DIR), log in $(2)"
 	@FLOW_DIR=$(LAYOUT_DIR) /usr/bin/time -f "$(notdir $(1)): %e s, %M kB" -o $(2).time $(PNR) $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); echo "$(notdir $(1)) failed"; exit 1; }
-	@grep -E '^(cts|route|finish|clock_report): ' $(2) || true
+	@grep -E '^(cts|route|eco|finish|clock_report): ' $(2) || true
 	@cat $(2).time
 endef
 
@@ -45,6 +47,22 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha256
 	@rm -f $@
 	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/route.log)
 	@test -s $@
+
+# Repair on the extracted routes and route the changes
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha256
+	@rm -f $@ $(LAYOUT_DIR)/eco_failed.odb
+	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+	@test -s $@
+
+# Show the repair stage failing on a detailed route cut short
+ECO_FAULT_DIR = build/faults/eco
+eco-broken: $(LAYOUT_DIR)/route.odb
+	@mkdir -p $(ECO_FAULT_DIR)
+	@rm -f $(ECO_FAULT_DIR)/eco.odb $(ECO_FAULT_DIR)/eco_failed.odb
+	cp $(LAYOUT_DIR)/route.odb $(ECO_FAULT_DIR)/route.odb
+	! FLOW_DIR=$(ECO_FAULT_DIR) ROUTE_SECONDS=1 $(PNR) flow/eco.tcl > $(ECO_FAULT_DIR)/eco.log 2>&1
+	grep -E '^eco: (routing is not clean|detailed routing failed)' $(ECO_FAULT_DIR)/eco.log
+	test -s $(ECO_FAULT_DIR)/eco_failed.odb && test ! -e $(ECO_FAULT_DIR)/eco.odb
 
 # Fill, final checks and the merged GDS
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.sha256
@@ -67,6 +85,7 @@ clock-report: $(LAYOUT_DIR)/cts.odb
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-.PHONY: cts route gds clock-report FORCE
+.PHONY: cts route eco eco-broken gds clock-report FORCE

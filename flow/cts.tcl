@@ -18,6 +18,7 @@ read_db $flow_dir/place.odb
 read_sdc $func_sdc
 source $rc_script
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $flow_dir/reports
 
@@ -52,6 +53,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_pattern ICG*
+
+# Aim the leaves at 70 ps of slew
+# The libraries' own aim of 37.5 ps gave a leaf buffer for every ten
+# registers, mostly BUFx12f, and a fifth of the block's power.
+set clock_leaf_slew 70
 
 # Find the centre line and the macro-free stretches along it
 # A trunk buffer needs a site on the line, so every block and its halo is
@@ -301,7 +307,7 @@ while {[llength $pending]} {
 for {set depth [expr {[llength $gate_levels] - 1}]} {$depth >= 0} {incr depth -1} {
   set nets [lindex $gate_levels $depth]
   puts "cts: trees on [llength $nets] nets at depth $depth"
-  clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -max_skew 20
+  clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -max_skew 20 -max_slew $clock_leaf_slew
 }
 
 # Find the leaf buffers below each tap
@@ -478,6 +484,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Order the chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Time with the tree built
 # The port budgets count from the mean register arrival, which the

@@ -10,7 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 file mkdir $flow_dir/reports
 
 # Fill the rows

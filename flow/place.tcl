@@ -20,6 +20,43 @@ file mkdir $flow_dir/reports
 # Swap the flops for their scan twins
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Buffer every data port that meets logic directly
+# A port that reaches gates rather than one buffer or the registers of its
+# interface gets a buffer of its own, so that the load and drive at the
+# edge do not depend on the logic behind it. Clocks, tied outputs and the
+# scan ports, which the stitch wires later, are left.
+set block [ord::get_db_block]
+set port_buffer_count 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {$net eq "NULL" || [string match clk_* $name] || [string match scan_* $name]} {
+    continue
+  }
+  set buffered 0
+  set tied 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      incr tied
+    } elseif {[string match {[SD][DF]F*} $master_name] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {D QN}} {
+      continue
+    } elseif {[string match BUF* $master_name] && [llength [$net getITerms]] == 1} {
+      incr buffered
+    } else {
+      incr others
+    }
+  }
+  if {$tied || $buffered || !$others} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffer_count
+}
+puts "place: $port_buffer_count ports buffered"
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 

@@ -20,6 +20,7 @@ read_sdc $func_sdc
 source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $flow_dir/reports
 set block [ord::get_db_block]

@@ -67,33 +67,37 @@ if {$all_scan != [llength $core_flops] + [llength $reg_flops]} {
   error "scan_stitch: $all_scan scan flops, but [llength $core_flops] in clk_core and [llength $reg_flops] in clk_reg"
 }
 
-# Cut the core flops into bands of equal count, one a chain
-# Each chain runs east along one half of its band and back west along the
-# other, so that both of its ends lie near its pins on the west edge. The
-# bands go to the chains in the order of their pins from south to north.
-set by_y [lmap item [lsort -integer -index 0 [lmap inst $core_flops {list [lindex [center $inst] 1] $inst}]] {lindex $item 1}]
+# Give each bank slice two chains
+# A chain that crosses slices hops between clock branches, and each such
+# hop needs hold buffers. The flops of a slice are cut at their median
+# height into a south and a north chain, each ordered along 4 um columns
+# here and again by clock leaf once the tree stands.
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set slice_width [expr {double([$core dx]) / $bank_count}]
+set slices {}
+foreach inst $core_flops {
+  lassign [center $inst] x y
+  set slice [expr {min($bank_count - 1, max(0, int(($x - $core_x0) / $slice_width)))}]
+  dict lappend slices $slice [list $y $inst]
+}
+if {$core_chains != 2 * $bank_count} {
+  error "scan_stitch: $core_chains core chains, but two a slice need [expr {2 * $bank_count}]"
+}
 set chain_order {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chain_order [list [port_y "scan_in\[$chain\]"] $chain]
 }
 set chain_order [lmap item [lsort -integer -index 0 $chain_order] {lindex $item 1}]
 set chains {}
-set count [llength $by_y]
-for {set band 0} {$band < $core_chains} {incr band} {
-  set first [expr {$band * $count / $core_chains}]
-  set last [expr {($band + 1) * $count / $core_chains - 1}]
-  set members [lrange $by_y $first $last]
-  set half [expr {[llength $members] / 2}]
-  set chain [lindex $chain_order $band]
-  set lower [lrange $members 0 [expr {$half - 1}]]
-  set upper [lrange $members $half end]
-  set lower_y [lindex [center [lindex $members 0]] 1]
-  set upper_y [lindex [center [lindex $members end]] 1]
-  if {abs([port_y "scan_in\[$chain\]"] - $lower_y) <= abs([port_y "scan_in\[$chain\]"] - $upper_y)} {
-    dict set chains $chain [concat [snake $lower 1] [snake $upper 0]]
-  } else {
-    dict set chains $chain [concat [snake $upper 1] [snake $lower 0]]
+for {set slice 0} {$slice < $bank_count} {incr slice} {
+  if {![dict exists $slices $slice]} {
+    error "scan_stitch: slice $slice has no scan flops"
   }
+  set members [lmap item [lsort -integer -index 0 [dict get $slices $slice]] {lindex $item 1}]
+  set half [expr {[llength $members] / 2}]
+  dict set chains [lindex $chain_order [expr {2 * $slice}]] [snake [lrange $members 0 [expr {$half - 1}]] 1]
+  dict set chains [lindex $chain_order [expr {2 * $slice + 1}]] [snake [lrange $members $half end] 1]
 }
 
 # The register clock has one chain of its own
@@ -106,7 +110,11 @@ dict for {chain flops} $chains {
     error "scan_stitch: chain $chain has no flops"
   }
   set previous [port_net "scan_in\[$chain\]"]
+  set index 0
   foreach inst $flops {
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_index $index
+    incr index
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]

@@ -1,0 +1,416 @@
+# Repair after routing
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the routes at both corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $slow_libs {
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+file mkdir $flow_dir/reports
+set block [ord::get_db_block]
+set rules_file $platform_dir/rcx_patterns.rules
+set report_lines {}
+
+# Print a result and keep it for the report
+proc note {text} {
+  puts "eco: $text"
+  lappend ::report_lines $text
+}
+
+# Write the report, the failed database, and stop
+proc give_up {text} {
+  note $text
+  write_db $::flow_dir/eco_failed.odb
+  note "wrote $::flow_dir/eco_failed.odb"
+  write_report
+  exit 1
+}
+
+proc write_report {} {
+  set file [open $::flow_dir/reports/eco.txt w]
+  puts $file [join $::report_lines \n]
+  close $file
+}
+
+# Sum up one side of timing at one corner
+proc corner_slack {side corner} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    return "none"
+  }
+  return [format %.1f $worst]
+}
+
+proc corner_tns {side corner} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [format %.1f $total]
+}
+
+proc timing_figures {} {
+  return [list [corner_slack max slow] [corner_tns max slow] [corner_slack min fast] [corner_tns min fast]]
+}
+
+# Count the pins over their slew limit
+# The timer gives no slew to a net under case analysis, and the sign-off
+# does, so the scan enable's case is lifted while slews are counted or
+# repaired. The value must match the one in the functional constraints.
+set scan_enable [get_ports scan_en]
+proc slew_violators {file_name} {
+  unset_case_analysis $::scan_enable
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file_name
+  set file [open $file_name]
+  set count [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $file_name
+  set_case_analysis 0 $::scan_enable
+  return $count
+}
+
+# Record each instance's cell and place, and each net's pins
+proc placement_record {} {
+  set record [dict create]
+  foreach inst [$::block getInsts] {
+    dict set record [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $record
+}
+
+proc connection_record {} {
+  set record [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set record [$net getName] [lsort $pins]
+  }
+  return $record
+}
+
+# Compare cells by outline and pin shapes
+# A swap of threshold voltage keeps every pin in place, so the wires of
+# such a cell stay valid, unlike those of a cell that changed its size.
+set footprints [dict create]
+proc footprint {master_name} {
+  if {![dict exists $::footprints $master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    dict set ::footprints $master_name $shapes
+  }
+  return [dict get $::footprints $master_name]
+}
+
+# Count instances added, removed and resized between two records
+proc count_changes {before after} {
+  set added [dict create]
+  set removed [dict create]
+  set resized [dict create]
+  dict for {name place} $after {
+    set master [lindex $place 0]
+    if {![dict exists $before $name]} {
+      dict incr added $master
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      dict incr resized "[lindex [dict get $before $name] 0] to $master"
+    }
+  }
+  dict for {name place} $before {
+    if {![dict exists $after $name]} {
+      dict incr removed [lindex $place 0]
+    }
+  }
+  return [list $added $removed $resized]
+}
+
+proc total {counts} {
+  set sum 0
+  foreach count [dict values $counts] {
+    incr sum $count
+  }
+  return $sum
+}
+
+proc kinds {counts} {
+  if {![dict size $counts]} {
+    return "none"
+  }
+  set pairs [lsort -integer -decreasing -index 1 [lmap key [dict keys $counts] {list $key [dict get $counts $key]}]]
+  return [join [lmap pair $pairs {format "%s %d" {*}$pair}] ", "]
+}
+
+proc note_step {step before after} {
+  lassign [count_changes $before $after] added removed resized
+  note "$step: [total $added] added, [total $removed] removed, [total $resized] resized"
+  if {[dict size $added]} {
+    note "$step: added [kinds $added]"
+  }
+  if {[dict size $removed]} {
+    note "$step: removed [kinds $removed]"
+  }
+  if {[dict size $resized]} {
+    note "$step: resized [kinds $resized]"
+  }
+}
+
+# Time the extracted routes
+extract_parasitics -for_timing -ext_model_file $rules_file
+set figures_before [timing_figures]
+set slew_before [slew_violators $flow_dir/reports/eco_electrical_before.txt]
+note "before: setup [lindex $figures_before 0] ps (TNS [lindex $figures_before 1]) at SS,\
+hold [lindex $figures_before 2] ps (TNS [lindex $figures_before 3]) at FF, $slew_before electrical violations"
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/eco_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/eco_hold_before.txt
+
+# Record the layout ahead of the edits
+set placed_before [placement_record]
+set connections_before [connection_record]
+note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
+
+# Repair on the extracted routes
+# The sign-off, which times one corner a session on its own extraction,
+# read the worst scan path 2.7 ps below this flow (-1.1 against +1.6 ps),
+# so the hold margin covers that gap with 2 ps to spare. The hold
+# uncertainty of 8 ps that the sign-off asks for is already in the
+# constraints.
+set hold_margin 5.0
+global_route -start_incremental
+
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+set placed_design [placement_record]
+note_step "repair_design" $placed_before $placed_design
+
+repair_timing -setup
+set placed_setup [placement_record]
+note_step "setup repair" $placed_design $placed_setup
+
+repair_timing -hold -hold_margin $hold_margin
+set placed_hold [placement_record]
+note_step "hold repair" $placed_setup $placed_hold
+
+# Legalize only new and changed cells
+# Each cell that the repairs left in its place is locked, so that the
+# legalizer moves no neighbour and its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [dict get $placed_hold $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement} message]} {
+  give_up "placement is illegal after the repairs: $message"
+}
+set placed_after [placement_record]
+note_step "all repairs" $placed_before $placed_after
+note "after: [dict size $placed_after] instances"
+
+# Find the nets whose pins changed or moved
+set touched [dict create]
+set connections_after [connection_record]
+dict for {name pins} $connections_after {
+  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set moved 0
+set reshaped 0
+dict for {name place} $placed_after {
+  if {![dict exists $placed_before $name]} {
+    continue
+  }
+  set old [dict get $placed_before $name]
+  if {[lrange $old 1 end] eq [lrange $place 1 end]
+      && [footprint [lindex $old 0]] eq [footprint [lindex $place 0]]} {
+    continue
+  }
+  if {[lrange $old 1 end] eq [lrange $place 1 end]} {
+    incr reshaped
+  } else {
+    incr moved
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+note "$moved kept instances moved, $reshaped changed to a cell with other pin shapes"
+
+# Take the wires off those nets
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+note "[dict size $touched] nets touched, $destroyed of them lost their wires"
+
+# Route the touched nets globally
+if {[catch {global_route -end_incremental} message]} {
+  give_up "global routing failed: $message"
+}
+
+# Count the signal nets left without wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted [unrouted_nets]
+set new_nets 0
+foreach name $unrouted {
+  if {![dict exists $connections_before $name]} {
+    incr new_nets
+  }
+}
+note "[llength $unrouted] nets to route in detail: $new_nets new, [expr {[llength $unrouted] - $new_nets}] rerouted"
+
+# Route in detail
+# The router can stop on pins that it finds no access to, on nets that
+# the edits did not touch. Their wires are taken off and the route run
+# again, a few times at most.
+set route_seconds 3600
+if {[info exists ::env(ROUTE_SECONDS)]} {
+  set route_seconds $::env(ROUTE_SECONDS)
+}
+set drc_file_name $flow_dir/reports/eco_drc.rpt
+file delete $drc_file_name $flow_dir/reports/eco_check_drc.rpt
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $drc_file_name -bottom_routing_layer M2 -top_routing_layer M7 \
+      -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
+  } message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == $attempts} {
+    give_up "detailed routing failed: $message"
+  }
+  set blocked {}
+  foreach {match pin_name} [regexp -all -inline {([^\s,;:()]+/[^\s,;:()]+)} $message] {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [$iterm getNet]
+    }
+  }
+  if {![llength $blocked]} {
+    give_up "detailed routing stopped without naming a pin: $message"
+  }
+  foreach net [lsort -unique $blocked] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "detailed routing stopped on pins without access, [llength [lsort -unique $blocked]] more nets taken off"
+}
+
+# Count what is left
+# The whole layout is checked once more, so that a fault outside the areas
+# that the router opened again is counted too.
+set violations 0
+if {[file exists $drc_file_name]} {
+  set drc_file [open $drc_file_name]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+  close $drc_file
+}
+drt::check_drc -output_file $flow_dir/reports/eco_check_drc.rpt
+set drc_file [open $flow_dir/reports/eco_check_drc.rpt]
+set checked [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.txt]
+set unrouted [llength [unrouted_nets]]
+note "$violations routing violations, $checked in the whole check, $antennas antenna violations, $unrouted nets without wires"
+report_wire_length -summary
+
+# Save the routes
+if {$violations || $checked || $antennas || $unrouted} {
+  give_up "routing is not clean"
+}
+write_db $flow_dir/eco.odb
+note "wrote $flow_dir/eco.odb"
+
+# Time the extracted routes again
+extract_parasitics -for_timing -ext_model_file $rules_file
+set figures_after [timing_figures]
+set slew_after [slew_violators $flow_dir/reports/eco_electrical.txt]
+note "after: setup [lindex $figures_after 0] ps (TNS [lindex $figures_after 1]) at SS,\
+hold [lindex $figures_after 2] ps (TNS [lindex $figures_after 3]) at FF, $slew_after electrical violations"
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/eco_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $flow_dir/reports/eco_hold.txt
+
+# Tabulate before and after
+set table [list [format "%-24s %10s %10s" figure before after]]
+foreach label {"setup WNS at SS (ps)" "setup TNS at SS (ps)" "hold WNS at FF (ps)" "hold TNS at FF (ps)"} \
+        old $figures_before new $figures_after {
+  lappend table [format "%-24s %10s %10s" $label $old $new]
+}
+lappend table [format "%-24s %10s %10s" "electrical violations" $slew_before $slew_after]
+lappend table [format "%-24s %10s %10s" "instances" [dict size $placed_before] [dict size $placed_after]]
+foreach line $table {
+  note $line
+}
+write_report
+
+# Measure the routed tree
+set clock_report_file $flow_dir/reports/clock_eco.txt
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]

@@ -1,0 +1,139 @@
+# Scan chain order by clock leaf
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+# Collect the chains that the stitch recorded
+set members {}
+foreach inst [$block getInsts] {
+  set chain_property [odb::dbIntProperty_find $inst scan_chain]
+  if {$chain_property eq "NULL"} {
+    continue
+  }
+  set index [[odb::dbIntProperty_find $inst scan_index] getValue]
+  dict lappend members [$chain_property getValue] [list $index $inst]
+}
+if {![dict size $members]} {
+  error "scan_order: no chain was recorded by the stitch"
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order points along columns, up one column and down the next
+proc column_order {items column_width} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set column [expr {$x / $column_width}]
+    lappend keyed [list $column [expr {$column % 2 == 0 ? $y : -$y}] $item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Find the net that feeds a chain's scan_out buffer
+# Repair may have put buffers or inverter pairs behind the last flop, and
+# they stay behind the new last flop.
+proc tail_input {chain} {
+  set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match {[BIH][UNB]*} [[$driver getMaster] getName]]} {
+      error "scan_order: scan_out\[$chain\] is not driven through buffers or inverters"
+    }
+    set input [$driver findITerm A]
+    set source [$input getNet]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        return $input
+      }
+    }
+    set net $source
+  }
+}
+
+# Order each core chain by leaf, and along columns within a leaf
+# Flops on one leaf net share their clock edge, so a hop between them needs
+# no hold padding. The leaves follow their buffers' places in 10 um columns.
+set column_width [expr {round(10.0 * $units)}]
+set flop_column [expr {round(4.0 * $units)}]
+set rewired 0
+set hops_across 0
+dict for {chain entries} $members {
+  if {$chain >= $core_chains} {
+    continue
+  }
+  set entries [lsort -integer -index 0 $entries]
+  set old_first [lindex $entries 0 1]
+  set head_net [[$old_first findITerm SI] getNet]
+  set tail [tail_input $chain]
+  set leaves {}
+  foreach entry $entries {
+    set inst [lindex $entry 1]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$clock_net getName] $inst
+  }
+  set leaf_points {}
+  dict for {leaf flops} $leaves {
+    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    lappend leaf_points [concat [inst_center $driver] [list $leaf]]
+  }
+  set order {}
+  foreach point [column_order $leaf_points $column_width] {
+    set points [lmap inst [dict get $leaves [lindex $point 2]] {concat [inst_center $inst] [list $inst]}]
+    foreach item [column_order $points $flop_column] {
+      lappend order [lindex $item 2]
+    }
+  }
+  set previous $head_net
+  set previous_leaf {}
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    if {[$input getNet] ne $previous} {
+      $input disconnect
+      $input connect $previous
+      incr rewired
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_leaf ne {} && $leaf ne $previous_leaf} {
+      incr hops_across
+    }
+    set previous_leaf $leaf
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  puts [format "scan_order: chain %2d has %5d flops on %4d leaves" $chain [llength $order] [dict size $leaves]]
+}
+puts "scan_order: $rewired scan inputs rewired, $hops_across hops between leaves"
+
+# Remove the buffers that now drive nothing
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "scan_order: $removed buffers without loads removed"
