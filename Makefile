@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 SIGNOFF_CONFIG := signoff/humenne_l1d.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 5
 FLOW_DIR ?= build/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 LAYOUT_DIR = $(FLOW_DIR)
@@ -12,6 +12,7 @@ include tools/tools.mk
 include tests/tests.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include model/model.mk
 
 # Reduced stack
@@ -38,11 +39,32 @@ early: $(FLOW_DIR)/place.odb
 placed-checks: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/place --only placement,macros,grid --out build/signoff/placed
 
-# Router violations and unrouted nets of the routed design
-# Slack is judged by make signoff, whose timer sessions take about an hour
-# at this size, which does not fit the CI budget.
+# Router violations, unrouted nets and slack of the routed design
 routed-checks: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing,slack --out build/signoff/routed
+
+# Feed points of the sign-off configuration
+# The grid stage writes them, and the configuration must hold the same.
+sources: $(FLOW_DIR)/grid.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/power_sources.toml $(SIGNOFF_CONFIG) --write
+
+check-sources: $(FLOW_DIR)/grid.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/power_sources.toml $(SIGNOFF_CONFIG)
+
+check-sources-broken: $(FLOW_DIR)/grid.odb
+	@mkdir -p build/faults
+	sed '0,/\["M7", [0-9.]*, /s//["M7", 1.000, /' $(SIGNOFF_CONFIG) > build/faults/moved_source.toml
+	! python3 scripts/power_sources.py $(FLOW_DIR)/power_sources.toml build/faults/moved_source.toml
+
+# Static IR drop of the placed design with the grid's feed points
+# Cell powers come from the last whole sign-off's power table, scaled to
+# its total, since the placed design has no clock tree yet.
+GRID_IR_POWER ?= runs/power/cell_power.tsv
+grid-ir: $(FLOW_DIR)/place.odb
+	@mkdir -p build/grid_ir/place
+	@GRID_IR_DB=$(FLOW_DIR)/place.odb GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_SOURCES=$(FLOW_DIR)/power_sources.toml \
+	  GRID_IR_OUT=build/grid_ir/place $(PNR) scripts/grid_ir.tcl > build/grid_ir/place/log 2>&1; \
+	  status=$$?; grep '^grid_ir' build/grid_ir/place/log; exit $$status
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds
@@ -62,12 +84,29 @@ check-vt-broken: $(FLOW_DIR)/final.gds
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLOW_DIR)/final.v > build/faults/all_slvt.v
 	! python3 scripts/check_vt_share.py build/faults/all_slvt.v
 
+# IR drop per rail from the results of the whole sign-off
+IR_RESULTS = build/signoff/humenne_l1d/ir
+IR_REPORT = $(PYTHON_EXE) scripts/ir_report.py --def $(LAYOUT_DIR)/final.def --config $(SIGNOFF_CONFIG) --limit-pct 3
+ir-report:
+	$(IR_REPORT) --results $(IR_RESULTS) --out build/ir_report
+
+# Show the IR report failing on a voltage file cut mid-line and on a missing rail
+ir-report-broken:
+	@rm -rf build/faults/ir && mkdir -p build/faults/ir/cut build/faults/ir/missing
+	ln -s $(abspath $(IR_RESULTS))/VDD.voltage.csv $(abspath $(IR_RESULTS))/VDD.current.csv build/faults/ir/missing/
+	ln -s $(abspath $(IR_RESULTS))/VDD.voltage.csv $(abspath $(IR_RESULTS))/VDD.current.csv $(abspath $(IR_RESULTS))/VSS.current.csv build/faults/ir/cut/
+	head -c -10 $(IR_RESULTS)/VSS.voltage.csv > build/faults/ir/cut/VSS.voltage.csv
+	$(IR_REPORT) --results build/faults/ir/cut --out build/faults/ir/cut_report; test $$? -eq 2
+	$(IR_REPORT) --results build/faults/ir/missing --out build/faults/ir/missing_report; test $$? -eq 2
+
+.PHONY: ir-report ir-report-broken
+
 # Continuous integration
 ci:
 	$(MAKE) function
 	$(MAKE) coverage
 	$(MAKE) mutants
-	$(MAKE) place check_floorplan
+	$(MAKE) place check_floorplan check-sources
 	$(MAKE) placed-checks
 	$(MAKE) early
 	$(MAKE) gds
@@ -78,7 +117,7 @@ ci:
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/humenne_l1d
-	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt
+	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report
 
 help:
 	@echo "sources:  function coverage mutants model model-faults reset-x-rtl"
@@ -86,4 +125,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
