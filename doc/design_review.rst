@@ -2,7 +2,7 @@
 Humenne-L1D Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes, and rows S1 to S10 from a review of the first routed layout and its whole sign-off. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,56 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - Each reset reaches the other domain through a synchronizer that asserts asynchronously, so a pulse of any length is seen there. The minimum length of both resets is 20 ns, four ``clk_reg`` periods, which covers the release of every synchronizer and the handshake clear.
      - ``+test=reset_min``
+   * - S1
+     - On the 378.0 x 151.2 um die, a feed grid with a node at the centre puts all three of its rows (35.6, 75.6 and 115.6 um) over the macro row, so the cells of the north strip sit 33 um from a row and the node near bank 3's tag macro feeds 39% more area than the others.
+     - high
+     - Each rail's grid phase is a floorplan setting. The nominal rows lie at 15.6, 55.6, 95.6 and 135.6 um, one in each logic strip, the outer columns at 9 and 369 um, so no die edge is more than 20 um from a feed point.
+     - the floorplan check (feed rows per strip and rail), the placed-design IR analysis of each candidate, the sign-off's ir
+   * - S2
+     - A field of contacts across the vertical M7 tracks at each node spans 10 or 11 reserved tracks and 3 or 4 straps of the other rail, which a package cannot build.
+     - high
+     - One point a node per rail on one M7 strap of that rail, exactly as the sign-off's sources list them. The spreading is done in the block's own metal.
+     - the sources check (``make check-sources``), the integration notes
+   * - S3
+     - The feed row ran between the VDD and VSS M6 straps of a pair, so a contact sat 0.3 to 0.6 um off its own strap and its current ran along one 0.032 um M7 track first.
+     - high
+     - Each rail has its own feed rows, 0.64 um apart, on the centre of an M6 strap of its own, with V6 cuts along the whole crossing.
+     - the grid stage refuses a row more than 0.3 um from an own strap, the IR report per rail
+   * - S4
+     - With about half of the measured drop local to the contact, the mesh alone would still exceed 21 mV, and at the plan's 95 mW the old grid would give 30 and 39 mV.
+     - high
+     - The specification derives the budget per rail from the measured power. The M6 straps over the macro row were doubled to a 5 um pitch and the M7 straps taken to one pair in two free-track periods, and the clock tree and hold padding were cut to lower the power. The miss stays listed until the limit is met.
+     - the placed-design IR analysis of each candidate, the sign-off's power and ir, power by group in ``runs/``
+   * - S5
+     - The stock don't-use list bars the hold buffers, and chains snaked across the whole die, so a hop could join bank 0 to bank 3 across clock branches. Repair grew the level from 118,024 to 164,990 instances and still left -1.1 ps of hold.
+     - high
+     - Each bank slice has two chains, which are ordered by clock leaf once the tree stands, and HB1xp67 to HB4xp67 are allowed.
+     - hold buffer and instance counts in ``runs/``, the sign-off's hold at FF in both modes, the scan shift simulation
+   * - S6
+     - The die of 383.616 x 153.360 um started at 56.3%, because an older rule placed the outer feed nodes 10 to 20 um inside the edges.
+     - medium
+     - The die is fixed at 378.000 x 151.200 um, 58.0% of the core, and the feed grid follows it.
+     - the floorplan check (outline), the sign-off's goal on the die area
+   * - S7
+     - The constraint checks of the functional mode at SS ran out of time and were listed as faults of the sign-off command, although its patience setting scales every time-out.
+     - medium
+     - The audit traces each of the 2,834 ports on its own, about 2 s a port at 165,000 instances, so patience is 9 and the four rows are gone.
+     - a whole sign-off that judges sdc, exceptions, constrained and clocks
+   * - S8
+     - Slack had left CI, so a landing with negative slack passed.
+     - medium
+     - The sign-off's slack check runs in CI on the routed layout again.
+     - ``make ci``
+   * - S9
+     - Nothing repaired the routed database: the flow's extracted setup was -7.7 ps at SS, hold -1.1 ps at FF by the sign-off, and 45 pins over the slew limit.
+     - medium
+     - A scripted repair stage on the routed database, with extracted parasitics, before the GDS. It lifts the scan enable's case analysis while it repairs slew, because the timer leaves a constant net's slew out.
+     - the stage's own before and after figures, the sign-off's slack and electrical checks
+   * - S10
+     - The constraints source a helper of the sign-off installation, so they do not stand alone at hand-off.
+     - low
+     - The hand-off writes both modes' constraints from the final database with every value resolved and checks them on the routed netlist with its parasitics.
+     - ``make handoff``
 
 Testbench runs
 ==============
@@ -122,3 +172,35 @@ The covers above name these runs of the top-level testbench.
      - both resets at their minimum length, alone and together, from a random state and in each cycle of a register access, and case C4
    * - ``+test=errors``
      - AXI read and write errors and tag parity injection
+
+Mutant survivors
+================
+
+The sign-off's mutant check leaves four mutants of its draw that no run catches. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on the copy with monitors bound into it, which count the state that the mutant changes and test the reason given below. Every output of the top was also recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 40 30
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+     - How it was shown
+   * - 8
+     - Bank 5: the clock pin of the clock gate of refill slot 0 is inverted, so the slot's beat registers load at the falling edge inside the arrival cycle instead of at the rising edge that ends it.
+     - The beat, its entry, number and error, and the gate's enable all come from rising-edge registers (the AXI manager's R buffer and the refill buffer's own control), so both edges load the same value. A slot that receives a beat is never written to the data macro in that cycle, so the half cycle of early data reaches only the macro's address pins, while the macro is not enabled. On silicon the change halves the time of the path into the slot, which is a matter for static timing, not for simulation.
+     - Over the twelve runs on the copy, 2,427 beats entered the slot. No beat input changed between the falling edge and the next rising edge, and no slot was written to the macro in its arrival cycle. The outputs match the frozen RTL's in every cycle of every run.
+   * - 10
+     - Bank 2: ``slot_valid[0]`` is inverted where a push into replay slot 1 sets ``slot_older[0][1]``. A push takes the lowest free slot, so slot 0 is always valid then, and slot 0 is never recorded as older than slot 1.
+     - Two queued operations of one line share their set, their marking and every other term of eligibility, and both picks take the lowest slot, so slot 0 still issues first. Slot 1's registered eligibility is ready one cycle sooner once slot 0 has left, so its replay can issue a cycle earlier, or once more into a set that has just become busy, where it waits again. At the ports a response of bank 2 moves by a cycle, and one core's responses to different words can swap, which *Humenne-L1D Interface*, section *Ordering*, leaves free.
+     - Slot 1 was eligible beside an older slot 0 of its line in 191 cycles of the twelve runs, and it never issued or left the queue while slot 0 waited. The outputs match the frozen RTL's in eight runs. In ``core_reset`` the AW of one write-back of bank 2 becomes valid a cycle later, while ``axi_awready`` is low, so its handshake keeps its cycle. In ``errors`` the first difference is at cycle 5,681, where core 4's store to bank 2 and its load from bank 6 answer in swapped order, and the two random runs part in the same way at cycles 10,016 and 17,902. Every response and the final memory image pass the reference model in all runs.
+   * - 27
+     - Bank 3: ``readout_row`` resets to 2 instead of 0.
+     - ``readout_row`` is read only while ``readout_active`` is high. ``readout_active`` rises only at ``readout_start``, which loads ``readout_row`` with 0 at the same edge, and the reset clears it.
+     - Bank 3 read out 1,779 victims over the twelve runs, and the outputs match the frozen RTL's in every cycle of every run.
+   * - 93
+     - Bank 2: ``wb_valid`` stays high after the fourth row of a write-back.
+     - The AXI manager takes a row only from the bank at the head of its W order queue, because ``wb_ready`` is the registered one-hot of that head. A bank joins the queue only at its next AW handshake, which comes after the fill and after the AW acceptance that raises ``wb_valid`` anyway.
+     - Over 1,832 write-backs of bank 2, ``wb_valid`` was high outside the stream state in 147,820 cycles and ``wb_ready`` never was. The outputs match the frozen RTL's in every cycle of every run.
+
+The equivalence checker was also run on each copy against the synthesized netlist of the frozen RTL, from the reset, with registers free. The same job proves the frozen RTL equal to that netlist in under two minutes. It gave no answer for mutants 10, 27 and 93 within budgets of 15 and 30 minutes. For mutant 27 it found no relation between the registers, which is expected, because the proof needs an invariant over ``readout_active`` and not a pairing of registers. For mutant 8 it reported one difference, at bit 1 of a data macro's address, which carries the refill beat number while the macro is idle. Its witness was incomplete, and the difference is of the idle-pin kind that the sign-off sets aside in its own analysis. The monitors and the output comparison cover only the twelve runs, so beyond them the reasons above rest on reading the RTL.

@@ -499,37 +499,39 @@ The plan estimated about 30,000 scan flops at 0.3645 um² (``SDFHx1``) and 55,00
    * - Quantity
      - Plan
      - First synthesis
-     - Current synthesis
+     - RTL freeze
    * - cells
      - about 85,000
      - 141,451
-     - 122,006
+     - 118,024 (corrected planned size)
    * - registers
      - about 30,000
      - 41,631
-     - 40,127
+     - 39,097
    * - area, macros included
      - 28,215 um²
      - 34,421 um²
-     - 32,150 um²
+     - 31,819 um² by the cells' outlines
    * - macro area
      - 11,780 um²
      - about 11,500 um²
-     - about 11,500 um²
+     - 11,781 um²
    * - *A* at u = 0.58
      - 48,650 um²
      - 59,350 um²
-     - 55,430 um²
+     - 54,860 um²
    * - W x H at k = 2.5
      - 348.7 x 139.5 um, rounded to 350 x 140 um
      - 385.2 x 154.1 um
-     - 372.3 x 148.9 um
+     - 378.000 x 151.200 um die
 
-The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The current synthesis differs from the first in that inferred clock gates replaced about 24,000 enable multiplexers.
+The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The netlist of the RTL freeze differs from the first synthesis in that inferred clock gates replaced about 24,000 enable multiplexers.
 
 The cell count is above the plan for two reasons. First, the design has about 40,000 flops instead of 30,000. The replay queue and the held requests of the miss entries store whole requests, and each bank also has a response queue and two 512-bit buffers (refill and victim). Second, synthesis adds about 23,500 inverters, because the kit's flops that have a scan twin have only an inverted output. The bank count cannot be lowered to save area, because four banks need a 48-bit tag word and the tag macro is 46 bits wide.
 
-The die size is set by the floorplan script from the netlist's area. It measures the cells and macros of the netlist, solves the same equation for a die of ratio *k* whose core sits 2.16 um inside its edges, snaps the result to the row and track grid, and grows the die until the feed grid of `IR budget`_ fits. At RTL freeze the netlist's 20,038 um2 of cells and 11,781 um2 of macros give a 58% outline 377 um wide, and the feed grid grows it to a die of 383.616 x 153.360 um (2.501:1), 58,831 um2, with a starting utilization of 56.3%. That outline is now fixed. The IR and track budgets below were derived on the plan's 350 x 140 um. A larger die adds tracks across the cut and feed points, so those budgets are checked again on the placed outline.
+Of the inverters, 13,799 sit right behind a flop's QN, and 17,400 of the pins that they drive are D pins of flops. These are the hold multiplexers of enabled registers that have no clock gate, which need the stored value itself at D. Synthesis builds them from AO32 and AO221 cells on the true value. Two synthesis trials tried to absorb the inversions. Letting registers hold their complement gave 120,439 cells, and clock gates from 4 bits upwards in place of 16 gave 122,259 cells with 4,875 gates. Neither took inverters out, so the netlist of the freeze stands, and its 118,024 cells are the corrected planned size of the level. Inverting multiplexers (AOI22 on the complement of the data) would absorb the hold inversion, and they remain open as a mapping change.
+
+The outline was fixed at RTL freeze and is a floorplan setting. The netlist's 20,038 um² of cells and 11,781 um² of macros at 58% give a core of 54,886 um² and, with the core 2.16 um inside the die and each side rounded to the row and track steps, a die of 378.000 x 151.200 um (57,153.6 um², 2.5:1). The floorplan script takes this outline as it stands and reports the utilization of the netlist that it is given. The feed grid follows the die (see `IR budget`_), and the sign-off holds the die area as a goal.
 
 Timing budgets
 --------------
@@ -651,47 +653,73 @@ IR budget
 
 The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so the whole limit belongs to this level.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The first whole sign-off measured 160.4 mW on the testbench's workload, not the 95 mW of the plan. The macros take 86.5 mW of it (the Liberty's 52.1 mW and the 34.4 mW that the sign-off adds), the clock tree 31.1 mW, the flops 17.7 mW, the clock gates 4.5 mW and the rest of the logic 20.6 mW (``scripts/power_groups.py`` on that run's power table). Each rail carries 229 mA.
 
-   * - Load
-     - Power
-   * - 8 data macros at 3.5 mW
-     - 28.0 mW
-   * - 8 tag macros at 0.8 mW
-     - 6.4 mW
-   * - logic, estimate until the workload activity replaces it
-     - about 60 mW
-   * - total
-     - about 95 mW, 136 mA per rail
+Each rail is fed at every node of its own 40 um grid, one point a node on one of its M7 straps. The columns lie at x = 9 to 369 um and the nominal rows at y = 15.6, 55.6, 95.6 and 135.6 um, so each logic strip has a row and no die edge lies more than 20 um from a feed point. The VDD row is the centre of a VDD M6 strap next to the nominal row, and the VSS row the centre of the VSS strap 0.64 um below it. Each rail thus has 40 points, at about 5.7 mA each.
 
-Each rail is fed at every node of a 40 um grid whose outer nodes lie 10 to 20 um inside the die edges. On 350 x 140 um that places 9 columns (x = 15 to 335 um) and 4 rows (y = 10, 50, 90, 130 um), 36 feed points per rail at about 3.8 mA each. A feed point is one point on the rail's nearest M7 strap.
+An M7 wire wider than 0.032 um needs 0.072 um of spacing, and the deck wants each V6 as wide as its M7, so every M7 strap is a single 0.032 um track at 12.5 ohm/um. The top's tracks (x = 0.016 + 0.192 *k* um) leave two free tracks in every 0.192 um, and the grid takes one VDD and one VSS strap in every second period (0.384 um). M6 straps are 0.544 um wide in VSS and VDD pairs every 5 um, over the macro row too. M5 straps are 0.12 um wide in pairs every 2.7 um, and over each macro 1.08 um apart.
 
-An M7 wire wider than 0.032 um needs 0.072 um of spacing, and the deck wants each V6 as wide as its M7, so every M7 strap is a single 0.032 um track at 12.5 ohm/um. The top's tracks (x = 0.016 + 0.192 *k* um) leave one VDD and one VSS strap in every 0.192 um. The current of a feed point must leave its strap within about a micron. With the rail's M6 straps every *s* um across it and about 8.2 ohm a V6 cut, the drop there is about
-
-.. math::
-
-   \Delta V_{feed} \approx \frac{I_{feed}}{2} \sqrt{r_{M7} R_{V6} s}
-
-which is 9.6 mV at s = 0.25 um and 19 mV at s = 1 um. The grid therefore has a dense M6 and M5 patch a few um wide across each feed point and a sparse M6 grid between.
+The drop splits into a local part, from the contact through V6 into its M6 strap and down to the nearest cells, and a mesh part between feed points. The placed-design IR analysis (``make grid-ir``: the router's own solver, the sign-off's feed points, and each cell type's mean power from the first sign-off, scaled to its total) gives the local part as the drop at the pins nearest a feed point, and the mesh part as the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
-   * - Part of the drop
+   * - Part of the drop at 160.4 mW
+     - VDD
+     - VSS
      - Allowance
-   * - feed point into its M6 patch
-     - 10 mV
-   * - M7 and M6 mesh between feed points
-     - 5 mV
-   * - M5 down to the M1 rails, vias included
-     - 6 mV
-   * - total per rail
+   * - local, least drop of any pin (mean within 1 um of a feed point)
+     - 9.0 mV (13.6 mV)
+     - 8.9 mV (13.9 mV)
+     - 8 mV
+   * - mesh, to the worst pin (bank 4's and bank 3's tag macros)
+     - 25.3 mV
+     - 25.5 mV
+     - 13 mV
+   * - total
+     - 34.3 mV
+     - 34.4 mV
      - 21 mV
 
-The center banks are the weak spot. The feed rows at y = 50 and 90 um lie over the macro row (y = 28 to 112 um), where M6 must stay sparse, so their patches are kept short. The sign-off IR analysis on each routed layout decides.
+The worst pins are the tag macros of the centre banks. Each draws about 3.9 mW in 6 x 11 um, in a channel of dense logic between two data macros and between the feed rows at 55 and 95 um. Grid candidates were judged with the same analysis on one placement, at the power of the first sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid
+     - Worst drop
+     - Taken
+   * - rows between the pair (first layout), M6 every 10 um over the macro row, M7 pairs every 0.576 um
+     - 59.2 mV
+     - no
+   * - each rail on its own strap
+     - 57.1 mV
+     - yes
+   * - and M6 every 5 um over the macro row
+     - 38.3 mV
+     - yes
+   * - and rows moved to 19.7 um
+     - 38.0 mV
+     - no, 0.3 mV for a row at the 20 um edge limit
+   * - and M7 pairs every 0.384 um
+     - 34.4 mV
+     - yes
+   * - and M5 pairs every 1.35 um
+     - 33.6 mV
+     - no, 0.8 mV for twice the M5 power tracks
+   * - and M6 every 2.5 um in the strips
+     - 33.7 mV
+     - no, 0.7 mV
+   * - and M6 every 2.5 um everywhere
+     - 28.3 mV
+     - no, 47% of the M6 tracks over the macro row
+   * - and M7 pairs in every period
+     - 29.9 mV
+     - no, no M7 left for signals
+
+Even the densest candidate misses the limit at the measured power. Both parts scale with the current, so the limit needs the power below about 100 mW with this grid, or a denser M6 over the macro row, which the crossing nets cannot spare (see `Track budget`_). The layouts after the first cut the clock tree's leaf buffers and the hold padding. The sign-off's power and ir on each routed layout decide, and the miss stays listed with its figure until the limit is met.
 
 Track budget
 ------------
@@ -738,4 +766,6 @@ The crossing nets of the die run east to west, so the critical cut is a vertical
    * - total
      - about 2,450, 73% of the tracks
 
-The AXI count holds only if the victim rows and the AR and AW lines of banks 0 to 3 are merged west of the cut, so that one victim bus and one request bus cross it. Without that merge about 1,050 AXI nets cross, and the total reaches 92%. Keep the M6 grid sparse over the macro row, and judge every floorplan at global route.
+The AXI count holds only if the victim rows and the AR and AW lines of banks 0 to 3 are merged west of the cut, so that one victim bus and one request bus cross it. Without that merge about 1,050 AXI nets cross, and the total reaches 92%.
+
+The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M6 straps every 5 um covers 1.184 um in 5, about 24% of the M6 tracks over the macro row, which leaves about 1,000 of the 1,312 there. The first layout had the pairs 10 um apart over the macro row. The IR budget needs the 5 um pitch (see `IR budget`_), and global routing of the placed design on the 378 x 151.2 um die shows M6 at 46% and no overflow on any layer with it. A 2.5 um pitch would take 47% of the M6 tracks over the macro row, which the crossing nets cannot spare. Every floorplan and grid is judged at global route.

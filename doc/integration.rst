@@ -1,0 +1,349 @@
+==============================
+Humenne-L1D Integration Notes
+==============================
+
+Humenne-L1D is delivered as the flat hard macro ``humenne_l1d`` on ASAP7 with M8 and M9 removed. It contains the eight banks with their sixteen SRAM macros, the crossbars, the AXI4 manager and the register block, with its own power grid on M1 to M7 and scan chains stitched in the layout. This guide gives what you need to place the block in a chip and connect it. The ports and their protocols are described in *Humenne-L1D Interface*, and the budgets that these notes repeat are derived in *Humenne-L1D Specification*.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Value
+   * - Die
+     - 378.000 x 151.200 um (57,153.6 um²), lower-left corner at the origin
+   * - Orientation
+     - R0 as delivered, with the long side east to west
+   * - Layers used
+     - M1 to M7, nothing above M7
+   * - Supplies
+     - ``VDD`` and ``VSS``, 0.7 V nominal, one voltage domain
+
+The views, checks and feed points hold for R0 only, and no other orientation has been checked. A mirror about the vertical axis (MY or R180) would move the reserved tracks off the top's M7 grid, and MX would swap the north and south edges and move every feed point.
+
+Pins
+====
+
+The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 20 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - north
+     - core 0, 1, 2, 3
+     - 4 x 254
+     - M5 (1,016)
+     - x = 4.044 to 90.444, 98.508 to 184.908, 193.068 to 279.468, 287.532 to 373.932
+   * - south
+     - core 4, 5, 6, 7
+     - 4 x 254
+     - M5 (1,016)
+     - the same x spans as cores 0 to 3
+   * - east
+     - AXI4
+     - 688
+     - M4 (394), M6 (294)
+     - y = 4.044 to 32.400 and 120.720 to 139.024
+   * - west
+     - register port (75), clocks (2), resets (2), scan (35)
+     - 114
+     - M4 (67), M6 (47)
+     - y = 4.044 to 5.292, 32.364 to 32.400, 120.720 to 124.812 and 142.764 to 147.088
+
+Every pin is a single rectangle that touches its edge, 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The order of the pins within a span is that of the pin placer, so take each position from the abstract. The clock, reset and scan enable pins sit on the west edge at these heights (pin centres).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - Layer
+     - y (um)
+   * - ``clk_core``
+     - M4
+     - 32.364
+   * - ``clk_reg``
+     - M6
+     - 121.616
+   * - ``rst_core_n``
+     - M4
+     - 123.468
+   * - ``rst_reg_n``
+     - M6
+     - 122.384
+   * - ``scan_en``
+     - M4
+     - 121.452
+
+Routing over the block
+======================
+
+Every third M7 track belongs to the top level. These reserved tracks lie at x = 0.016 + 0.192 *k* um from the lower-left corner (*k* = 0 to 1,968, 1,969 tracks), run vertically over the whole height of the block, and carry nothing of this block. You place the block so that its x = 0.016 um falls on one of your reserved M7 tracks, which then repeat every 0.192 um across it.
+
+Over the block you may route only on these tracks, as straight vertical M7 wires, 0.032 um wide, that cross the block without a via. The abstract obstructs M1 to M6 over the whole block, so no via may drop from a reserved track inside the outline, and it obstructs M7 everywhere except a 0.096 um opening centred on each reserved track. The two free tracks between reserved ones carry the block's own signals and its single-track VDD and VSS straps. The stack has no layer above M7, so the block has no other routing over it.
+
+Power
+=====
+
+Feed points
+-----------
+
+Each rail is fed at 40 points, 10 columns by 4 rows, on the nodes of its own 40 um grid. A point lies where the rail's M7 strap nearest to the nominal column (x = 9 + 40 *i* um) crosses the rail's M6 strap nearest to the nominal row (y = 15.6 + 40 *j* um, and 0.64 um lower for VSS). The sign-off configuration lists every combination of the following coordinates, all on M7, and the layout writes the same list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 65 25
+
+   * - Rail
+     - Columns x (um)
+     - Rows y (um)
+   * - ``VDD``
+     - 9.168, 49.104, 89.040, 128.976, 168.912, 208.848, 249.168, 289.104, 329.040, 368.976
+     - 15.312, 55.312, 95.312, 135.312
+   * - ``VSS``
+     - 9.104, 49.040, 88.976, 128.912, 168.848, 209.168, 249.104, 289.040, 328.976, 368.912
+     - 14.672, 54.672, 94.672, 134.672
+
+The package must contact each rail at exactly these points on M7, one point a node, each on the 0.032 um strap at its x. A contact must not spread across neighbouring tracks, because the track beside a strap is either a reserved track or a strap of the other rail. The block spreads the current in its own M6 and M5 mesh. The layout marks every M7 strap as a pin of its rail (972 for VDD and 973 for VSS), and the abstract shows them so, but only the listed points are fed in the sign-off, and a supply contact elsewhere is not covered by its IR analysis.
+
+IR drop
+-------
+
+The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so it takes the whole 3%, and the sign-off measures the drop from the feed points above. In a hierarchy the drops of the levels add, so the limit is split between the levels and whatever the package and the top spend up to the feed points is taken from the block's share. The block does not yet meet the limit even with the whole 3%, and the miss stays listed as an open item. The latest measured figures are listed in the read-me *Humenne-L1D*, section *Status*, and in the sign-off run records under ``runs/``. The budget and the grid candidates are given in *Humenne-L1D Specification*, section *IR budget*.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 14 14 14
+
+   * - Clock
+     - Period
+     - Corner
+     - Mean
+     - Min
+     - Max
+     - Skew
+   * - ``clk_core``
+     - 909 ps (1.1 GHz)
+     - SS
+     - 429.4 ps
+     - 408.2 ps
+     - 467.2 ps
+     - 59.0 ps
+   * - ``clk_core``
+     -
+     - FF
+     - 277.4 ps
+     - 258.0 ps
+     - 320.4 ps
+     - 62.4 ps
+   * - ``clk_reg``
+     - 5 ns (200 MHz)
+     - SS
+     - 67.6 ps
+     - 67.2 ps
+     - 68.1 ps
+     - 1.0 ps
+   * - ``clk_reg``
+     -
+     - FF
+     - 38.8 ps
+     - 38.1 ps
+     - 39.4 ps
+     - 1.3 ps
+
+The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout. The clock pins of the SRAM macros lie 13.0 ps below to 1.0 ps above the flop mean at either corner. The two clocks are asynchronous, and every crossing between them is handled inside the block.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 429.4 ps at SS and 277.4 ps at FF for ``clk_core``. The port registers of ``clk_core`` lie within 32.6 ps of the mean at SS and 40.9 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and those of ``clk_reg`` within 0.7 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released through synchronizers inside the block. You must hold each of them low for at least 20 ns, and both clocks must run while a reset is asserted. After ``rst_core_n`` rises, ``coreN_req_ready`` is first high after the 34th rising edge of ``clk_core``, counting the first edge that samples the reset high as edge 0, because each bank clears its tag macro first. Each reset can be asserted alone, with the effects below (*Humenne-L1D Interface*, section *Resets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Part
+     - ``rst_core_n`` alone
+     - ``rst_reg_n`` alone
+   * - core ports, cache and AXI4
+     - ready and every valid low, requests and AXI transactions in flight dropped, every line invalidated and dirty data lost
+     - untouched, traffic continues
+   * - registers kept in ``clk_core``
+     - reset, a running flush abandoned
+     - kept, a running flush continues
+   * - registers kept in ``clk_reg``
+     - kept, ``STATUS.CORE_IN_RESET`` set, accesses to ``clk_core`` registers answered at once with 0
+     - reset, ``reg_ack`` low, the configuration sent to the core domain again afterwards
+
+Because transactions in flight are dropped, you must reset the cores and the AXI subordinate together with ``rst_core_n``.
+
+Port budgets
+============
+
+The outside share is what your logic may spend at a port. For an input it runs from your launching register to the pin, and for an output from the pin to your capturing register, setup included. The inside share is the period less the setup uncertainty and the outside share. Minimum delays are 0 on both sides, so the block meets hold for a path of zero delay outside it. ``scan_en`` is timed against both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Ports
+     - Mode
+     - Outside
+     - Inside the block
+   * - core request and response
+     - ``func``
+     - 360 ps
+     - 524 ps
+   * - AXI4
+     - ``func``
+     - 500 ps
+     - 384 ps
+   * - register port
+     - ``func``
+     - 2,250 ps
+     - 2,600 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - ``func``
+     - 363.6 ps (40%)
+     - 520.4 ps
+   * - ``scan_in[16]``, ``scan_out[16]``, ``scan_en``
+     - ``func``
+     - 2,000 ps (40%)
+     - 2,850 ps
+   * - every port
+     - ``shift``
+     - 4,000 ps (40%)
+     - 5,975 ps in ``clk_core``, 5,850 ps in ``clk_reg``
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R``, and every output is loaded with 3 fF, or 5 fF on AXI4. The resets are bounded to 900 ps from the pin regardless of clock latency and have no hold check. The clock uncertainty is 25 ps for setup on ``clk_core``, 150 ps on ``clk_reg`` and 8 ps for hold on both.
+
+Scan
+====
+
+The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. Chains 0 to 15 are clocked by ``clk_core``, two in each bank slice, and chain 16 by ``clk_reg``. Every flop except the four synchronizer flops that are kept plain is on a chain (39,083 scan flops). In shift both clocks run at 10 ns with ``scan_en`` high, and no chain mixes the clocks. In function mode ``scan_en`` must be held low. The chain numbers follow the order of the ``scan_in`` pins along the west edge, so the pair of each slice is listed below with its south half first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Slice
+     - South chain
+     - North chain
+     - Flops
+   * - bank 0
+     - 9
+     - 8
+     - 2,717 and 2,717
+   * - bank 1
+     - 7
+     - 6
+     - 2,568 and 2,568
+   * - bank 2
+     - 5
+     - 4
+     - 2,899 and 2,900
+   * - bank 3
+     - 3
+     - 2
+     - 1,242 and 1,243
+   * - bank 4
+     - 1
+     - 15
+     - 2,241 and 2,241
+   * - bank 5
+     - 14
+     - 13
+     - 2,290 and 2,291
+   * - bank 6
+     - 12
+     - 11
+     - 2,756 and 2,757
+   * - bank 7
+     - 10
+     - 0
+     - 2,803 and 2,803
+   * - ``clk_reg``
+     - 16
+     -
+     - 47
+
+The longest chain has 2,900 flops, so a load or unload takes 29.0 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On this layout every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 12 and 14) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+
+Hand-off views
+==============
+
+``make gds`` builds the layout from the RTL through synthesis, placement, routing and the final repair to ``build/flow/final.gds``. ``make handoff`` writes every view below into ``build/handoff/`` from that layout and checks it, and each view is also a make target of its own. ``make signoff`` rebuilds everything from a clean checkout to the GDS, runs the whole sign-off into ``build/signoff/humenne_l1d`` and then the project's own checks. It does not write the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File in ``build/handoff/``
+     - Contents
+     - Check
+   * - ``humenne_l1d.gds``
+     - the merged layout, with the SRAM macros as black boxes that hold only their LEF pins, because the kit ships no layout for them
+     - nothing above M7, the reserved tracks open 0.096 um wide
+   * - ``humenne_l1d.lef``
+     - the abstract, with pins, supply straps, M1 to M6 obstructed and M7 open on the reserved tracks
+     - size, pins, edges, obstructions and openings against the layout
+   * - ``humenne_l1d.v``
+     - the netlist without fill, tap and decap cells
+     - equivalence with the RTL
+   * - ``humenne_l1d_pg.v``
+     - the netlist with every cell and the supply connections
+     -
+   * - ``humenne_l1d_ss.lib``, ``humenne_l1d_ff.lib``
+     - the timing models of ``func`` at SS and FF
+     - port slacks and untimed ports against the block
+   * - ``humenne_l1d_ss.spef``, ``humenne_l1d_ff.spef``
+     - the parasitics of each corner
+     -
+   * - ``humenne_l1d_func.sdc``, ``humenne_l1d_shift.sdc``
+     - the constraints of each mode with every value resolved, each port delay from a register near the clock mean
+     - slack at SS and FF against the source constraints
+
+To rebuild one view, give its path as the target, for example ``make build/handoff/humenne_l1d_ss.lib``. ``make handoff-broken`` shows the checks of the abstract, the models and the constraints failing on planted faults.
+
+Estimates
+=========
+
+The SRAM macros have a typical Liberty view only. The constraints derate their delays by 10% each way, and the SS and FF views of the block use the same typical macro data, so every slack on a path that starts or ends at a macro is an estimate. Every port path starts or ends at a flop, so the port arcs of the timing models do not depend on the macros. Power and IR drop use the macros' Liberty power plus the 3.5 mW per data macro and 0.8 mW per tag macro that the specification adds (34.4 mW for the sixteen macros), so both are estimates too.
+
+What was run
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run on this layout
+     - Result
+   * - layout flow to GDS with the repair on the routed database
+     - 0 routing and 0 antenna violations, setup -5.2 ps at SS, hold +9.8 ps at FF and no electrical violation, by the flow's own analysis
+   * - floorplan check
+     - pass, outline, pin edges and layers, core order, 17 chains and feed rows
+   * - feed points against the sign-off configuration
+     - pass, 80 points
+   * - GDS layer check
+     - pass, nothing above M7 and no shape on the 1,969 reserved tracks
+   * - scan shift simulation
+     - every chain shifted with the lengths and polarities above. The recorded run of the test failed only because its netlist trace did not follow chains 10 and 13 through the ``CKINVDCx`` inverters at their inputs, and it has not been repeated with the trace extended.
+   * - equivalence of the final netlist, whole sign-off
+     - not finished when these notes were written
+
+The hand-off views of this layout have not been written or checked. The views now in ``build/handoff/`` come from an earlier layout with a die of 383.616 x 153.360 um, so you must run ``make handoff`` before using them. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.

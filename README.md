@@ -62,5 +62,5 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- Four mutants survive the bench. Three change no port behaviour that a zero-delay simulation can see (an inverted clock on a refill slot's gate, a reset value that is always overwritten, a valid flag that the AXI manager never samples). The fourth only moves one replay by a cycle, which the specification does not fix.
+- Four mutants survive the bench. Three change no port behaviour that a zero-delay simulation can see (an inverted clock on a refill slot's gate, a reset value that is always overwritten, a valid flag that the AXI manager never samples). The fourth only moves one replay by a cycle, which the specification does not fix. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each and how it was shown.
 - The instance count is well above the planned 85,000 (see runs/synthesis-first.rst), and the whole sign-off needs most of the machine's memory at this size.
