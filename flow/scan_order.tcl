@@ -33,30 +33,24 @@ proc column_order {items column_width} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Find the net that feeds a chain's scan_out buffer
-# Repair may have put buffers or inverter pairs behind the last flop, and
-# they stay behind the new last flop.
+# Find the input of the cell that drives a chain's scan_out port
+# Repair may have put buffers or inverter pairs between the last flop and
+# the port that also serve functional loads of that flop, so only the cell
+# at the port, which drives nothing else, is moved to the new last flop.
 proc tail_input {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
-  while {1} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      error "scan_order: scan_out\[$chain\] also drives [[$iterm getInst] getName]"
     }
-    if {$driver eq {} || ![string match {[BIH][UNB]*} [[$driver getMaster] getName]]} {
-      error "scan_order: scan_out\[$chain\] is not driven through buffers or inverters"
-    }
-    set input [$driver findITerm A]
-    set source [$input getNet]
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        return $input
-      }
-    }
-    set net $source
   }
+  if {$driver eq {} || ![string match {[BH][UB]*} [[$driver getMaster] getName]]} {
+    error "scan_order: scan_out\[$chain\] is not driven by a buffer of its own"
+  }
+  return [$driver findITerm A]
 }
 
 # Order each core chain by leaf, and along columns within a leaf

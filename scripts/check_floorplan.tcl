@@ -306,7 +306,7 @@ foreach clock {clk_core clk_reg} {
 # A chain may pass repair buffers and inverter pairs between two flops, so
 # each step searches the buffer tree behind a net for the next SI pin.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]
 }
 proc next_in_chain {net chain} {
   set nets [list $net]

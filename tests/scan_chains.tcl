@@ -54,7 +54,7 @@ proc is_buffer {master} {
 }
 
 proc is_inverter {master} {
-  return [regexp {^INV} $master]
+  return [regexp {^(INV|CKINVDC)} $master]
 }
 
 # Follow a net through buffers and inverters to the scan inputs and ports it reaches
