@@ -89,3 +89,14 @@ eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 
 .PHONY: cts route eco eco-broken gds clock-report FORCE
+
+# Draw the final layout
+ROUTE_IMAGE_LEFS = $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_32x46.lef)
+route_images: $(LAYOUT_DIR)/final.gds
+	@IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$(LAYOUT_DIR)/routed_layout.png IMAGE_LEFS="$(ROUTE_IMAGE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
+	@grep '^layout_image' $(LAYOUT_DIR)/routed_image.log
+
+.PHONY: route_images

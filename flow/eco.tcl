@@ -222,6 +222,41 @@ set placed_design [placement_record]
 note_step "repair_design" $placed_before $placed_design
 
 repair_timing -setup
+
+# Put repeaters on long wires from macro outputs that still end a failing path
+# The macro's output timing does not grow with its load, so a buffer at the
+# pin gains nothing; the wire itself is split by repeaters along its length.
+set repeaters 0
+set units [$block getDefUnits]
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set net [get_nets -quiet -of_objects $endpoint]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match fakeram* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set source_box [[sta::sta_to_db_pin $driver] getBBox]
+  set sink_box [[sta::sta_to_db_pin $endpoint] getBBox]
+  set x0 [expr {([$source_box xMin] + [$source_box xMax]) / 2.0 / $units}]
+  set y0 [expr {([$source_box yMin] + [$source_box yMax]) / 2.0 / $units}]
+  set x1 [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $units}]
+  set y1 [expr {([$sink_box yMin] + [$sink_box yMax]) / 2.0 / $units}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / 80.0)}]
+  set load $endpoint
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set share [expr {double($index) / ($count + 1)}]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+      -buffer_name macro_repeater -net_name macro_repeater_net]
+    set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
+    incr repeaters
+  }
+}
+note "setup repair: $repeaters repeaters on long macro output wires"
 set placed_setup [placement_record]
 note_step "setup repair" $placed_design $placed_setup
 

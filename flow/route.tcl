@@ -94,15 +94,27 @@ set route_seconds 5400
 if {[info exists ::env(ROUTE_SECONDS)]} {
   set route_seconds $::env(ROUTE_SECONDS)
 }
+proc route_violations {} {
+  set count 0
+  if {[file exists $::flow_dir/reports/route_drc.rpt]} {
+    set drc_file [open $::flow_dir/reports/route_drc.rpt]
+    set count [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
+  }
+  return $count
+}
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
 
-# Count what is left
-set violations 0
-if {[file exists $flow_dir/reports/route_drc.rpt]} {
-  set drc_file [open $flow_dir/reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-  close $drc_file
+# Route again from the standing wires while violations are left
+# The router stops once its count no longer falls, and a further call that
+# starts from these wires can still close the route.
+set violations [route_violations]
+for {set round 1} {$violations && $round <= 3} {incr round} {
+  puts "route: $violations violations left, detailed routing again (round $round)"
+  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
+  set violations [route_violations]
 }
 set antennas [check_antennas -report_file $flow_dir/reports/route_antenna.txt]
 puts "route: $violations routing violations and $antennas antenna violations left"
