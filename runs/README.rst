@@ -78,5 +78,59 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 
      - 
+   * - placement, per-rail feed rows and denser grid (closure-second.rst)
+     - 196b501
+     - placement
+     - +27.7 (SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - clock tree, chain tail through a repair inverter pair (closure-second.rst)
+     - 70ea1fb
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - routing and repair, chain tail moved with functional loads (closure-second.rst)
+     - 70ea1fb
+     - GDS, not equivalent
+     - -5.2 (SS, extracted)
+     - -5.2
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 
+   * - routing, one router call (closure-second.rst)
+     - 76460ef
+     - routing, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 413
+     - 
+   * - routing and repair (closure-second.rst)
+     - 78c8a74
+     - GDS
+     - +0.6 (SS, extracted)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 
+   * - whole sign-off (signoff-second.rst)
+     - 78c8a74
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement.
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 78c8a74 (``make route_images``).
