@@ -76,8 +76,10 @@ check-vt: $(FLOW_DIR)/final.gds
 # Show the own layout checks failing on planted faults
 check-gds-broken: $(FLOW_DIR)/final.gds
 	@mkdir -p build/faults
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/final.gds --bad build/faults/bad_layers.gds
-	! $(PYTHON_EXE) scripts/check_gds_layers.py build/faults/bad_layers.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/final.gds --bad build/faults/above_m7.gds --bad-kind above
+	! $(PYTHON_EXE) scripts/check_gds_layers.py build/faults/above_m7.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/final.gds --bad build/faults/on_reserved.gds --bad-kind reserved
+	! $(PYTHON_EXE) scripts/check_gds_layers.py build/faults/on_reserved.gds
 
 check-vt-broken: $(FLOW_DIR)/final.gds
 	@mkdir -p build/faults

@@ -23,7 +23,9 @@ def main():
     parser.add_argument("--offset", type=float, default=0.016, help="first reserved track, um from the die's left edge")
     parser.add_argument("--pitch", type=float, default=0.192, help="reserved track pitch, um")
     parser.add_argument("--width", type=float, default=0.032, help="M7 track width, um")
-    parser.add_argument("--bad", help="write a copy with one shape on M8 and one on a reserved track here, then exit")
+    parser.add_argument("--bad", help="write a copy with a planted fault here, then exit")
+    parser.add_argument("--bad-kind", choices=("above", "reserved"), default="above",
+                        help="the planted fault: one M8 shape, or one M7 shape on a reserved track")
     args = parser.parse_args()
 
     # Read the layout
@@ -48,13 +50,16 @@ def main():
 
     # Plant the faults for the failing demonstration
     if args.bad:
-        m8 = layout.layer(80, 0)
-        m7 = layout.layer(M7_LAYER, 0)
-        x = die.left + args.offset
-        top.shapes(m8).insert(db.DBox(die.left + 10, die.bottom + 10, die.left + 11, die.bottom + 11))
-        top.shapes(m7).insert(db.DBox(x - args.width / 2, die.bottom + 20, x + args.width / 2, die.bottom + 21))
+        if args.bad_kind == "above":
+            m8 = layout.layer(80, 0)
+            top.shapes(m8).insert(db.DBox(die.left + 10, die.bottom + 10, die.left + 11, die.bottom + 11))
+            say(f"wrote {args.bad} with one M8 shape")
+        else:
+            m7 = layout.layer(M7_LAYER, 0)
+            x = die.left + args.offset
+            top.shapes(m7).insert(db.DBox(x - args.width / 2, die.bottom + 20, x + args.width / 2, die.bottom + 21))
+            say(f"wrote {args.bad} with one M7 shape on the first reserved track")
         layout.write(args.bad)
-        say(f"wrote {args.bad} with one M8 shape and one M7 shape on the first reserved track")
         return 0
 
     failures = 0
