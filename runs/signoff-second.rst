@@ -32,6 +32,12 @@ Lines from the run
    PASS  corners      11 of 11 items passed, 4089 s
    PASS  power        4 of 4 items passed, 4192 s
    PASS  macros       11 of 11 items passed, 4408 s
+   PASS  gatesim      24 of 24 items passed, 5206 s
+
+The ir sessions had ended as well, with these lines in ``ir/VDD.log`` and ``ir/VSS.log``::
+
+   VDD  Worstcase IR drop: 2.79e-02 V   Percentage drop  : 3.98 %
+   VSS  Worstcase IR drop: 4.76e-02 V   Percentage drop  : 6.80 %
 
 Diagnosis
 ---------
@@ -44,7 +50,9 @@ Diagnosis
 
 **Power is 158.8 mW** (first layout 160.4 mW). By group (``scripts/power_groups.py``): macros 86.3 mW, clock tree 29.5 mW (5,764 buffers; 31.1 mW before), flops 18.2 mW, logic 11.5 mW, repair buffers 7.2 mW, clock gates 4.7 mW, hold buffers 0.8 mW (11,343 cells), port buffers 0.7 mW. The leaf slew aim of 70 ps and the smaller hold padding saved only 1.6 mW, because the tree still drives its leaves with BUFx12f and larger cells. Below about 100 mW the new grid would meet the IR limit by the placed-design analysis, so the clock tree is the next power item.
 
+**IR drop fell but misses.** VDD is 3.98% (27.9 mV) and VSS 6.80% (47.6 mV), both worst at bank 4's tag macro, against 3% (first layout 7.18% and 9.51%). The placed-design analysis had read about 34 mV on both rails. The own report per rail (``make ir-report``) rebuilds the VDD drop within 1.5% of the sign-off, but VSS at 7.6 mV against 47.6 mV, so it stops with exit 2: the via resistance split that it uses was fitted on the first layout's grid. Why VSS is 20 mV worse than VDD on a grid that is built alike is therefore not yet known.
+
 Not judged when this record was written
 ---------------------------------------
 
-``ir``, ``drc``, ``routing``, ``gatesim``, ``mutants``, ``goals``, ``levels`` and ``record``, and the constraint audit behind ``sdc``, ``exceptions``, ``constrained`` and ``clocks``, which traces each of the 2,834 ports twice per mode at SS (about three hours for ``func``). The own checks of this layout were run separately and pass: equivalence of the final netlist, scan shift through all 17 chains, four-state reset simulation, the GDS layer check, the SLVT share (15.7%), the floorplan check and the sources check. The hand-off views of this layout were written and checked by ``make handoff``.
+``ir`` as a check (its sessions had ended), ``drc``, ``routing``, ``mutants``, ``goals``, ``levels`` and ``record``, and the constraint audit behind ``sdc``, ``exceptions``, ``constrained`` and ``clocks``, which traces each of the 2,834 ports twice per mode at SS (about three hours for ``func``). The own checks of this layout were run separately and pass: equivalence of the final netlist, scan shift through all 17 chains, four-state reset simulation, the GDS layer check, the SLVT share (15.7%), the floorplan check and the sources check. The hand-off views of this layout were written and checked by ``make handoff``.

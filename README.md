@@ -8,7 +8,7 @@ The picture is the final layout of commit 78c8a74 (378.000 x 151.200 um): eight 
 
 ## Status
 
-The design is **not signed off**. Figures below come from the layout of commit 78c8a74 unless a row names another commit. The second whole sign-off (runs/signoff-second.rst) was still running when this was written. By then hold, slew, equivalence, the RTL match, placement, grid, crossings, LVS and power had passed; setup at SS misses by 17.4 ps on 29 AXI input paths, 16 ports still meet logic without a buffer, static IR drop is above its limit, and the constraint audit, DRC and the gate-level runs had not ended.
+The design is **not signed off**. Figures below come from the layout of commit 78c8a74 unless a row names another commit. The second whole sign-off (runs/signoff-second.rst) was still running when this was written. By then hold, slew, equivalence, the RTL match, placement, grid, crossings, LVS and power had passed; setup at SS misses by 17.4 ps on 29 AXI input paths, 16 ports still meet logic without a buffer, static IR drop is 3.98% (VDD) and 6.80% (VSS) against 3%, and the constraint audit, DRC and routing checks had not ended. Gate-level simulation of the final netlist had passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The design is **not signed off**. Figures below come from the layout of commit 7
 | Geometry above M7 or on a reserved M7 track | none | 0 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` |
 | SLVT share | at most 25% of instances | 15.7% | `make check-vt` |
 | Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start | `make check_floorplan` |
-| Static IR drop per rail | at most 3% (21 mV) | placed-design analysis 4.9% (34.3 mV VDD, 34.4 mV VSS) at 160.4 mW; first layout's sign-off 7.18% and 9.51%: open | *Humenne-L1D Specification*, section *IR budget*; runs/signoff-first.rst |
+| Static IR drop per rail | at most 3% (21 mV) | VDD 3.98% (27.9 mV), VSS 6.80% (47.6 mV), both at bank 4's tag macro: open (first layout 7.18% and 9.51%) | runs/signoff-second.rst |
 | Power on the workload | part of the IR budget | 158.8 mW (macros 86.3, clock tree 29.5, flops 18.2, logic and buffers 20.1, clock gates 4.7) | runs/signoff-second.rst |
 | Instances | 118,024 synthesized (corrected planned size) | 153,231 routed, taps aside (164,990 in the first layout) | runs/closure-second.rst |
 
@@ -71,7 +71,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- Static IR drop is the main physical miss. The grid now feeds each rail on its own M6 strap, with M6 every 5 um over the macro row and M7 pairs every 0.384 um, which the placed-design analysis puts at 34 mV against 21 mV. Both the local and the mesh part are over their allowances at the measured 159 mW, and denser M6 over the macro row costs the tracks that the crossing buses need (*Humenne-L1D Specification*, sections *IR budget* and *Track budget*). Power would have to fall below about 100 mW with this grid, and the clock tree (29.5 mW) is the next item.
+- Static IR drop is the main physical miss. The grid now feeds each rail on its own M6 strap, with M6 every 5 um over the macro row and M7 pairs every 0.384 um, which took the sign-off's drop from 50.3 to 27.9 mV (VDD) and from 66.6 to 47.6 mV (VSS) against 21 mV. Both the local and the mesh part are over their allowances at the measured 159 mW, and denser M6 over the macro row costs the tracks that the crossing buses need (*Humenne-L1D Specification*, sections *IR budget* and *Track budget*). Power would have to fall below about 100 mW with this grid, and the clock tree (29.5 mW) is the next item.
 - The router needs several calls over the centre banks' data macros, where M6 is busiest, and the setup repair at global routing adds about 16,000 buffers for the detours.
 - The whole sign-off takes about three hours at this size, most of it the constraint audit of `func` at SS, so CI runs only the checks that fit its budget. CI was not run on a fresh clone in the work that led to commit 78c8a74 (the machine was taken by the whole sign-off); the CI run of commit 40f63a5 passed in 78 minutes, and this commit adds the sign-off's slack check (about 20 minutes) and the router's extra calls.
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each and how it was shown; the equivalence checker gave no answer on three of them.
