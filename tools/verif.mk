@@ -80,3 +80,10 @@ define prove_equal
 	@grep -h 'Verdict' $(1)/run.log $(1)/equiv.log 2>/dev/null | tail -1 || tail -5 $(1)/run.log
 	@echo "equiv: exit status $$(cat $(1)/status)"
 endef
+
+# Bench run with the output trace and the survivor monitors:
+# $(call simulate_bench,TOP,FILES,PLUSARGS,LOG)
+# One simulation thread and one build thread still keep about two cores busy.
+BENCH_SIM_THREADS = 1
+simulate_bench = $(SIM) --timescale 1ns/1ps --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) \
+  --top $(1) $(2) $(3) > $(4) 2>&1
