@@ -127,3 +127,89 @@ equiv-broken: $(SYNTH_NETLIST)
 
 .PHONY: reset-x reset-x-rtl reset-x-synth reset-x-layout reset-x-broken scan-shift scan-shift-broken \
   equiv equiv-layout equiv-broken
+
+# Mutant survivors
+# Each survivor of the sign-off's mutant check is applied to a copy of the
+# RTL, and every bench run is repeated on the copy and on the frozen RTL with
+# an output trace and monitors bound in. Mutant 10 may reorder responses in
+# the runs named here, which the interface allows, so those runs need only
+# pass the bench.
+SURVIVOR_DIR = build/mutant_survivors
+SURVIVORS = 8 10 27 93
+SURVIVOR_MAY_DIFFER = 10:core_reset 10:errors 10:random,seed=1 10:random,seed=2,interleave,wstall
+SURVIVOR_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+SURVIVOR_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  $(CLOCK_GATE_MODEL) tests/mutants/output_trace.sv tests/mutants/survivor_monitors.sv
+SURVIVOR_SCRIPT = python3 tests/mutants/survivors.py
+SURVIVOR_JUDGE = $(SURVIVOR_SCRIPT) judge $(SURVIVOR_DIR) --runs $(SURVIVOR_DIR)/runs.txt --top rtl/humenne_l1d.sv
+
+# Caught mutant and planted faults of the failing demonstration
+# Mutant 6 of the same draw changes the outputs, and each fault makes one
+# monitor count the event that it forbids.
+SURVIVOR_BROKEN = 6
+SURVIVOR_FAULTS = fault_8_edge:8:changed_before_edge fault_8_arrival:8:written_on_arrival fault_10:10:issued_behind \
+  fault_27:27:read_inactive fault_93:93:ready_outside_stream
+survivor_fault_name = $(word 1,$(subst :, ,$(1)))
+
+# List the bench runs and make sure that rtl/ is the committed RTL
+survivor-prepare:
+	@mkdir -p $(SURVIVOR_DIR)
+	@git diff --quiet HEAD -- rtl || { echo "mutant-survivors: rtl/ has changes that are not committed"; exit 1; }
+	@$(SURVIVOR_SCRIPT) runs design.json > $(SURVIVOR_DIR)/runs.txt
+	@echo "mutant-survivors: RTL of commit $$(git rev-parse --short HEAD), $$(wc -l < $(SURVIVOR_DIR)/runs.txt)" \
+	  "bench runs at the lengths the bench sets: $$(cut -f1 $(SURVIVOR_DIR)/runs.txt | paste -sd' ')"
+
+# Run every bench run on one RTL: $(call survivor_runs,FOLDER,RTL_FILES)
+define survivor_runs
+	@start=$$(date +%s); \
+	while IFS=$$'\t' read -r name plusargs; do \
+	  folder=$(SURVIVOR_DIR)/$(1)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  $(call simulate_bench,$(SURVIVOR_BENCH_TOP),$(2) $(SURVIVOR_BENCH),$$plusargs +trace=$$folder/trace,$$folder/sim.log); \
+	  echo $$? > $$folder/status; \
+	  echo "mutant-survivors: $(1), $$name: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $$folder/sim.log || echo 'no bench verdict')," \
+	    "exit status $$(cat $$folder/status)"; \
+	done < $(SURVIVOR_DIR)/runs.txt; \
+	echo "mutant-survivors: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+survivor-runs-frozen: survivor-prepare
+	$(call survivor_runs,frozen,$(RTL_FILES))
+
+# Apply one patch of tests/mutants/ to a copy of the RTL and run the bench on it
+SURVIVOR_VARIANTS = $(SURVIVORS:%=mutant_%) mutant_$(SURVIVOR_BROKEN) \
+  $(foreach fault,$(SURVIVOR_FAULTS),$(call survivor_fault_name,$(fault)))
+$(SURVIVOR_VARIANTS:%=survivor-runs-%): survivor-runs-%: survivor-prepare
+	@rm -rf $(SURVIVOR_DIR)/$* && mkdir -p $(SURVIVOR_DIR)/$*
+	@cp -r rtl $(SURVIVOR_DIR)/$*/rtl
+	@patch -s -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(SURVIVOR_DIR)/$* -i $(abspath tests/mutants/$*.patch) \
+	  || { echo "mutant-survivors: tests/mutants/$*.patch does not apply to rtl/"; exit 1; }
+	@echo "mutant-survivors: $$(head -1 tests/mutants/$*.patch)," \
+	  "applied to $(SURVIVOR_DIR)/$*/rtl, where $$(diff -r rtl $(SURVIVOR_DIR)/$*/rtl | grep -c '^>') lines differ"
+	$(call survivor_runs,$*,$(subst rtl/,$(SURVIVOR_DIR)/$*/rtl/,$(RTL_FILES)))
+
+# Compare every survivor with the frozen RTL and judge it
+mutant-survivors: survivor-prepare survivor-runs-frozen $(SURVIVORS:%=survivor-runs-mutant_%)
+	@$(SURVIVOR_JUDGE) --mutants $(SURVIVORS) $(addprefix --may-differ ,$(SURVIVOR_MAY_DIFFER)) | tee $(SURVIVOR_DIR)/verdict.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# Show the comparison failing on a caught mutant and each monitor on its fault
+mutant-survivors-broken: survivor-prepare survivor-runs-frozen survivor-runs-mutant_$(SURVIVOR_BROKEN) \
+  $(foreach fault,$(SURVIVOR_FAULTS),survivor-runs-$(call survivor_fault_name,$(fault)))
+	@$(SURVIVOR_JUDGE) --mutants $(SURVIVOR_BROKEN) > $(SURVIVOR_DIR)/broken.txt; echo $$? > $(SURVIVOR_DIR)/broken.status
+	@cat $(SURVIVOR_DIR)/broken.txt
+	@test $$(cat $(SURVIVOR_DIR)/broken.status) -eq 1 \
+	  && grep -q '^mutant $(SURVIVOR_BROKEN): .* outputs differ .* where the review says they do not$$' $(SURVIVOR_DIR)/broken.txt \
+	  || { echo "mutant-survivors-broken: the comparison did not find the outputs of mutant $(SURVIVOR_BROKEN) changed"; exit 1; }
+	@echo "mutant-survivors-broken: the comparison failed on mutant $(SURVIVOR_BROKEN) as it must"
+	@for fault in $(SURVIVOR_FAULTS); do \
+	  IFS=: read -r name monitor counter <<< "$$fault"; \
+	  $(SURVIVOR_SCRIPT) fires $(SURVIVOR_DIR)/$$name --runs $(SURVIVOR_DIR)/runs.txt --monitor $$monitor --counter $$counter \
+	    || { echo "mutant-survivors-broken: monitor $$monitor did not fire on $$name"; exit 1; }; \
+	done
+	@echo "mutant-survivors-broken: every monitor fired on its fault as it must"
+
+# Runs of one target go one after another, to keep to the simulator's threads
+.NOTPARALLEL: mutant-survivors mutant-survivors-broken
+
+.PHONY: survivor-prepare survivor-runs-frozen $(SURVIVOR_VARIANTS:%=survivor-runs-%) mutant-survivors mutant-survivors-broken
