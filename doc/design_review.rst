@@ -176,7 +176,11 @@ The covers above name these runs of the top-level testbench.
 Mutant survivors
 ================
 
-The sign-off's mutant check leaves four mutants of its draw that no run catches. Each was applied by hand to a copy of the RTL, and the twelve runs were repeated on the copy with monitors bound into it, which count the state that the mutant changes and test the reason given below. Every output of the top was also recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv``.
+The sign-off's mutant check leaves four mutants of its draw that no run catches. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv``.
+
+Run ``make mutant-survivors`` to show this again. It applies each mutant as a patch to its own copy of the RTL and repeats every run of the bench on the copy and on the frozen RTL, in the project's four-state simulator. These are the twelve runs that the sign-off makes, each at the length that the bench sets: ``workload``, ``random`` with seed 1, ``random`` with seed 2 and interleaved R beats and W held behind R, ``latency``, ``core_reset``, ``reg_reset``, ``reset_min``, ``flush``, ``errors``, ``review_refill``, ``review_pipeline`` and ``review_queues``. Monitors bound into the banks count the state that each mutant changes and fail on the event that its reason below rules out. Every output of the top is recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. The target fails if a monitor counts a forbidden event, if a run fails the bench, or if the outputs differ in a run where the table says they match, and it ends with a verdict table. ``make mutant-survivors-broken`` shows the comparison failing on mutant 6, a caught mutant of the same draw, and each monitor failing on a fault planted for it.
+
+The figures below come from a run of the target on commit ``ee0417f``, whose RTL is the frozen RTL. It took 90 s, of which the frozen RTL took 16 s and each copy 15 to 18 s.
 
 .. list-table::
    :header-rows: 1
@@ -189,18 +193,45 @@ The sign-off's mutant check leaves four mutants of its draw that no run catches.
    * - 8
      - Bank 5: the clock pin of the clock gate of refill slot 0 is inverted, so the slot's beat registers load at the falling edge inside the arrival cycle instead of at the rising edge that ends it.
      - The beat, its entry, number and error, and the gate's enable all come from rising-edge registers (the AXI manager's R buffer and the refill buffer's own control), so both edges load the same value. A slot that receives a beat is never written to the data macro in that cycle, so the half cycle of early data reaches only the macro's address pins, while the macro is not enabled. On silicon the change halves the time of the path into the slot, which is a matter for static timing, not for simulation.
-     - Over the twelve runs on the copy, 2,427 beats entered the slot. No beat input changed between the falling edge and the next rising edge, and no slot was written to the macro in its arrival cycle. The outputs match the frozen RTL's in every cycle of every run.
+     - Over the twelve runs on the copy, 2,428 beats entered the slot. No beat input or gate enable changed between the falling edge and the next rising edge, and the slot was never written to the macro in its arrival cycle. The outputs match the frozen RTL's in every cycle of every run.
    * - 10
      - Bank 2: ``slot_valid[0]`` is inverted where a push into replay slot 1 sets ``slot_older[0][1]``. A push takes the lowest free slot, so slot 0 is always valid then, and slot 0 is never recorded as older than slot 1.
      - Two queued operations of one line share their set, their marking and every other term of eligibility, and both picks take the lowest slot, so slot 0 still issues first. Slot 1's registered eligibility is ready one cycle sooner once slot 0 has left, so its replay can issue a cycle earlier, or once more into a set that has just become busy, where it waits again. At the ports a response of bank 2 moves by a cycle, and one core's responses to different words can swap, which *Humenne-L1D Interface*, section *Ordering*, leaves free.
-     - Slot 1 was eligible beside an older slot 0 of its line in 191 cycles of the twelve runs, and it never issued or left the queue while slot 0 waited. The outputs match the frozen RTL's in eight runs. In ``core_reset`` the AW of one write-back of bank 2 becomes valid a cycle later, while ``axi_awready`` is low, so its handshake keeps its cycle. In ``errors`` the first difference is at cycle 5,681, where core 4's store to bank 2 and its load from bank 6 answer in swapped order, and the two random runs part in the same way at cycles 10,016 and 17,902. Every response and the final memory image pass the reference model in all runs.
+     - Slot 1 was eligible beside an older slot 0 of its line in 191 cycles of the twelve runs, against none on the frozen RTL, and it never issued or left the queue while slot 0 waited. The outputs match the frozen RTL's in eight runs, and the table below gives the other four. Every response and the final memory image pass the reference model in all twelve runs, which is the bench's own pass.
    * - 27
      - Bank 3: ``readout_row`` resets to 2 instead of 0.
      - ``readout_row`` is read only while ``readout_active`` is high. ``readout_active`` rises only at ``readout_start``, which loads ``readout_row`` with 0 at the same edge, and the reset clears it.
-     - Bank 3 read out 1,779 victims over the twelve runs, and the outputs match the frozen RTL's in every cycle of every run.
+     - Bank 3 read out 1,779 victims (7,116 rows) over the twelve runs. On the copy ``readout_row`` was not 0 while idle in 26,343 cycles, it was never read while ``readout_active`` was low, and each row read was the one that its readout had reached. The outputs match the frozen RTL's in every cycle of every run.
    * - 93
      - Bank 2: ``wb_valid`` stays high after the fourth row of a write-back.
      - The AXI manager takes a row only from the bank at the head of its W order queue, because ``wb_ready`` is the registered one-hot of that head. A bank joins the queue only at its next AW handshake, which comes after the fill and after the AW acceptance that raises ``wb_valid`` anyway.
-     - Over 1,832 write-backs of bank 2, ``wb_valid`` was high outside the stream state in 147,820 cycles and ``wb_ready`` never was. The outputs match the frozen RTL's in every cycle of every run.
+     - Over 1,834 write-backs of bank 2 (7,328 rows), ``wb_valid`` was high outside the stream state in 147,820 cycles and ``wb_ready`` never was. The outputs match the frozen RTL's in every cycle of every run.
+
+Mutant 10 changes the outputs in four runs. Cycles count the rising edges of ``clk_core`` from 0 at the first edge of the run, as the bench does. In ``errors`` and the two random runs the traffic that the bench generates depends on when requests are accepted and answered, so once the runs part they do not meet again, and ``errors`` ends at cycle 32,929 instead of 33,017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Run
+     - First difference
+     - Cycles that differ
+     - Change at the first difference
+   * - ``core_reset``
+     - 6,975
+     - 1
+     - The AW of a write-back of bank 2 becomes valid a cycle later, while ``axi_awready`` is low, so its handshake keeps its cycle.
+   * - ``errors``
+     - 5,681
+     - 12,905
+     - Core 4's responses with tags 4 and 5 leave in swapped order, at cycles 5,681 and 5,682.
+   * - ``random`` with seed 1
+     - 10,016
+     - 18,375
+     - Core 2's ``req_ready``, low at cycle 10,015, rises again at 10,017 instead of 10,016, and its response with tag 16 leaves at cycle 10,020 instead of 10,019.
+   * - ``random`` with seed 2
+     - 17,902
+     - 11,175
+     - Core 2's responses with tags 38 and 45 leave in swapped order, at cycles 17,902 to 17,904.
 
 The equivalence checker was also run on each copy against the synthesized netlist of the frozen RTL, from the reset, with registers free. The same job proves the frozen RTL equal to that netlist in under two minutes. It gave no answer for mutants 10, 27 and 93 within budgets of 15 and 30 minutes. For mutant 27 it found no relation between the registers, which is expected, because the proof needs an invariant over ``readout_active`` and not a pairing of registers. For mutant 8 it reported one difference, at bit 1 of a data macro's address, which carries the refill beat number while the macro is idle. Its witness was incomplete, and the difference is of the idle-pin kind that the sign-off sets aside in its own analysis. The monitors and the output comparison cover only the twelve runs, so beyond them the reasons above rest on reading the RTL.
