@@ -107,7 +107,7 @@ ir-report-broken:
 ci:
 	$(MAKE) function
 	$(MAKE) coverage
-	$(MAKE) mutants
+	$(MAKE) mutants mutant-survivors
 	$(MAKE) place check_floorplan check-sources
 	$(MAKE) placed-checks
 	$(MAKE) early
@@ -122,7 +122,7 @@ signoff: stack gds
 	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report
 
 help:
-	@echo "sources:  function coverage mutants model model-faults reset-x-rtl"
+	@echo "sources:  function coverage mutants mutant-survivors model model-faults reset-x-rtl"
 	@echo "layout:   stack synth floorplan grid place check_floorplan place_images cts route gds"
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
