@@ -191,7 +191,10 @@ proc note_step {step before after} {
 }
 
 # Time the extracted routes
+# The constraints are read again on the extracted wires, since they place
+# the port budgets at the registers' mean clock arrival when they are read.
 extract_parasitics -for_timing -ext_model_file $rules_file
+read_sdc $func_sdc
 set figures_before [timing_figures]
 set slew_before [slew_violators $flow_dir/reports/eco_electrical_before.txt]
 note "before: setup [lindex $figures_before 0] ps (TNS [lindex $figures_before 1]) at SS,\
@@ -201,237 +204,268 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
   > $flow_dir/reports/eco_hold_before.txt
 
-# Record the layout ahead of the edits
-set placed_before [placement_record]
-set connections_before [connection_record]
-note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
+# Repair and route again while the extracted routes still fail
+# Wires that the router takes round the crowded macro row can come out
+# far longer than the repair foresaw, so a second round repairs what the
+# first one left.
+set instances_start [llength [$block getInsts]]
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  note "round $round"
+  # Record the layout ahead of the edits
+  set placed_before [placement_record]
+  set connections_before [connection_record]
+  note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
 
-# Repair on the extracted routes
-# The sign-off, which times one corner a session on its own extraction,
-# read the worst scan path 2.7 ps below this flow (-1.1 against +1.6 ps),
-# so the hold margin covers that gap with 2 ps to spare. The hold
-# uncertainty of 8 ps that the sign-off asks for is already in the
-# constraints.
-set hold_margin 5.0
-global_route -start_incremental
+  # Repair on the extracted routes
+  # The sign-off, which times one corner a session on its own extraction,
+  # read the worst scan path 2.7 ps below this flow (-1.1 against +1.6 ps),
+  # so the hold margin covers that gap with 2 ps to spare. The hold
+  # uncertainty of 8 ps that the sign-off asks for is already in the
+  # constraints.
+  set hold_margin 5.0
+  global_route -start_incremental
 
-unset_case_analysis $scan_enable
-repair_design
-set_case_analysis 0 $scan_enable
-set placed_design [placement_record]
-note_step "repair_design" $placed_before $placed_design
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis 0 $scan_enable
+  set placed_design [placement_record]
+  note_step "repair_design" $placed_before $placed_design
 
-repair_timing -setup
+  repair_timing -setup
 
-# Put repeaters on long wires from macro outputs that still end a failing path
-# The macro's output timing does not grow with its load, so a buffer at the
-# pin gains nothing; the wire itself is split by repeaters along its length.
-set repeaters 0
-set units [$block getDefUnits]
-foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  set net [get_nets -quiet -of_objects $endpoint]
-  if {$net eq ""} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || ![string match fakeram* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    continue
-  }
-  set source_box [[sta::sta_to_db_pin $driver] getBBox]
-  set sink_box [[sta::sta_to_db_pin $endpoint] getBBox]
-  set x0 [expr {([$source_box xMin] + [$source_box xMax]) / 2.0 / $units}]
-  set y0 [expr {([$source_box yMin] + [$source_box yMax]) / 2.0 / $units}]
-  set x1 [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $units}]
-  set y1 [expr {([$sink_box yMin] + [$sink_box yMax]) / 2.0 / $units}]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int($length / 80.0)}]
-  set load $endpoint
-  for {set index $count} {$index >= 1} {incr index -1} {
-    set share [expr {double($index) / ($count + 1)}]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load \
-      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
-      -buffer_name macro_repeater -net_name macro_repeater_net]
-    set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
-    incr repeaters
-  }
-}
-note "setup repair: $repeaters repeaters on long macro output wires"
-set placed_setup [placement_record]
-note_step "setup repair" $placed_design $placed_setup
-
-repair_timing -hold -hold_margin $hold_margin
-set placed_hold [placement_record]
-note_step "hold repair" $placed_setup $placed_hold
-
-# Legalize only new and changed cells
-# Each cell that the repairs left in its place is locked, so that the
-# legalizer moves no neighbour and its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [dict get $placed_hold $name]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[catch {check_placement} message]} {
-  give_up "placement is illegal after the repairs: $message"
-}
-set placed_after [placement_record]
-note_step "all repairs" $placed_before $placed_after
-note "after: [dict size $placed_after] instances"
-
-# Find the nets whose pins changed or moved
-set touched [dict create]
-set connections_after [connection_record]
-dict for {name pins} $connections_after {
-  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set moved 0
-set reshaped 0
-dict for {name place} $placed_after {
-  if {![dict exists $placed_before $name]} {
-    continue
-  }
-  set old [dict get $placed_before $name]
-  if {[lrange $old 1 end] eq [lrange $place 1 end]
-      && [footprint [lindex $old 0]] eq [footprint [lindex $place 0]]} {
-    continue
-  }
-  if {[lrange $old 1 end] eq [lrange $place 1 end]} {
-    incr reshaped
-  } else {
-    incr moved
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-note "$moved kept instances moved, $reshaped changed to a cell with other pin shapes"
-
-# Take the wires off those nets
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-note "[dict size $touched] nets touched, $destroyed of them lost their wires"
-
-# Route the touched nets globally
-if {[catch {global_route -end_incremental} message]} {
-  give_up "global routing failed: $message"
-}
-
-# Count the signal nets left without wires
-proc unrouted_nets {} {
-  set names {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+  # Put repeaters on long wires from macro outputs that still end a failing path
+  # The macro's output timing does not grow with its load, so a buffer at the
+  # pin gains nothing; the wire itself is split by repeaters along its length.
+  set repeaters 0
+  set units [$block getDefUnits]
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set net [get_nets -quiet -of_objects $endpoint]
+    if {$net eq ""} {
       continue
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend names [$net getName]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match fakeram* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set source_box [[sta::sta_to_db_pin $driver] getBBox]
+    set sink_box [[sta::sta_to_db_pin $endpoint] getBBox]
+    set x0 [expr {([$source_box xMin] + [$source_box xMax]) / 2.0 / $units}]
+    set y0 [expr {([$source_box yMin] + [$source_box yMax]) / 2.0 / $units}]
+    set x1 [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $units}]
+    set y1 [expr {([$sink_box yMin] + [$sink_box yMax]) / 2.0 / $units}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int($length / 80.0)}]
+    set load $endpoint
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set share [expr {double($index) / ($count + 1)}]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load \
+        -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+        -buffer_name macro_repeater -net_name macro_repeater_net]
+      set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
+      incr repeaters
     }
   }
-  return $names
-}
-set unrouted [unrouted_nets]
-set new_nets 0
-foreach name $unrouted {
-  if {![dict exists $connections_before $name]} {
-    incr new_nets
-  }
-}
-note "[llength $unrouted] nets to route in detail: $new_nets new, [expr {[llength $unrouted] - $new_nets}] rerouted"
+  note "setup repair: $repeaters repeaters on long macro output wires"
+  set placed_setup [placement_record]
+  note_step "setup repair" $placed_design $placed_setup
 
-# Route in detail
-# The router can stop on pins that it finds no access to, on nets that
-# the edits did not touch. Their wires are taken off and the route run
-# again, a few times at most.
-set route_seconds 3600
-if {[info exists ::env(ROUTE_SECONDS)]} {
-  set route_seconds $::env(ROUTE_SECONDS)
-}
-set drc_file_name $flow_dir/reports/eco_drc.rpt
-file delete $drc_file_name $flow_dir/reports/eco_check_drc.rpt
-set attempts 3
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  if {![catch {
-    detailed_route -output_drc $drc_file_name -bottom_routing_layer M2 -top_routing_layer M7 \
-      -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
-  } message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt == $attempts} {
-    give_up "detailed routing failed: $message"
-  }
-  set blocked {}
-  foreach {match pin_name} [regexp -all -inline {([^\s,;:()]+/[^\s,;:()]+)} $message] {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [$iterm getNet]
+  repair_timing -hold -hold_margin $hold_margin
+  set placed_hold [placement_record]
+  note_step "hold repair" $placed_setup $placed_hold
+
+  # Legalize only new and changed cells
+  # Each cell that the repairs left in its place is locked, so that the
+  # legalizer moves no neighbour and its wires stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [dict get $placed_hold $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {![llength $blocked]} {
-    give_up "detailed routing stopped without naming a pin: $message"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  foreach net [lsort -unique $blocked] {
+  if {[catch {check_placement} message]} {
+    give_up "placement is illegal after the repairs: $message"
+  }
+  set placed_after [placement_record]
+  note_step "all repairs" $placed_before $placed_after
+  note "after: [dict size $placed_after] instances"
+
+  # Find the nets whose pins changed or moved
+  set touched [dict create]
+  set connections_after [connection_record]
+  dict for {name pins} $connections_after {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set moved 0
+  set reshaped 0
+  dict for {name place} $placed_after {
+    if {![dict exists $placed_before $name]} {
+      continue
+    }
+    set old [dict get $placed_before $name]
+    if {[lrange $old 1 end] eq [lrange $place 1 end]
+        && [footprint [lindex $old 0]] eq [footprint [lindex $place 0]]} {
+      continue
+    }
+    if {[lrange $old 1 end] eq [lrange $place 1 end]} {
+      incr reshaped
+    } else {
+      incr moved
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  note "$moved kept instances moved, $reshaped changed to a cell with other pin shapes"
+
+  # Take the wires off those nets
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  note "detailed routing stopped on pins without access, [llength [lsort -unique $blocked]] more nets taken off"
-}
+  note "[dict size $touched] nets touched, $destroyed of them lost their wires"
 
-# Count what is left
-# The whole layout is checked once more, so that a fault outside the areas
-# that the router opened again is counted too.
-set violations 0
-if {[file exists $drc_file_name]} {
-  set drc_file [open $drc_file_name]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+  # Route the touched nets globally
+  if {[catch {global_route -end_incremental} message]} {
+    give_up "global routing failed: $message"
+  }
+
+  # Count the signal nets left without wires
+  proc unrouted_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend names [$net getName]
+      }
+    }
+    return $names
+  }
+  set unrouted [unrouted_nets]
+  set new_nets 0
+  foreach name $unrouted {
+    if {![dict exists $connections_before $name]} {
+      incr new_nets
+    }
+  }
+  note "[llength $unrouted] nets to route in detail: $new_nets new, [expr {[llength $unrouted] - $new_nets}] rerouted"
+
+  # Route in detail
+  # The router can stop on pins that it finds no access to, on nets that
+  # the edits did not touch. Their wires are taken off and the route run
+  # again, a few times at most.
+  set route_seconds 3600
+  if {[info exists ::env(ROUTE_SECONDS)]} {
+    set route_seconds $::env(ROUTE_SECONDS)
+  }
+  set drc_file_name $flow_dir/reports/eco_drc.rpt
+  file delete $drc_file_name $flow_dir/reports/eco_check_drc.rpt
+  set attempts 3
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    if {![catch {
+      detailed_route -output_drc $drc_file_name -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
+    } message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == $attempts} {
+      give_up "detailed routing failed: $message"
+    }
+    set blocked {}
+    foreach {match pin_name} [regexp -all -inline {([^\s,;:()]+/[^\s,;:()]+)} $message] {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [$iterm getNet]
+      }
+    }
+    if {![llength $blocked]} {
+      give_up "detailed routing stopped without naming a pin: $message"
+    }
+    foreach net [lsort -unique $blocked] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    note "detailed routing stopped on pins without access, [llength [lsort -unique $blocked]] more nets taken off"
+  }
+
+  # Count what is left
+  # The whole layout is checked once more, so that a fault outside the areas
+  # that the router opened again is counted too.
+  set violations 0
+  if {[file exists $drc_file_name]} {
+    set drc_file [open $drc_file_name]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
+  }
+  drt::check_drc -output_file $flow_dir/reports/eco_check_drc.rpt
+  set drc_file [open $flow_dir/reports/eco_check_drc.rpt]
+  set checked [regexp -all -line {^\s*violation type:} [read $drc_file]]
   close $drc_file
-}
-drt::check_drc -output_file $flow_dir/reports/eco_check_drc.rpt
-set drc_file [open $flow_dir/reports/eco_check_drc.rpt]
-set checked [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
-set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.txt]
-set unrouted [llength [unrouted_nets]]
-note "$violations routing violations, $checked in the whole check, $antennas antenna violations, $unrouted nets without wires"
-report_wire_length -summary
+  set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.txt]
+  set unrouted [llength [unrouted_nets]]
+  note "$violations routing violations, $checked in the whole check, $antennas antenna violations, $unrouted nets without wires"
+  report_wire_length -summary
 
-# Save the routes
-if {$violations || $checked || $antennas || $unrouted} {
-  give_up "routing is not clean"
-}
-write_db $flow_dir/eco.odb
-note "wrote $flow_dir/eco.odb"
+  # Save the routes
+  if {$violations || $checked || $antennas || $unrouted} {
+    give_up "routing is not clean"
+  }
+  write_db $flow_dir/eco.odb
+  note "wrote $flow_dir/eco.odb"
 
-# Time the extracted routes again
-extract_parasitics -for_timing -ext_model_file $rules_file
-set figures_after [timing_figures]
-set slew_after [slew_violators $flow_dir/reports/eco_electrical.txt]
-note "after: setup [lindex $figures_after 0] ps (TNS [lindex $figures_after 1]) at SS,\
-hold [lindex $figures_after 2] ps (TNS [lindex $figures_after 3]) at FF, $slew_after electrical violations"
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
-  > $flow_dir/reports/eco_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
-  > $flow_dir/reports/eco_hold.txt
+  # Time the extracted routes again
+  extract_parasitics -for_timing -ext_model_file $rules_file
+  read_sdc $func_sdc
+  set figures_after [timing_figures]
+  set slew_after [slew_violators $flow_dir/reports/eco_electrical.txt]
+  note "after: setup [lindex $figures_after 0] ps (TNS [lindex $figures_after 1]) at SS,\
+  hold [lindex $figures_after 2] ps (TNS [lindex $figures_after 3]) at FF, $slew_after electrical violations"
+  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $flow_dir/reports/eco_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $flow_dir/reports/eco_hold.txt
+
+  if {!$slew_after && [lindex $figures_after 0] >= 0} {
+    break
+  }
+}
+
+# Count the data ports left without a buffer of their own
+set unbuffered {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {$net eq "NULL" || [string match clk_* $name] || [string match scan_* $name]} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {![llength $masters] || [lsearch -glob $masters TIE*] >= 0
+      || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]])} {
+    continue
+  }
+  lappend unbuffered $name
+}
+note "[llength $unbuffered] data ports without a buffer of their own[expr {[llength $unbuffered] ? ": [lrange $unbuffered 0 9]" : ""}]"
 
 # Tabulate before and after
 set table [list [format "%-24s %10s %10s" figure before after]]
@@ -440,7 +474,7 @@ foreach label {"setup WNS at SS (ps)" "setup TNS at SS (ps)" "hold WNS at FF (ps
   lappend table [format "%-24s %10s %10s" $label $old $new]
 }
 lappend table [format "%-24s %10s %10s" "electrical violations" $slew_before $slew_after]
-lappend table [format "%-24s %10s %10s" "instances" [dict size $placed_before] [dict size $placed_after]]
+lappend table [format "%-24s %10s %10s" "instances" $instances_start [dict size $placed_after]]
 foreach line $table {
   note $line
 }

@@ -67,6 +67,11 @@ if {[catch {global_route -congestion_report_file $congestion_file -congestion_it
   exit 1
 }
 estimate_parasitics -global_routing
+
+# Place the port budgets at the clock arrivals of the global routes
+# The constraints measure the registers' mean clock arrival when they are
+# read, so they are read again once the wires have parasitics.
+read_sdc $func_sdc
 puts "route: after global routing, setup [corner_slack max slow] ps at SS, hold [corner_slack min fast] ps at FF"
 
 # Repair on the global routes
