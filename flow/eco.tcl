@@ -408,15 +408,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     note "detailed routing stopped on pins without access, [llength [lsort -unique $blocked]] more nets taken off"
   }
 
+  # Route again from the standing wires while violations are left
+  # As in the routing stage, the router stops once its count no longer
+  # falls, and a further call that starts from these wires can still close.
+  proc eco_violations {file_name} {
+    if {![file exists $file_name]} {
+      return 0
+    }
+    set drc_file [open $file_name]
+    set count [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
+    return $count
+  }
+  set violations [eco_violations $drc_file_name]
+  for {set again 1} {$violations && $again <= 3} {incr again} {
+    note "$violations routing violations left, detailed routing again ($again)"
+    detailed_route -output_drc $drc_file_name -bottom_routing_layer M2 -top_routing_layer M7 \
+      -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
+    set violations [eco_violations $drc_file_name]
+  }
+
   # Count what is left
   # The whole layout is checked once more, so that a fault outside the areas
   # that the router opened again is counted too.
-  set violations 0
-  if {[file exists $drc_file_name]} {
-    set drc_file [open $drc_file_name]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-    close $drc_file
-  }
   drt::check_drc -output_file $flow_dir/reports/eco_check_drc.rpt
   set drc_file [open $flow_dir/reports/eco_check_drc.rpt]
   set checked [regexp -all -line {^\s*violation type:} [read $drc_file]]
@@ -450,7 +464,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-# Count the data ports left without a buffer of their own
+# Count the data ports that meet logic without a buffer
+# On an earlier layout the sign-off named only inputs that reach a logic
+# gate and outputs that a logic gate drives, so a port may also meet
+# buffers, inverters, hold cells and the data pins of its interface
+# registers.
 set unbuffered {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -458,14 +476,26 @@ foreach port [$block getBTerms] {
   if {$net eq "NULL" || [string match clk_* $name] || [string match scan_* $name]} {
     continue
   }
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {![llength $masters] || [lsearch -glob $masters TIE*] >= 0
-      || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]])} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  lappend unbuffered $name
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$port getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB|TIE)} $master]
+        || ([string match {[SD][DF]F*} $master] && [[$iterm getMTerm] getName] in {D QN})} {
+      continue
+    }
+    incr logic
+  }
+  if {$logic} {
+    lappend unbuffered $name
+  }
 }
-note "[llength $unbuffered] data ports without a buffer of their own[expr {[llength $unbuffered] ? ": [lrange $unbuffered 0 9]" : ""}]"
+note "[llength $unbuffered] data ports meet logic without a buffer[expr {[llength $unbuffered] ? ": [lrange $unbuffered 0 9]" : ""}]"
 
 # Tabulate before and after
 set table [list [format "%-24s %10s %10s" figure before after]]

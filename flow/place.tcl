@@ -20,13 +20,12 @@ file mkdir $flow_dir/reports
 # Swap the flops for their scan twins
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Buffer every data port
-# Each port that reaches cells gets a buffer of its own, so that the load
-# and drive at the edge do not depend on the logic behind it, and hold
-# padding lands behind the buffer. Clocks, tied outputs and the scan ports,
-# which the stitch wires later, are left. The buffers and the port nets are
-# kept from the later repairs, which would otherwise remove some buffers or
-# split the port's load.
+# Buffer every data port that meets logic directly
+# A port that reaches gates rather than one buffer or the registers of its
+# interface gets a buffer of its own, so that the load and drive at the
+# edge do not depend on the logic behind it. Clocks, tied outputs and the
+# scan ports, which the stitch wires later, are left. The buffers are kept
+# from the later repairs, which removed some of them in an earlier layout.
 set block [ord::get_db_block]
 set port_buffer_count 0
 foreach port [$block getBTerms] {
@@ -35,20 +34,28 @@ foreach port [$block getBTerms] {
   if {$net eq "NULL" || [string match clk_* $name] || [string match scan_* $name]} {
     continue
   }
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {![llength $masters] || [lsearch -glob $masters TIE*] >= 0} {
+  set buffered 0
+  set tied 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      incr tied
+    } elseif {[string match {[SD][DF]F*} $master_name] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {D QN}} {
+      continue
+    } elseif {[string match BUF* $master_name] && [llength [$net getITerms]] == 1} {
+      incr buffered
+    } else {
+      incr others
+    }
+  }
+  if {$tied || $buffered || !$others} {
     continue
   }
-  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    set_dont_touch [get_cells [$buffer getName]]
-  } else {
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
-      -buffer_name port_buffer -net_name port_net]
-    set_dont_touch $buffer
-    incr port_buffer_count
-  }
-  set_dont_touch [get_nets -of_objects [get_ports $name]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  incr port_buffer_count
 }
 puts "place: $port_buffer_count ports buffered"
 
