@@ -112,7 +112,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The feed row ran between the VDD and VSS M6 straps of a pair, so a contact sat 0.3 to 0.6 um off its own strap and its current ran along one 0.032 um M7 track first.
      - high
      - Each rail has its own feed rows, 0.64 um apart, on the centre of an M6 strap of its own, with V6 cuts along the whole crossing.
-     - the grid stage refuses a row more than 0.3 um from an own strap, the IR report per rail
+     - the grid stage refuses a row more than 0.3 um from an own strap, the IR report per rail. The sign-off (version 1.6d) reads 27.9 mV on VDD and 27.6 mV on VSS on the layout of commit 78c8a74, where an earlier version of the command had read 47.6 mV on VSS, and the IR report rebuilds both rails within 3.2%.
    * - S4
      - With about half of the measured drop local to the contact, the mesh alone would still exceed 21 mV, and at the plan's 95 mW the old grid would give 30 and 39 mV.
      - high

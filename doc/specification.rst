@@ -718,8 +718,33 @@ The worst pins are the tag macros of the centre banks. Each draws about 3.9 mW i
    * - and M7 pairs in every period
      - 29.9 mV
      - no, no M7 left for signals
+   * - each pair of tag macros moved along its channel onto the nearest feed column (centre banks 13 um), judged on a later placement that read 34.4 mV without the move
+     - 33.4 mV
+     - no, 1.0 mV for longer tag wires in four banks
 
-Even the densest candidate misses the limit at the measured power. Both parts scale with the current, so the limit needs the power below about 100 mW with this grid, or a denser M6 over the macro row, which the crossing nets cannot spare (see `Track budget`_). The layouts after the first cut the clock tree's leaf buffers and the hold padding. The sign-off's power and ir on each routed layout decide, and the miss stays listed with its figure until the limit is met.
+The sign-off's ir on the routed layout reads less than this analysis. On the layout of commit 78c8a74 it gave 27.9 mV (VDD) and 27.6 mV (VSS), both at bank 4's tag macro, at 158.8 mW. All eight tag macros are the worst instances of both rails (23.3 to 27.9 mV), and the worst standard cell, beside bank 4's tag macro, reads 22.3 mV. The own IR report per rail (``make ir-report``) splits the worst VDD path as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the worst path, bank 4's tag macro
+     - Drop
+     - Share
+   * - feed contact: the feed point's M7 track and the V6 cuts under it
+     - 8.0 mV
+     - 29%
+   * - M6 from the feed column, about 21 um east
+     - 10.9 mV
+     - 40%
+   * - M7 up to the next M6 strap pair, 10 um
+     - 5.4 mV
+     - 20%
+   * - V5, M5, V4 and the macro's M4 pins
+     - 3.0 mV
+     - 11%
+
+The feed contact is about 1.1 ohm, a single 0.032 um M7 track and the V6 cuts along one 0.544 um M6 strap, which is the widest M6 that the kit allows, so its part only falls with the current per point (3.3 to 8.1 mA, 5.7 mA on average). Even the densest candidate misses the limit at the measured power. Both parts scale with the current, so the limit needs the power below about 100 mW with this grid, or a denser M6 over the macro row, which the crossing nets cannot spare (see `Track budget`_). The layouts after the first cut the clock tree's leaf buffers and the hold padding. The sign-off's power and ir on each routed layout decide, and the miss stays listed with its figure until the limit is met.
 
 Track budget
 ------------
