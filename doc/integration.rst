@@ -27,7 +27,7 @@ The views, checks and feed points hold for R0 only, and no other orientation has
 Pins
 ====
 
-The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout.
+The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout of commit ecd79fa.
 
 .. list-table::
    :header-rows: 1
@@ -137,35 +137,35 @@ Clocks
    * - ``clk_core``
      - 909 ps (1.1 GHz)
      - SS
-     - 429.4 ps
-     - 408.2 ps
-     - 467.2 ps
-     - 59.0 ps
+     - 434.6 ps
+     - 411.6 ps
+     - 476.9 ps
+     - 65.2 ps
    * - ``clk_core``
      -
      - FF
-     - 277.4 ps
-     - 258.0 ps
-     - 320.4 ps
-     - 62.4 ps
+     - 279.4 ps
+     - 262.6 ps
+     - 322.9 ps
+     - 60.3 ps
    * - ``clk_reg``
      - 5 ns (200 MHz)
      - SS
-     - 67.6 ps
-     - 67.2 ps
-     - 68.1 ps
-     - 1.0 ps
+     - 66.4 ps
+     - 66.1 ps
+     - 66.8 ps
+     - 0.7 ps
    * - ``clk_reg``
      -
      - FF
-     - 38.8 ps
-     - 38.1 ps
-     - 39.4 ps
-     - 1.3 ps
+     - 37.4 ps
+     - 37.0 ps
+     - 37.9 ps
+     - 0.9 ps
 
-The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout. The clock pins of the SRAM macros lie 13.0 ps below to 1.0 ps above the flop mean at either corner. The two clocks are asynchronous, and every crossing between them is handled inside the block.
+The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout of commit ecd79fa. The clock pins of the SRAM macros lie 6.4 to 20.5 ps below the flop mean at SS and 8.3 to 16.8 ps below it at FF. The two clocks are asynchronous, and every crossing between them is handled inside the block.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 429.4 ps at SS and 277.4 ps at FF for ``clk_core``. The port registers of ``clk_core`` lie within 32.6 ps of the mean at SS and 40.9 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and those of ``clk_reg`` within 0.7 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 434.6 ps at SS and 279.4 ps at FF for ``clk_core``. The port registers of ``clk_core`` lie within 42.3 ps of the mean at SS and 41.7 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and those of ``clk_reg`` within 0.5 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
 
 Resets
 ======
@@ -247,41 +247,41 @@ The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`
    * - bank 0
      - 9
      - 8
-     - 2,717 and 2,717
+     - 2,682 and 2,682
    * - bank 1
      - 7
      - 6
-     - 2,568 and 2,568
+     - 2,591 and 2,591
    * - bank 2
      - 5
      - 4
-     - 2,899 and 2,900
+     - 2,904 and 2,905
    * - bank 3
      - 3
      - 2
-     - 1,242 and 1,243
+     - 1,257 and 1,257
    * - bank 4
      - 1
      - 15
-     - 2,241 and 2,241
+     - 2,257 and 2,257
    * - bank 5
      - 14
      - 13
-     - 2,290 and 2,291
+     - 2,305 and 2,305
    * - bank 6
      - 12
      - 11
-     - 2,756 and 2,757
+     - 2,734 and 2,734
    * - bank 7
      - 10
      - 0
-     - 2,803 and 2,803
+     - 2,787 and 2,788
    * - ``clk_reg``
      - 16
      -
      - 47
 
-The longest chain has 2,900 flops, so a load or unload takes 29.0 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On this layout every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 12 and 14) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The longest chain has 2,905 flops, so a load or unload takes 29.05 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit ecd79fa every chain with an odd number of flops inverts, and the chains with an even number (0, 5, 8, 9, 11 and 12) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============
@@ -327,6 +327,8 @@ The SRAM macros have a typical Liberty view only. The constraints derate their d
 What was run
 ============
 
+The table lists what was run on the layout of commit ecd79fa.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -334,7 +336,7 @@ What was run
    * - Run on this layout
      - Result
    * - layout flow to GDS with the repair on the routed database
-     - 0 routing and 0 antenna violations, setup -5.2 ps at SS, hold +9.8 ps at FF and no electrical violation, by the flow's own analysis
+     - 0 routing and 0 antenna violations, setup +3.6 ps at SS, hold +9.1 ps at FF and no electrical violation, by the flow's own analysis
    * - floorplan check
      - pass, outline, pin edges and layers, core order, 17 chains and feed rows
    * - feed points against the sign-off configuration
@@ -342,8 +344,12 @@ What was run
    * - GDS layer check
      - pass, nothing above M7 and no shape on the 1,969 reserved tracks
    * - scan shift simulation
-     - every chain shifted with the lengths and polarities above. The recorded run of the test failed only because its netlist trace did not follow chains 10 and 13 through the ``CKINVDCx`` inverters at their inputs, and it has not been repeated with the trace extended.
-   * - equivalence of the final netlist, whole sign-off
-     - not finished when these notes were written
+     - pass, all 17 chains shifted with the lengths and polarities above
+   * - hand-off views and their checks
+     - pass, see below
+   * - equivalence of the hand-off netlist with the RTL
+     - proven with ``scan_en`` held low, ``scan_out`` not compared
+   * - whole sign-off
+     - not run on this layout when these notes were written
 
-The hand-off views of this layout have not been written or checked. The views now in ``build/handoff/`` come from an earlier layout with a die of 383.616 x 153.360 um, so you must run ``make handoff`` before using them. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
+``make handoff`` wrote the views of this layout into ``build/handoff/`` and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.94 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
