@@ -133,4 +133,50 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 78c8a74 (``make route_images``).
+   * - rebuild of commit 78c8a74, sign-off 1.6d power and ir (closure-third.rst)
+     - 107aba0
+     - power and ir
+     - +0.6 (SS, extracted; -19.1 with constraints read again)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 
+   * - every port buffered, port nets fixed (closure-third.rst)
+     - ec88959
+     - repair stage, stopped
+     - -99.8 (SS, extracted, before repair)
+     - -458.4
+     - +5.3 (FF)
+     - 0
+     - 39
+     - 
+   * - routing and repair, port budgets on extracted wires (closure-third.rst)
+     - ecd79fa
+     - GDS
+     - +3.6 (SS, extracted)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 
+   * - whole sign-off from a clean checkout (signoff-third.rst)
+     - 2b3af5b (layout of ecd79fa)
+     - sign-off, audit not ended
+     - met (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - CI on a fresh clone (ci-third.rst)
+     - 2c8bf13
+     - CI, passed in 64 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     -
+
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit ecd79fa (``make route_images``).

@@ -1,5 +1,5 @@
 Third layout: port budgets on extracted wires, kept port buffers
-===============================================================
+================================================================
 
 This record covers the layouts built after the second whole sign-off (runs/signoff-second.rst). All were built with ``make gds THREADS=8`` from the netlist of the RTL freeze (commit d3c0c41, 118,024 cells) on a new machine, where the whole flow to GDS takes about 20 minutes (clock tree 206 s, routing 468 s, repair stage 136 s). The figures are the flow's own unless a line says sign-off.
 

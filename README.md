@@ -4,32 +4,32 @@ Humenne-L1D is the shared L1 data cache with near-data atomics of one GPU comput
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the final layout of commit 78c8a74 (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
+The picture is the final layout of commit ecd79fa (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
 
 ## Status
 
-The design is **not signed off**. Figures below come from the layout of commit 78c8a74 unless a row names another commit. The second whole sign-off (runs/signoff-second.rst) was still running when this was written. By then hold, slew, equivalence, the RTL match, placement, grid, crossings, LVS and power had passed; setup at SS misses by 17.4 ps on 29 AXI input paths, 16 ports still meet logic without a buffer, static IR drop is 3.98% (VDD) and 6.80% (VSS) against 3%, and the constraint audit, DRC and routing checks had not ended. Gate-level simulation of the final netlist had passed.
+The design is **not signed off**. Static IR drop is over its limit on both rails, and the sign-off's record has no reference yet. Every other check that the third whole sign-off had finished passes, and its constraint audit had not ended when this was written. Figures below come from the third whole sign-off (runs/signoff-third.rst), `make signoff` in a clean checkout of commit 2b3af5b, whose flow rebuilt the layout of commit ecd79fa exactly, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Load throughput | at least 7.99 loads per cycle | 8.000 | bench `+test=workload`, commit b389a6c |
 | Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | bench `+test=latency`, commit b389a6c |
-| Bench, coverage, mutants | pass | pass (lines and branches over 90%; 4 survivors, see below) | `make function coverage mutants`; sign-off bench and coverage of commit 78c8a74 |
-| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | flow extracted +0.6 ps; sign-off -17.4 ps on 29 AXI input paths: open | runs/closure-second.rst |
-| Hold at FF | slack at least 0 | flow extracted +9.8 ps; sign-off +9.4 ps in `func` and `shift` | runs/closure-second.rst |
-| Port buffers | every data port | 16 ports still meet logic directly (40 in the first layout): open | runs/signoff-second.rst |
-| Port-register skew | within 5% of the period (45.5 ps) | 26.8 ps at SS, 25.0 ps at FF (flow's clock report after the repair stage) | runs/closure-second.rst |
-| Slew | at most 320 ps | sign-off 0 pins over, no capacitance violation (45 pins in the first layout) | runs/closure-second.rst |
-| Router DRC and antennas | none | 0 and 0 (the kit's LEF has no antenna rules) | runs/closure-second.rst |
-| Equivalence of the final netlist | proven | EQUIVALENT (own check and the sign-off's `equiv` and `rtl`) | `make equiv-layout`, runs/signoff-second.rst |
-| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains | `make scan-shift` |
-| Four-state reset simulation | no control output unknown | pass | `make reset-x reset-x-layout` |
-| Geometry above M7 or on a reserved M7 track | none | 0 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` |
-| SLVT share | at most 25% of instances | 15.7% | `make check-vt` |
+| Bench, coverage, mutants | pass | pass (4 survivors, each rerun by `make mutant-survivors`) | runs/signoff-third.rst |
+| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | met in `func` and `shift` (sign-off slack 42 of 42 items; flow extracted +3.6 ps) | runs/signoff-third.rst |
+| Hold at FF | slack at least 0 | +8.8 ps in `func` and `shift` | runs/signoff-third.rst |
+| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items (16 unbuffered ports in commit 78c8a74) | runs/signoff-third.rst |
+| Constraints, exceptions, clocks | judged in every mode | sdc, exceptions and constrained pass on the placed design (CI's early check); the whole run's audit of the routed layout had not ended when this was written; port registers within 42.3 ps of the mean at SS against 45.5 ps (flow's clock report) | runs/signoff-third.rst |
+| Router DRC, deck DRC, LVS | none | routing 6 of 6 items (CI, the same layout), drc 3 of 3, lvs 7 of 7 (the kit's LEF has no antenna rules) | runs/signoff-third.rst |
+| Equivalence of the final netlist | proven | sign-off `equiv` and `rtl` pass; own check EQUIVALENT | runs/signoff-third.rst, `make equiv-layout` |
+| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains | `make scan-shift`, commit ecd79fa |
+| Four-state reset simulation | no control output unknown | pass (RTL, synthesized and final netlist) | `make reset-x reset-x-layout`, commit ecd79fa |
+| Geometry above M7 or on a reserved M7 track | none | 0 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds`, commit ecd79fa |
+| SLVT share | at most 25% of instances | 15.3% | `make check-vt`, commit ecd79fa |
 | Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start | `make check_floorplan` |
-| Static IR drop per rail | at most 3% (21 mV) | VDD 3.98% (27.9 mV), VSS 6.80% (47.6 mV), both at bank 4's tag macro: open (first layout 7.18% and 9.51%) | runs/signoff-second.rst |
-| Power on the workload | part of the IR budget | 158.8 mW (macros 86.3, clock tree 29.5, flops 18.2, logic and buffers 20.1, clock gates 4.7) | runs/signoff-second.rst |
-| Instances | 118,024 synthesized (corrected planned size) | 153,231 routed, taps aside (164,990 in the first layout) | runs/closure-second.rst |
+| Static IR drop per rail | at most 3% (21 mV) | VDD 3.93% (27.5 mV), VSS 3.89% (27.3 mV), both at bank 4's tag macro: **open** | runs/signoff-third.rst, runs/ir/ir-report-ecd79fa.rst |
+| Power on the workload | part of the IR budget | 157.6 mW (macros 86.4, clock tree 28.3, flops 18.1, logic 11.4, repair buffers 7.4, clock gates 4.8) | runs/signoff-third.rst |
+| Instances | 118,024 synthesized (corrected planned size) | 151,326 routed, taps aside (164,990 in the first layout) | runs/closure-third.rst |
+| CI on a fresh clone | within 180 minutes | 64 minutes (`.ci/run`, commit 2c8bf13) | runs/ci-third.rst |
 
 Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block. The open items, each with its figure, are in `signoff/pending`.
 
@@ -43,8 +43,8 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about three hours at patience 9, most of it the constraint audit of `func` at SS) and the own checks (outside CI) |
+| `make ci` | the test command: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (several hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI) |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
@@ -71,8 +71,9 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- Static IR drop is the main physical miss. The grid now feeds each rail on its own M6 strap, with M6 every 5 um over the macro row and M7 pairs every 0.384 um, which took the sign-off's drop from 50.3 to 27.9 mV (VDD) and from 66.6 to 47.6 mV (VSS) against 21 mV. Both the local and the mesh part are over their allowances at the measured 159 mW, and denser M6 over the macro row costs the tracks that the crossing buses need (*Humenne-L1D Specification*, sections *IR budget* and *Track budget*). Power would have to fall below about 100 mW with this grid, and the clock tree (29.5 mW) is the next item.
+- Static IR drop is the main physical miss, 27.5 mV (VDD) and 27.3 mV (VSS) against 21 mV. All eight tag macros are the worst instances of both rails. On the worst path about 8 mV falls at the feed contact (one 0.032 um M7 track and the V6 cuts under it, at up to 8 mA a point), about 10 mV in M6 from the feed column and 6.5 mV in M7. Denser M6 over the macro row costs the tracks that the crossing buses need, and a trial that moved the tag macros onto the feed columns gained 1 mV (*Humenne-L1D Specification*, sections *IR budget* and *Track budget*). The power would have to fall to about 120 mW with this grid, and the clock tree, at 28.3 mW in 5,582 buffers of about seven flops each, is the next item.
+- The sign-off's `record` check has no runs/signoff.csv to compare, since no whole run has been clean.
 - The router needs several calls over the centre banks' data macros, where M6 is busiest, and the setup repair at global routing adds about 16,000 buffers for the detours.
-- The whole sign-off takes about three hours at this size, most of it the constraint audit of `func` at SS, so CI runs only the checks that fit its budget. CI was not run on a fresh clone in the work that led to commit 78c8a74 (the machine was taken by the whole sign-off); the CI run of commit 40f63a5 passed in 78 minutes, and this commit adds the sign-off's slack check (about 20 minutes) and the router's extra calls.
-- Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each and how it was shown; the equivalence checker gave no answer on three of them.
+- The whole sign-off's constraint audit of the routed layout traces every port twice in each mode at SS, about 8 ports a minute in the third run, which puts it at about six hours on this machine. CI therefore runs only the checks that fit its budget, and the third run had not judged sdc, exceptions, constrained, clocks, goals and record when this was written.
+- Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
