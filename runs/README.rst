@@ -162,7 +162,7 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
    * - whole sign-off from a clean checkout (signoff-third.rst)
      - 2b3af5b (layout of ecd79fa)
-     - sign-off, audit not ended
+     - sign-off, FAIL (clocks), open (ir, record)
      - met (sign-off)
      - 0
      - +8.8 (FF, sign-off)

@@ -1,7 +1,7 @@
 Third whole sign-off
 ====================
 
-``make signoff THREADS=8`` ran in a clean clone of commit 2b3af5b, with its own empty build folder. Its flow rebuilt the layout of commit ecd79fa exactly (the final DEF and netlist are byte for byte those of the working build), and it then started ``signoff run signoff/humenne_l1d.toml -j 5`` at patience 9. This record was written while the run was still going, about two hours after it started. The lock check is not applicable in a clone, which has no locked copy to compare. The layout was also checked on its own, with the results below.
+``make signoff THREADS=8`` ran in a clean clone of commit 2b3af5b, with its own empty build folder. Its flow rebuilt the layout of commit ecd79fa exactly (the final DEF and netlist are byte for byte those of the working build), and it then started ``signoff run signoff/humenne_l1d.toml -j 5`` at patience 9. The run took 10,659 s (2 hours 58 minutes) from the clone to the verdict, about 25 minutes of it the flow. The lock check is not applicable in a clone, which has no locked copy to compare. The layout was also checked on its own, with the results below.
 
 Lines from the run
 ------------------
@@ -32,8 +32,19 @@ Lines from the run
            fail drop/VSS: 3.8936 % (at most 3), 27.3 mV at g_bank[4].u_bank.u_tag_sram.u_macro (230.51, 102.624)
    PASS  drc          3 of 3 items passed, 3027 s
    PASS  mutants      2 of 2 items passed, 3253 s
+   PASS  exceptions   3 of 3 items passed, 9418 s
+   FAIL  clocks       14 of 16 items passed, 9420 s
+           fail slew/func/TT: 68.757 ps (at most 60), g_bank[2].u_bank.execute_stage_request[7]$_DFFE_PP_/CLK; 5 of 39097 pins over
+           fail slew/shift/TT: 68.757 ps (at most 60), g_bank[2].u_bank.execute_stage_request[7]$_DFFE_PP_/CLK; 5 of 39097 pins over
+   PASS  constrained  19 of 19 items passed, 9421 s
+   PASS  sdc          23 of 23 items passed, 9424 s
+   PASS  routing      6 of 6 items passed, 9576 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL humenne_l1d (not signed off): 25 passed; failed: clocks; open: ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Both IR lines fall under the rows of ``signoff/pending``.
+Both IR lines and the record fall under the rows of ``signoff/pending``. The clock slew at TT was judged here for the first time, since the second sign-off's constraint audit had not ended, and it was not listed.
 
 What closed
 -----------
@@ -49,10 +60,11 @@ What stays open
 
 **IR drop**, 27.5 mV on VDD and 27.3 mV on VSS against 21 mV, both at bank 4's tag macro. The own IR report per rail rebuilds both within 3.3% and splits the worst VDD path into 8.0 mV at the feed contact, 9.5 mV of M6, 6.6 mV of M7 and 3.1 mV below M6 (runs/ir/ir-report-ecd79fa.rst, with the drop maps).
 
-Not judged when this record was written
----------------------------------------
+**Clock slew at TT**, 68.8 ps on 5 of 39,097 register clock pins against 60 ps, in both modes. The clock tree aims its leaves at 70 ps of slew at SS, and a few leaf nets exceed the TT limit once routed. The repair stage does not look at clock slew. The fix, a lower leaf aim or an upsized leaf buffer on those nets in the repair stage, was not made in this session, and the miss is listed.
 
-The constraint audit of both modes at SS, behind ``sdc``, ``exceptions``, ``constrained`` and ``clocks``, had traced every port once and about a third of them a second time, at about 8 ports a minute, so it would have needed about four more hours. ``routing``, ``goals``, ``levels`` and ``record`` had not ended either, so the run has no verdict line. On the same layout, CI's checks (runs/ci-third.rst) passed ``routing`` (6 of 6 items) and ``slack``, and the early check passed ``sdc``, ``exceptions`` and ``constrained`` on the placed design. ``record`` has no runs/signoff.csv and is listed. The flow's clock report gives the port registers of ``clk_core`` within 42.3 ps of the mean at SS and 41.7 ps at FF, inside the 45.5 ps that ``clocks`` allows.
+**Port-register skew** passes with little room: 40.3 ps at SS, 42.2 ps at TT and 44.7 ps at FF against 45.5 ps.
+
+**Constraint audit.** ``sdc``, ``exceptions`` and ``constrained`` pass. The audit of each mode at SS took about 2 hours 20 minutes of the run.
 
 Own checks of this layout
 -------------------------

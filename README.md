@@ -8,7 +8,7 @@ The picture is the final layout of commit ecd79fa (378.000 x 151.200 um): eight 
 
 ## Status
 
-The design is **not signed off**. Static IR drop is over its limit on both rails, and the sign-off's record has no reference yet. Every other check that the third whole sign-off had finished passes, and its constraint audit had not ended when this was written. Figures below come from the third whole sign-off (runs/signoff-third.rst), `make signoff` in a clean checkout of commit 2b3af5b, whose flow rebuilt the layout of commit ecd79fa exactly, unless a row names another run.
+The design is **not signed off**. The third whole sign-off, from a clean checkout, ends SIGNOFF FAIL with 25 checks passed: static IR drop is over its limit on both rails, 5 register clock pins are 8.8 ps over the 60 ps clock slew limit at TT, and the record has no reference yet. Each is listed in `signoff/pending`. Figures below come from the third whole sign-off (runs/signoff-third.rst), `make signoff` in a clean checkout of commit 2b3af5b, whose flow rebuilt the layout of commit ecd79fa exactly, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,8 +18,8 @@ The design is **not signed off**. Static IR drop is over its limit on both rails
 | Core clock at SS with 5% OCV | 909 ps, slack at least 0 | met in `func` and `shift` (sign-off slack 42 of 42 items; flow extracted +3.6 ps) | runs/signoff-third.rst |
 | Hold at FF | slack at least 0 | +8.8 ps in `func` and `shift` | runs/signoff-third.rst |
 | Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items (16 unbuffered ports in commit 78c8a74) | runs/signoff-third.rst |
-| Constraints, exceptions, clocks | judged in every mode | sdc, exceptions and constrained pass on the placed design (CI's early check); the whole run's audit of the routed layout had not ended when this was written; port registers within 42.3 ps of the mean at SS against 45.5 ps (flow's clock report) | runs/signoff-third.rst |
-| Router DRC, deck DRC, LVS | none | routing 6 of 6 items (CI, the same layout), drc 3 of 3, lvs 7 of 7 (the kit's LEF has no antenna rules) | runs/signoff-third.rst |
+| Constraints, exceptions, clocks | judged in every mode | sdc, exceptions and constrained pass; clocks fails on slew at TT, 68.8 ps on 5 of 39,097 register clock pins against 60 ps: **open**; port-register skew 44.7 ps at FF against 45.5 ps | runs/signoff-third.rst |
+| Router DRC, deck DRC, LVS | none | routing 6 of 6, drc 3 of 3, lvs 7 of 7 (the kit's LEF has no antenna rules) | runs/signoff-third.rst |
 | Equivalence of the final netlist | proven | sign-off `equiv` and `rtl` pass; own check EQUIVALENT | runs/signoff-third.rst, `make equiv-layout` |
 | Scan shift through every chain | pass | pass, 39,083 flops in 17 chains | `make scan-shift`, commit ecd79fa |
 | Four-state reset simulation | no control output unknown | pass (RTL, synthesized and final netlist) | `make reset-x reset-x-layout`, commit ecd79fa |
@@ -44,7 +44,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (several hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI) |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about three hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI) |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
@@ -74,6 +74,8 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - Static IR drop is the main physical miss, 27.5 mV (VDD) and 27.3 mV (VSS) against 21 mV. All eight tag macros are the worst instances of both rails. On the worst path about 8 mV falls at the feed contact (one 0.032 um M7 track and the V6 cuts under it, at up to 8 mA a point), about 10 mV in M6 from the feed column and 6.5 mV in M7. Denser M6 over the macro row costs the tracks that the crossing buses need, and a trial that moved the tag macros onto the feed columns gained 1 mV (*Humenne-L1D Specification*, sections *IR budget* and *Track budget*). The power would have to fall to about 120 mW with this grid, and the clock tree, at 28.3 mW in 5,582 buffers of about seven flops each, is the next item.
 - The sign-off's `record` check has no runs/signoff.csv to compare, since no whole run has been clean.
 - The router needs several calls over the centre banks' data macros, where M6 is busiest, and the setup repair at global routing adds about 16,000 buffers for the detours.
-- The whole sign-off's constraint audit of the routed layout traces every port twice in each mode at SS, about 8 ports a minute in the third run, which puts it at about six hours on this machine. CI therefore runs only the checks that fit its budget, and the third run had not judged sdc, exceptions, constrained, clocks, goals and record when this was written.
+- The whole sign-off takes about three hours from a clean checkout on this machine, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget.
+- The clock tree aims its leaves at 70 ps of slew at SS, and five routed leaf nets exceed the 60 ps limit at TT. The repair stage does not look at clock slew. Port-register skew passes with 0.8 ps to spare at FF.
+- The clock tree has 4,456 leaf buffers, 1,701 of them with fewer than five registers, and takes 28.3 mW.
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
