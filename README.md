@@ -31,6 +31,8 @@ The design is **not signed off**. The third whole sign-off, from a clean checkou
 | Instances | 118,024 synthesized (corrected planned size) | 151,326 routed, taps aside (164,990 in the first layout) | runs/closure-third.rst |
 | CI on a fresh clone | within 180 minutes | 64 minutes (`.ci/run`, commit 2c8bf13) | runs/ci-third.rst |
 
+Release 1.0 (tag `v1.0`) is this state, handed off from the layout of commit ecd79fa with the open items above. It is not signed off, so `signoff run --release` was not run, since its bars allow no open item.
+
 Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block. The open items, each with its figure, are in `signoff/pending`.
 
 ## RTL freeze
