@@ -8,7 +8,7 @@ Lines from the run
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy in the clone, so nothing was compared)
    PASS  size         2 of 2 items passed, 40 s
    N/A   antenna      the kit has no antenna rules
    PASS  structure    7 of 7 items passed, 91 s
