@@ -302,6 +302,8 @@ Clock gates
 
 The refill buffer and the victim buffer are loaded through ``clock_gate`` cells, because they are wide and written only during misses.
 
+Each SRAM wrapper also clocks its macro through a ``clock_gate`` cell enabled by the macro's chip enable. The macro's Liberty model charges its clock pin on every edge, enabled or not, and on the testbench's workload a bank enables its tag macro in about 51% and its data macro in about 57% of the cycles. The gate changes nothing at the macro's pins in an enabled cycle, and in an idle cycle the read data, which no logic reads then, holds its last value. The macros are on no scan chain, so the gate's test enable is tied low. The testbench's macro models make the read data unknown after an idle clock edge, and the gate removes those edges, so a read of stale data would no longer show as an unknown value in simulation. The benches passed on the ungated macros before the gates went in, which is the only evidence that no such read exists.
+
 Rules from model checking
 -------------------------
 

@@ -17,8 +17,21 @@ module tag_sram
     $fatal(1, "tag word of %0d bits over %0d sets does not fit fakeram_32x46", TAG_WORD_WIDTH, NUM_SETS);
   end
 
-  fakeram_32x46 u_macro (
+  logic macro_clock;
+
+  // Clock the macro only when it is enabled
+  // The macro draws its clock power on every edge, enabled or not, and a
+  // bank enables it in about half of the cycles. The macro is on no scan
+  // chain, so shift does not need its clock and the test enable is tied low.
+  clock_gate u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .test_en (1'b0),
+    .gclk    (macro_clock)
+  );
+
+  fakeram_32x46 u_macro (
+    .clk     (macro_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
