@@ -127,19 +127,62 @@ proc clock_buffer {cell name x y} {
 
 # Take the macros off the core clock
 # The tree builder would give the SRAMs a tree of their own and clock them
-# well before the flops, so their clock pins are hung on the register tree
-# once it stands.
+# well before the flops, so the clock gate of each macro is hung on the
+# register tree once it stands. Each gate drives its macro alone and is
+# placed beside the macro's clock pin, sized up from the netlist's x1 for
+# the pin's 25 fF.
+set macro_gate_cell ICGx4_ASAP7_75t_L
 set clock_net [$block findNet clk_core]
 set macro_pins {}
+set macro_sinks {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    error "cts: macro [$inst getName] is clocked without its clock gate"
   }
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set macro_sink {}
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lappend sinks $sink
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set macro_sink $sink
+    }
+  }
+  if {$macro_sink eq {}} {
+    continue
+  }
+  if {[llength $sinks] != 1} {
+    error "cts: the clock gate [$inst getName] of a macro drives [llength $sinks] pins"
+  }
+  lappend macro_pins $iterm
+  lappend macro_sinks $macro_sink
+  lappend macro_gates $inst
 }
-foreach iterm $macro_pins {
+foreach iterm $macro_pins sink $macro_sinks {
   $iterm disconnect
+  set gate [$iterm getInst]
+  set macro [$sink getInst]
+  lassign [$sink getAvgXY] placed pin_x pin_y
+  set box [$macro getBBox]
+  set side [expr {[microns $pin_x] - [microns [$box xMin]] < [microns [$box xMax]] - [microns $pin_x] ? -1 : 1}]
+  set edge [expr {$side < 0 ? [microns [$box xMin]] : [microns [$box xMax]]}]
+  $gate swapMaster [master $macro_gate_cell]
+  $gate setLocation [dbu [expr {$edge + $side * ($macro_halo + 1.0)}]] $pin_y
+  $gate setPlacementStatus PLACED
+
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off clk_core"
+puts "cts: [llength $macro_pins] macro clock gates taken off clk_core"
 
 set trunk_insts {}
 
@@ -152,7 +195,7 @@ set trunk_insts {}
 set gate_reach 10.0
 set gates_moved 0
 foreach inst [$block getInsts] {
-  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]] || [lsearch -exact $macro_gates $inst] >= 0} {
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
@@ -351,13 +394,12 @@ if {![llength $leaf_buffers]} {
 }
 
 # Hang each macro on the register tree
-# Each macro clock pin gets a copy of the leaf buffer nearest to it, driven
-# from that buffer's own input, so that the macro sees the latency of the
-# flops around it.
+# Each macro's clock gate gets a copy of the leaf buffer nearest to the
+# macro's clock pin, driven from that buffer's own input, so that the macro
+# sees the latency of the flops around it.
 set index 0
-foreach iterm $macro_pins {
-  set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] placed pin_x pin_y
+foreach iterm $macro_pins sink $macro_sinks {
+  lassign [$sink getAvgXY] placed pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
   set best {}
@@ -370,10 +412,8 @@ foreach iterm $macro_pins {
       set best_distance $distance
     }
   }
-  set box [$macro getBBox]
-  set side [expr {$pin_x - [microns [$box xMin]] < [microns [$box xMax]] - $pin_x ? -1 : 1}]
-  set edge [expr {$side < 0 ? [microns [$box xMin]] : [microns [$box xMax]]}]
-  set x [expr {$edge + $side * ($macro_halo + 1.0)}]
+  lassign [center [$iterm getInst]] gate_x gate_y
+  set side [expr {$gate_x < $pin_x ? -1 : 1}]
   set name "clk_core_macro_$index"
   set inst [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
@@ -381,9 +421,10 @@ foreach iterm $macro_pins {
   [$inst findITerm A] connect [[$best findITerm A] getNet]
   [$inst findITerm Y] connect $net
   $iterm connect $net
-  $inst setLocation [dbu $x] [dbu $pin_y]
+  $inst setLocation [dbu [expr {$gate_x + $side * 2.0}]] [dbu $gate_y]
   $inst setPlacementStatus PLACED
-  puts [format "cts: %s/%s on a copy of %s, %.1f um away" [$macro getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  puts [format "cts: %s/%s on a copy of %s, %.1f um away" [[$sink getInst] getName] [[$sink getMTerm] getName] \
+    [$best getName] $best_distance]
   incr index
 }
 detailed_placement
@@ -439,12 +480,12 @@ dict for {slice depth} $tap_depths {
 }
 
 # Tune each macro to the flop mean
-# A macro clock pin loads its copy more than a leaf buffer's flops do, so
-# each copy tries the nets above its leaf and the sizes of the tree, and
-# keeps the pair that brings the macro nearest the taps' aim.
+# A macro's clock gate adds its own delay behind the copy, so each copy
+# tries the nets above its leaf and the sizes of the tree, and keeps the
+# pair that brings the macro nearest the taps' aim.
 for {set index 0} {$index < [llength $macro_pins]} {incr index} {
   set inst [$block findInst "clk_core_macro_${index}_buffer"]
-  set iterm [lindex $macro_pins $index]
+  set iterm [lindex $macro_sinks $index]
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set input [$inst findITerm A]
   set candidates {}
