@@ -102,8 +102,11 @@ dict for {chain entries} $members {
     set previous_leaf $leaf
     set previous [[$inst findITerm QN] getNet]
   }
+  set tail_buffer [$tail getInst]
+  $tail_buffer setDoNotTouch 0
   $tail disconnect
   $tail connect $previous
+  $tail_buffer setDoNotTouch 1
   puts [format "scan_order: chain %2d has %5d flops on %4d leaves" $chain [llength $order] [dict size $leaves]]
 }
 puts "scan_order: $rewired scan inputs rewired, $hops_across hops between leaves"

@@ -159,6 +159,11 @@ dict for {chain flops} $chains {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $old
   }
+
+  # Keep the buffer through repair
+  # Setup repair once swapped a scan_out buffer for an inverter pair, and the
+  # chain order after the clock tree needs a buffer at the port to move.
+  $buffer setDoNotTouch 1
   puts [format "scan_stitch: chain %2d has %5d flops" $chain [llength $flops]]
 }
 
