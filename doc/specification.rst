@@ -470,12 +470,14 @@ The die is cut into eight vertical bank slices, with bank 0 at the west. The eig
    * - west
      - register port, clocks, resets and scan
 
+Every signal pin of a macro lies on its pin edge, where the buses that leave the macro row on M6 also turn down. During global placement a 4 um strip beside each pin edge, outside the halo, is held to half the cell density, so that the wires into the pins find room. Without it, the router left 37 shorts and spacing errors on M6 at the pin edge of bank 3's data macro, next to the centre of the die, on the netlist with the macro clock gates.
+
 If the macro row cannot be routed over (see `Track budget`_), the fallback is the macros turned R90 in two rows of four, 33 um tall, provided their rotated M4 pins can be reached.
 
 Clocking
 --------
 
-``clk_core`` enters at the west edge and is balanced to every flop and macro clock pin of the core domain. ``clk_reg`` serves only the register block and its synchronizers at the west edge. Budgets count from the mean clock arrival at the block's registers, and minimum delays are 0.
+``clk_core`` enters at the west edge and is balanced to every flop and macro clock pin of the core domain. The clock gate of each macro is placed beside the macro's clock pin and driven by a copy of the nearest leaf buffer, chosen so that the macro pin meets the flops' mean arrival. The tree is built on placement estimates, which read every leaf under 50 ps of slew. Once routed, a few leaves whose flops straddle the macro row came out above 70 ps at SS, so the repair stage gives the flops of any leaf above 52 ps at SS a buffer of their own. ``clk_reg`` serves only the register block and its synchronizers at the west edge. Budgets count from the mean clock arrival at the block's registers, and minimum delays are 0.
 
 In ``shift`` both clocks run at 10 ns with ``scan_en`` high. No scan chain mixes the two domains (see *Humenne-L1D Interface*, section *Scan*), so shift needs no lockup latch. Constraint files are written in ps and fF, as the kit's Liberty is.
 

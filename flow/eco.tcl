@@ -204,6 +204,91 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
   > $flow_dir/reports/eco_hold_before.txt
 
+# Split clock leaves whose far flops see a slow edge
+# The clock tree is built on placement estimates, which read every leaf
+# under 50 ps, but a few leaves whose flops straddle the macro row came out
+# above 70 ps once routed round it, against 60 ps at TT in the sign-off.
+# The flops of such a leaf above clock_split_from get a buffer of their own
+# at their centre, and the repairs after it time the changed latencies.
+set clock_slew_aim 52.0
+set clock_split_from 40.0
+proc split_slow_leaves {} {
+  set units [$::block getDefUnits]
+  set slow_leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew > $::clock_split_from} {
+      dict lappend slow_leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+  }
+  set split_count 0
+  dict for {net_name pins} $slow_leaves {
+    set worst [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+    if {$worst <= $::clock_slew_aim} {
+      continue
+    }
+    set loads [lmap entry $pins {lindex $entry 0}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    note [format "clock split: %d flops of %s at %.1f ps moved to a buffer at %.1f %.1f" \
+      [llength $loads] $net_name $worst $x $y]
+    incr split_count
+  }
+  note "clock split: $split_count leaves split"
+}
+
+# Tie the test enables of the macros' clock gates low
+# The scan stitch joins the test enable of every clock gate to scan_en,
+# but the macros are on no chain and the RTL ties their gates' enables low,
+# so that shift does not clock them.
+proc tie_macro_gate_enables {} {
+  set tied 0
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set drives_macro 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set drives_macro 1
+      }
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {!$drives_macro || $net eq "NULL" || [string match *_test_enable [$net getName]]} {
+      continue
+    }
+    $enable disconnect
+    set tie [odb::dbInst_create $::block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] "[$inst getName]_tie"]
+    set tie_net [odb::dbNet_create $::block "[$inst getName]_test_enable"]
+    [$tie findITerm L] connect $tie_net
+    $enable connect $tie_net
+    set location [$inst getLocation]
+    $tie setLocation [lindex $location 0] [lindex $location 1]
+    $tie setPlacementStatus PLACED
+    incr tied
+  }
+  note "test enables: $tied macro clock gates tied low"
+}
+
 # Repair and route again while the extracted routes still fail
 # Wires that the router takes round the crowded macro row can come out
 # far longer than the repair foresaw, so a second round repairs what the
@@ -216,6 +301,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_before [placement_record]
   set connections_before [connection_record]
   note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
+  if {$round == 1} {
+    split_slow_leaves
+    tie_macro_gate_enables
+  }
 
   # Repair on the extracted routes
   # The sign-off, which times one corner a session on its own extraction,

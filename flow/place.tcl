@@ -59,12 +59,51 @@ foreach port [$block getBTerms] {
 }
 puts "place: $port_buffer_count ports buffered"
 
+# Thin out the cells before the macros' pin edges
+# Every signal pin of a macro sits on one vertical edge, and the wires into
+# them meet the buses that leave the macro row there on M6. A partial
+# blockage beside each pin edge keeps the cell density there at half
+# during global placement. It is lifted before legalization, since the
+# taps and row ends under it are fixed.
+set pin_channel 4.0
+set pin_channel_density 50
+set blocked_edges 0
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm addr_in\[0\]] getBBox]
+  set units [$block getDefUnits]
+  set reach [expr {round(($macro_halo + $pin_channel) * $units)}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $reach}]
+  }
+  set core [$block getCoreArea]
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity $pin_channel_density
+  lappend pin_blockages $blockage
+  incr blocked_edges
+}
+puts "place: $blocked_edges macro pin edges thinned to $pin_channel_density%"
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 
 # Stitch the chains by location and buffer the scan enable
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
+
+foreach blockage $pin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Repair and legalize
 estimate_parasitics -placement
