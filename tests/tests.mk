@@ -213,3 +213,74 @@ mutant-survivors-broken: survivor-prepare survivor-runs-frozen survivor-runs-mut
 .NOTPARALLEL: mutant-survivors mutant-survivors-broken
 
 .PHONY: survivor-prepare survivor-runs-frozen $(SURVIVOR_VARIANTS:%=survivor-runs-%) mutant-survivors mutant-survivors-broken
+
+# Stale macro reads
+# The macros' clocks are gated by their chip enables, so the models' read
+# data no longer turns unknown after an idle edge. A monitor bound into every
+# bank instead counts each use of tag or data read data whose previous edge
+# was not a read of the same address.
+STALE_READ_DIR = build/stale_reads
+STALE_READ_BENCH = $(filter-out tests/mutants/%,$(SURVIVOR_BENCH)) tests/stale_read_monitor.sv
+STALE_READ_BROKEN = $(STALE_READ_DIR)/broken
+NUM_BANKS := $(shell sed -nE 's/^ *parameter int NUM_BANKS = ([0-9]+);.*/\1/p' rtl/humenne_l1d_pkg.sv)
+
+# Run every bench run on one RTL: $(call stale_read_runs,FOLDER,RTL_FILES)
+# Each run leaves a line in FOLDER/results.txt with its name, exit status,
+# bench verdict, banks reported, uses and stale uses of tags and of rows.
+define stale_read_runs
+	@mkdir -p $(1)
+	@$(SURVIVOR_SCRIPT) runs design.json > $(1)/runs.txt
+	@echo "stale-reads: $$(wc -l < $(1)/runs.txt) bench runs on $(if $(filter rtl/%,$(2)),the RTL of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes'),$(dir $(lastword $(2)))), logs in $(1)"
+	@rm -f $(1)/results.txt; start=$$(date +%s); \
+	while IFS=$$'\t' read -r name plusargs; do \
+	  folder=$(1)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  $(call simulate_bench,$(SURVIVOR_BENCH_TOP),$(2) $(STALE_READ_BENCH),$$plusargs,$$folder/sim.log); \
+	  status=$$?; \
+	  verdict=$$(grep -m1 -oE '^BENCH (PASS|FAIL)' $$folder/sim.log | cut -d' ' -f2); \
+	  awk -v name=$$name -v status=$$status -v verdict=$${verdict:-NONE} \
+	    '/^stale_read_monitor: bank / { banks++; tag += $$11; tag_stale += $$13; row += $$15; row_stale += $$17 } \
+	     END { print name, status, verdict, banks + 0, tag + 0, tag_stale + 0, row + 0, row_stale + 0 }' \
+	    $$folder/sim.log >> $(1)/results.txt; \
+	  tail -1 $(1)/results.txt | { read -r name status verdict banks tag tag_stale row row_stale; \
+	    echo "stale-reads: $$name: bench $$verdict, exit status $$status, $$banks banks," \
+	      "$$tag tag uses with $$tag_stale stale, $$row row uses with $$row_stale stale"; }; \
+	done < $(1)/runs.txt; \
+	echo "stale-reads: $$(wc -l < $(1)/results.txt) runs took $$(( $$(date +%s) - start )) s"
+endef
+
+# A run passes with exit status 0, a bench pass, a report from every bank,
+# some uses of both macros and no stale use.
+stale_read_failures = awk -v runs=$$(wc -l < $(1)/runs.txt) -v banks=$(NUM_BANKS) \
+  '$$2 != 0 || $$3 != "PASS" || $$4 != banks || $$5 == 0 || $$7 == 0 || $$6 != 0 || $$8 != 0 { failed++ } \
+   END { if (NR != runs) failed += runs - NR; print failed + 0 }' $(1)/results.txt
+
+stale-reads:
+	$(call stale_read_runs,$(STALE_READ_DIR)/rtl,$(RTL_FILES))
+	@failed=$$($(call stale_read_failures,$(STALE_READ_DIR)/rtl)); \
+	  awk '{ tag += $$5; row += $$7 } END { printf "stale-reads: %d tag uses and %d row uses checked\n", tag, row }' \
+	    $(STALE_READ_DIR)/rtl/results.txt; \
+	  test "$$failed" = 0 || { echo "stale-reads: $$failed runs failed"; exit 1; }
+	@echo "stale-reads: every run passed with no stale use"
+
+# Show the check failing on a copy of the RTL whose tag reads and loads skip
+# the macro read of the set or row read just before
+# The bench passes every run of this copy, because the gated macros hold the
+# read data, so only the monitor can fail it.
+stale-reads-broken:
+	@rm -rf $(STALE_READ_BROKEN) && mkdir -p $(STALE_READ_BROKEN)
+	@cp -r rtl $(STALE_READ_BROKEN)/rtl
+	@patch -s -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(STALE_READ_BROKEN) -i $(abspath tests/cases/stale_read.patch) \
+	  || { echo "stale-reads-broken: tests/cases/stale_read.patch does not apply to rtl/"; exit 1; }
+	@echo "stale-reads-broken: $$(head -1 tests/cases/stale_read.patch)"
+	$(call stale_read_runs,$(STALE_READ_BROKEN),$(subst rtl/,$(STALE_READ_BROKEN)/rtl/,$(RTL_FILES)))
+	@for macro in tag data; do grep -h -m1 "stale_read_monitor: .* uses $$macro read data" $(STALE_READ_BROKEN)/*/sim.log | head -1; done
+	@failed=$$($(call stale_read_failures,$(STALE_READ_BROKEN))); echo "stale-reads-broken: $$failed runs failed"; \
+	  awk '{ tag += $$6; row += $$8 } END { printf "stale-reads-broken: %d stale tag uses and %d stale row uses\n", tag, row; \
+	    exit !(tag > 0 && row > 0) }' $(STALE_READ_BROKEN)/results.txt \
+	  || { echo "stale-reads-broken: the monitor did not flag stale uses of both macros"; exit 1; }
+	@echo "stale-reads-broken: the check failed as it must"
+
+.NOTPARALLEL: stale-reads stale-reads-broken
+
+.PHONY: stale-reads stale-reads-broken
