@@ -188,14 +188,37 @@ while {[llength $pending]} {
     }
   }
 }
+
+# Leave out clock gates that clock only macros
+# The SRAM macros are on no chain, and their gates keep the test enable
+# that the RTL ties low, so that shift does not clock them.
+proc drives_only_macros {pins} {
+  if {![dict exists $pins GCLK] || ![dict exists $::loads [dict get $pins GCLK]]} {
+    return 0
+  }
+  foreach load [dict get $::loads [dict get $pins GCLK]] {
+    if {[lindex $load 1] eq "GCLK"} {
+      continue
+    }
+    if {![string match fakeram* [lindex [dict get $::instances [lindex $load 0]] 0]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set unreached {}
+set macro_gates 0
 dict for {name cell} $instances {
   lassign $cell master pins
+  if {[string match ICG* $master] && [drives_only_macros $pins]} {
+    incr macro_gates
+    continue
+  }
   if {([is_scan_flop $master] || [string match ICG* $master]) && ![dict exists $reached $name]} {
     lappend unreached "$name ($master SE=[dict get $pins SE])"
   }
 }
-puts "scan_chains: scan_en reaches [dict size $reached] SE pins"
+puts "scan_chains: scan_en reaches [dict size $reached] SE pins, $macro_gates clock gates of macros left out"
 if {[llength $unreached]} {
   incr failures
   puts "scan_chains: scan_en does not reach [llength $unreached] SE pins, such as:"
