@@ -176,7 +176,7 @@ The covers above name these runs of the top-level testbench.
 Mutant survivors
 ================
 
-The sign-off's mutant check leaves four mutants of its draw that no run catches. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv``.
+The sign-off's mutant check leaves four mutants of its draw that no run catches. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv`` on the RTL of commit d3c0c41. On the RTL with the macros' clock gates (commit a3b9df8) the same draw numbers the replay-queue mutant 9 and the clock-gate mutant 10 instead of 10 and 8, with the same places and changes, and still leaves these four (sign-off mutants check of that RTL).
 
 Run ``make mutant-survivors`` to show this again. It applies each mutant as a patch to its own copy of the RTL and repeats every run of the bench on the copy and on the frozen RTL, in the project's four-state simulator. These are the twelve runs that the sign-off makes, each at the length that the bench sets: ``workload``, ``random`` with seed 1, ``random`` with seed 2 and interleaved R beats and W held behind R, ``latency``, ``core_reset``, ``reg_reset``, ``reset_min``, ``flush``, ``errors``, ``review_refill``, ``review_pipeline`` and ``review_queues``. Monitors bound into the banks count the state that each mutant changes and fail on the event that its reason below rules out. Every output of the top is recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. The target fails if a monitor counts a forbidden event, if a run fails the bench, or if the outputs differ in a run where the table says they match, and it ends with a verdict table. ``make mutant-survivors-broken`` shows the comparison failing on mutant 6, a caught mutant of the same draw, and each monitor failing on a fault planted for it.
 
