@@ -289,12 +289,63 @@ proc tie_macro_gate_enables {} {
   note "test enables: $tied macro clock gates tied low"
 }
 
+# Size up the drivers of pins that the repair left over their limits
+# repair_design times the touched nets on their global routes, and a few
+# wires round the macro row came out far slower once routed in detail.
+# The buffer or inverter that drives each pin still listed is swapped for
+# a strong one of its threshold voltage.
+proc upsize_slow_drivers {report_file} {
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  set swapped 0
+  foreach {match pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lassign [split $pin_name /] inst_name mterm_name
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $mterm_name]
+    if {[$iterm isInputSignal]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|HB|INV)[^_]*_ASAP7_75t_(\w+)$} $master_name -> kind vt]} {
+      continue
+    }
+    set strong [expr {$kind eq "INV" ? "INVx8_ASAP7_75t_$vt" : "BUFx12f_ASAP7_75t_$vt"}]
+    if {$strong eq $master_name} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+    note "upsize: [$inst getName] from $master_name to $strong for $pin_name"
+    incr swapped
+  }
+  note "upsize: $swapped drivers sized up"
+}
+
+# Free the scan_out buffers
+# They were kept from repair only until the chain order after the clock
+# tree, and one left 238 um from its port needs repair like any driver.
+foreach port [$block getBTerms] {
+  if {[string match scan_out* [$port getName]]} {
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setDoNotTouch 0
+    }
+  }
+}
+
 # Repair and route again while the extracted routes still fail
 # Wires that the router takes round the crowded macro row can come out
 # far longer than the repair foresaw, so a second round repairs what the
 # first one left.
 set instances_start [llength [$block getInsts]]
-set rounds 2
+set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   note "round $round"
   # Record the layout ahead of the edits
@@ -304,6 +355,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     split_slow_leaves
     tie_macro_gate_enables
+  }
+  if {$round > 1} {
+    upsize_slow_drivers $flow_dir/reports/eco_electrical.txt
   }
 
   # Repair on the extracted routes
