@@ -4,6 +4,8 @@ Humenne-L1D Integration Notes
 
 Humenne-L1D is delivered as the flat hard macro ``humenne_l1d`` on ASAP7 with M8 and M9 removed. It contains the eight banks with their sixteen SRAM macros, the crossbars, the AXI4 manager and the register block, with its own power grid on M1 to M7 and scan chains stitched in the layout. This guide gives what you need to place the block in a chip and connect it. The ports and their protocols are described in *Humenne-L1D Interface*, and the budgets that these notes repeat are derived in *Humenne-L1D Specification*.
 
+The figures in these notes are those of release 1.0, the layout of commit ecd79fa. The later layout of commit 7a3ca77 clocks each SRAM macro through its own clock gate, which changes the scan chains' lengths and inversions, the clock insertion and the power, and it has not been through ``make handoff`` or a whole sign-off. Take the views and figures of the layout that you receive from its own hand-off run.
+
 Outline
 =======
 

@@ -748,7 +748,9 @@ The sign-off's ir on the routed layout reads less than this analysis. On the lay
      - 3.0 mV
      - 11%
 
-The feed contact is about 1.1 ohm, a single 0.032 um M7 track and the V6 cuts along one 0.544 um M6 strap, which is the widest M6 that the kit allows, so its part only falls with the current per point (3.3 to 8.1 mA, 5.7 mA on average). Even the densest candidate misses the limit at the measured power. Both parts scale with the current, so the limit needs the power below about 100 mW with this grid, or a denser M6 over the macro row, which the crossing nets cannot spare (see `Track budget`_). The layouts after the first cut the clock tree's leaf buffers and the hold padding. The sign-off's power and ir on each routed layout decide, and the miss stays listed with its figure until the limit is met.
+The feed contact is about 1.1 ohm, a single 0.032 um M7 track and the V6 cuts along one 0.544 um M6 strap, which is the widest M6 that the kit allows, so its part only falls with the current per point (3.3 to 8.1 mA, 5.7 mA on average). Even the densest candidate misses the limit at the measured power. Both parts scale with the current, so the limit needs the power below about 100 mW with this grid, or a denser M6 over the macro row, which the crossing nets cannot spare (see `Track budget`_). The layouts after the first cut the clock tree's leaf buffers and the hold padding. The sign-off's power and ir on each routed layout decide.
+
+The macros' clock gates (see `Clock gates`_) took the workload's power to 130.4 mW, of which the macros take 63.8 mW, and the sign-off's ir on the layout of commit 7c0a1a1 then read 20.0 mV (2.86%) on VDD and 19.9 mV (2.84%) on VSS, both at bank 3's tag macro. The limit is met with about 1 mV to spare, so a layout that adds power must be judged with the sign-off's power and ir again.
 
 Track budget
 ------------

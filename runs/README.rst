@@ -178,5 +178,41 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 
      -
+   * - routing with the macro clock gates, floorplan of ecd79fa (closure-fourth.rst)
+     - a3b9df8 to e780e52
+     - detailed routing, 37 violations left
+     - 
+     - 
+     - 
+     - 12,923 (x = 160 to 200 um)
+     - 37
+     - 
+   * - pin-edge strips, repair stage (closure-fourth.rst)
+     - 7c0a1a1
+     - GDS
+     - +4.0 (SS, extracted)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0
+     - 
+   * - power and ir alone (closure-fourth.rst, ir/ir-report-7c0a1a1.rst)
+     - 7c0a1a1
+     - sign-off power and ir: 130.4 mW, 2.86% and 2.84%, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - repair stage sizing up slow drivers (signoff-fourth-partial.rst)
+     - 7a3ca77
+     - GDS, sign-off routing, slack and electrical
+     - +1.5 (SS, extracted)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0
+     - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit ecd79fa (``make route_images``).
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
