@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 SIGNOFF_CONFIG := signoff/humenne_l1d.toml
 SIGNOFF_JOBS ?= 5
+# SIGNOFF_FLAGS=--record makes the whole sign-off write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FLOW_DIR ?= build/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 LAYOUT_DIR = $(FLOW_DIR)
@@ -118,7 +120,7 @@ ci:
 
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/humenne_l1d
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/humenne_l1d
 	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report
 
 help:
