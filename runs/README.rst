@@ -214,5 +214,25 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - clocks alone on the working build (signoff-fifth.rst)
+     - 7a3ca77
+     - sign-off clocks: 16 items pass, TT clock-pin slew 35.6 ps; the stale pending row failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - fifth whole sign-off, clean clone (signoff-fifth.rst)
+     - 1d22430 (layout of 7a3ca77)
+     - SIGNOFF PASS, 27 checks passed
+     - +8.9 (SS, sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 
+     - 0
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
+
+runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and it holds that run's 23 figures for the sign-off's record check. It is not edited by hand.
