@@ -4,7 +4,7 @@ Humenne-L1D Integration Notes
 
 Humenne-L1D is delivered as the flat hard macro ``humenne_l1d`` on ASAP7 with M8 and M9 removed. It contains the eight banks with their sixteen SRAM macros, the crossbars, the AXI4 manager and the register block, with its own power grid on M1 to M7 and scan chains stitched in the layout. This guide gives what you need to place the block in a chip and connect it. The ports and their protocols are described in *Humenne-L1D Interface*, and the budgets that these notes repeat are derived in *Humenne-L1D Specification*.
 
-The figures in these notes are those of release 1.0, the layout of commit ecd79fa. The later layout of commit 7a3ca77 clocks each SRAM macro through its own clock gate, which changes the scan chains' lengths and inversions, the clock insertion and the power, and it has not been through ``make handoff`` or a whole sign-off. Take the views and figures of the layout that you receive from its own hand-off run.
+The figures in these notes are those of the layout of commit 7a3ca77, in which each SRAM macro is clocked through its own clock gate, and of its ``make handoff`` run. Release 1.0 (the layout of commit ecd79fa) had other pin positions, scan chain lengths and clock insertion. Take the views and figures of the layout that you receive from its own hand-off run.
 
 Outline
 =======
@@ -29,7 +29,7 @@ The views, checks and feed points hold for R0 only, and no other orientation has
 Pins
 ====
 
-The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout of commit ecd79fa.
+The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout of commit 7a3ca77.
 
 .. list-table::
    :header-rows: 1
@@ -53,13 +53,13 @@ The core ports of cores 0 to 3 run west to east along the north edge and those o
    * - east
      - AXI4
      - 688
-     - M4 (394), M6 (294)
-     - y = 4.044 to 32.400 and 120.720 to 139.024
+     - M4 (396), M6 (292)
+     - y = 4.044 to 32.400 and 120.720 to 139.280
    * - west
      - register port (75), clocks (2), resets (2), scan (35)
      - 114
-     - M4 (67), M6 (47)
-     - y = 4.044 to 5.292, 32.364 to 32.400, 120.720 to 124.812 and 142.764 to 147.088
+     - M4 (66), M6 (48)
+     - y = 4.044 to 5.292, 8.364, 25.932 to 28.524, 31.596 to 32.400, 120.720 to 122.316, 142.764 to 143.248 and 146.316 to 147.088
 
 Every pin is a single rectangle that touches its edge, 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The order of the pins within a span is that of the pin placer, so take each position from the abstract. The clock, reset and scan enable pins sit on the west edge at these heights (pin centres).
 
@@ -72,19 +72,19 @@ Every pin is a single rectangle that touches its edge, 0.024 x 0.084 um on M5, 0
      - y (um)
    * - ``clk_core``
      - M4
-     - 32.364
+     - 8.364
    * - ``clk_reg``
      - M6
-     - 121.616
+     - 120.720
    * - ``rst_core_n``
      - M4
-     - 123.468
+     - 31.596
    * - ``rst_reg_n``
      - M6
-     - 122.384
+     - 122.256
    * - ``scan_en``
      - M4
-     - 121.452
+     - 122.316
 
 Routing over the block
 ======================
@@ -120,7 +120,7 @@ The package must contact each rail at exactly these points on M7, one point a no
 IR drop
 -------
 
-The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so it takes the whole 3%, and the sign-off measures the drop from the feed points above. In a hierarchy the drops of the levels add, so the limit is split between the levels and whatever the package and the top spend up to the feed points is taken from the block's share. The block does not yet meet the limit even with the whole 3%, and the miss stays listed as an open item. The latest measured figures are listed in the read-me *Humenne-L1D*, section *Status*, and in the sign-off run records under ``runs/``. The budget and the grid candidates are given in *Humenne-L1D Specification*, section *IR budget*.
+The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so it takes the whole 3%, and the sign-off measures the drop from the feed points above. In a hierarchy the drops of the levels add, so the limit is split between the levels and whatever the package and the top spend up to the feed points is taken from the block's share. With the whole 3% the block meets the limit by about 1 mV on each rail, so a package or top-level drop up to the feed points leaves it over. The latest measured figures are listed in the read-me *Humenne-L1D*, section *Status*, and in the sign-off run records under ``runs/``. The budget and the grid candidates are given in *Humenne-L1D Specification*, section *IR budget*.
 
 Clocks
 ======
@@ -139,35 +139,35 @@ Clocks
    * - ``clk_core``
      - 909 ps (1.1 GHz)
      - SS
-     - 434.6 ps
-     - 411.6 ps
-     - 476.9 ps
-     - 65.2 ps
+     - 474.0 ps
+     - 443.1 ps
+     - 504.7 ps
+     - 61.6 ps
    * - ``clk_core``
      -
      - FF
-     - 279.4 ps
-     - 262.6 ps
-     - 322.9 ps
-     - 60.3 ps
+     - 305.3 ps
+     - 278.7 ps
+     - 346.4 ps
+     - 67.6 ps
    * - ``clk_reg``
      - 5 ns (200 MHz)
      - SS
-     - 66.4 ps
-     - 66.1 ps
-     - 66.8 ps
+     - 63.6 ps
+     - 63.2 ps
+     - 63.9 ps
      - 0.7 ps
    * - ``clk_reg``
      -
      - FF
-     - 37.4 ps
-     - 37.0 ps
-     - 37.9 ps
-     - 0.9 ps
+     - 36.5 ps
+     - 36.1 ps
+     - 36.7 ps
+     - 0.6 ps
 
-The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout of commit ecd79fa. The clock pins of the SRAM macros lie 6.4 to 20.5 ps below the flop mean at SS and 8.3 to 16.8 ps below it at FF. The two clocks are asynchronous, and every crossing between them is handled inside the block.
+The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout of commit 7a3ca77 (the flow's clock report of that stage). The clock pins of the SRAM macros, behind their clock gates, lie 7.6 to 26.3 ps below the flop mean at SS and 10.0 to 26.6 ps below it at FF. The two clocks are asynchronous, and every crossing between them is handled inside the block.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 434.6 ps at SS and 279.4 ps at FF for ``clk_core``. The port registers of ``clk_core`` lie within 42.3 ps of the mean at SS and 41.7 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and those of ``clk_reg`` within 0.5 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 474.0 ps at SS and 305.3 ps at FF for ``clk_core``. The 4,453 port registers of ``clk_core`` lie within 23.3 ps of the mean at SS and 32.5 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and the 48 of ``clk_reg`` within 0.4 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
 
 Resets
 ======
@@ -249,41 +249,41 @@ The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`
    * - bank 0
      - 9
      - 8
-     - 2,682 and 2,682
+     - 2,752 and 2,752
    * - bank 1
      - 7
      - 6
-     - 2,591 and 2,591
+     - 2,518 and 2,518
    * - bank 2
      - 5
      - 4
-     - 2,904 and 2,905
+     - 2,861 and 2,862
    * - bank 3
      - 3
      - 2
-     - 1,257 and 1,257
+     - 1,268 and 1,269
    * - bank 4
      - 1
      - 15
-     - 2,257 and 2,257
+     - 2,101 and 2,102
    * - bank 5
      - 14
      - 13
-     - 2,305 and 2,305
+     - 2,360 and 2,361
    * - bank 6
      - 12
      - 11
-     - 2,734 and 2,734
+     - 2,825 and 2,825
    * - bank 7
      - 10
      - 0
-     - 2,787 and 2,788
+     - 2,831 and 2,831
    * - ``clk_reg``
      - 16
      -
      - 47
 
-The longest chain has 2,905 flops, so a load or unload takes 29.05 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit ecd79fa every chain with an odd number of flops inverts, and the chains with an even number (0, 5, 8, 9, 11 and 12) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The longest chain has 2,862 flops, so a load or unload takes 28.62 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 7a3ca77 every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 8, 9, 14 and 15) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============
@@ -329,7 +329,7 @@ The SRAM macros have a typical Liberty view only. The constraints derate their d
 What was run
 ============
 
-The table lists what was run on the layout of commit ecd79fa.
+The table lists what was run on the layout of commit 7a3ca77.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ The table lists what was run on the layout of commit ecd79fa.
    * - Run on this layout
      - Result
    * - layout flow to GDS with the repair on the routed database
-     - 0 routing and 0 antenna violations, setup +3.6 ps at SS, hold +9.1 ps at FF and no electrical violation, by the flow's own analysis
+     - 0 routing and 0 antenna violations, setup +1.5 ps at SS, hold +9.1 ps at FF and no electrical violation, by the flow's own analysis
    * - floorplan check
      - pass, outline, pin edges and layers, core order, 17 chains and feed rows
    * - feed points against the sign-off configuration
@@ -351,7 +351,9 @@ The table lists what was run on the layout of commit ecd79fa.
      - pass, see below
    * - equivalence of the hand-off netlist with the RTL
      - proven with ``scan_en`` held low, ``scan_out`` not compared
+   * - sign-off routing, slack and electrical checks
+     - pass: setup +8.9 ps at SS and hold +8.9 ps at FF in both modes, worst slew 307 ps
    * - whole sign-off
-     - not run on this layout when these notes were written
+     - SIGNOFF PASS (``make signoff`` in a clean clone; the record of the fifth whole sign-off under ``runs/``), 27 checks passed and the rest not applicable
 
-``make handoff`` wrote the views of this layout into ``build/handoff/`` and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.94 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
+``make handoff`` wrote the views of this layout into ``build/handoff/`` and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.99 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.

@@ -8,36 +8,38 @@ The picture is the final layout of commit 7a3ca77 (378.000 x 151.200 um): eight 
 
 ## Status
 
-The design is **not signed off**. The third whole sign-off (runs/signoff-third.rst, `make signoff` in a clean checkout of commit 2b3af5b, layout of commit ecd79fa) ended SIGNOFF FAIL with 25 checks passed, failing on static IR drop and on clock slew at TT. Since then each SRAM macro is clocked through a clock gate enabled by its chip enable (commit a3b9df8), which cut the workload's power from 157.6 to 130.4 mW, and the layout was rebuilt (commit 7a3ca77). On the new layouts the sign-off's power and ir, routing, slack and electrical were run alone (runs/closure-fourth.rst, runs/signoff-fourth-partial.rst), and IR drop now passes on both rails. No whole sign-off has been run on the new layout, so the clock slew row stays in `signoff/pending` unjudged, and the rows below that name the third sign-off are figures of the layout of commit ecd79fa. `signoff/pending` also lists the record, which has no reference yet.
+The design is **signed off**: the fifth whole sign-off (runs/signoff-fifth.rst) ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 1d22430 and gave **SIGNOFF PASS** with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable, on the layout of commit 7a3ca77 (the clone's final DEF and netlist are byte for byte those of the working build). The own checks that `make signoff` runs after it passed too. `signoff/pending` is empty. The record check compared nothing in that run, since the run wrote runs/signoff.csv; a later `signoff run --only size,record` compared against the file and passed. `signoff run --release` has not been run.
+
+Every figure below is of that run and layout unless its row names another commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load throughput | at least 7.99 loads per cycle | 8.000 | bench `+test=workload`, commit b389a6c; sign-off bench on commit a3b9df8 |
-| Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | bench `+test=latency`, commit b389a6c |
-| Bench, coverage, mutants | pass | pass (4 survivors, each rerun by `make mutant-survivors`) | sign-off `--only` on the RTL of commit a3b9df8 |
-| Macro read data used only after an enabled read | no stale use | 0 stale uses in the 12 bench runs (153,422 tag and 143,868 row uses) | `make stale-reads`, commit 7c0a1a1 |
-| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | met in `func` and `shift`, +8.9 ps in `func` at SS (sign-off slack 42 of 42 items; flow extracted +1.5 ps) | runs/signoff-fourth-partial.rst |
-| Hold at FF | slack at least 0 | +8.9 ps in `func` and `shift` at FF | runs/signoff-fourth-partial.rst |
-| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 307 ps | runs/signoff-fourth-partial.rst |
-| Constraints, exceptions, clocks | judged in every mode | on the layout of commit ecd79fa: sdc, exceptions and constrained pass; clocks fails on slew at TT, 68.8 ps on 5 of 39,097 register clock pins against 60 ps: **open**, not judged on the new layout, whose repair stage finds no clock leaf above 52 ps at SS | runs/signoff-third.rst, runs/closure-fourth.rst |
-| Router DRC | none | routing 6 of 6 items | runs/signoff-fourth-partial.rst |
-| Deck DRC, LVS | none | drc 3 of 3, lvs 7 of 7 on the layout of commit ecd79fa (the kit's LEF has no antenna rules); not run on the new layout | runs/signoff-third.rst |
-| Equivalence of the final netlist | proven | own check EQUIVALENT; sign-off `equiv` and `rtl` passed on the layout of commit ecd79fa | `make equiv-layout`, commit 7a3ca77 |
-| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains | `make scan-shift`, commit 7a3ca77 |
-| Four-state reset simulation | no control output unknown | pass (final netlist) | `make reset-x-layout`, commit 7a3ca77 |
-| Geometry above M7 or on a reserved M7 track | none | 0 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds`, commit 7a3ca77 |
-| SLVT share | at most 25% of instances | 16.6% | `make check-vt`, commit 7a3ca77 |
-| Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start | `make check_floorplan` |
-| Static IR drop per rail | at most 3% (21 mV) | VDD 2.86% (20.0 mV), VSS 2.84% (19.9 mV), both at bank 3's tag macro | sign-off `--only power,ir` on the layout of commit 7c0a1a1, runs/ir/ir-report-7c0a1a1.rst |
-| Power on the workload | part of the IR budget | 130.4 mW (macros 63.8, clock tree 29.2, flops 16.2, logic 8.0, repair buffers 6.9, clock gates 5.1) | sign-off `--only power,ir` on the layout of commit 7c0a1a1 |
-| Instances | 118,024 synthesized (corrected planned size) | 119,470 synthesized with the macros' clock gates; 163,097 after the repair stage, taps included (157,477 on the layout of commit ecd79fa) | runs/closure-fourth.rst |
-| CI on a fresh clone | within 180 minutes | 64 minutes (`.ci/run`, commit 2c8bf13) | runs/ci-third.rst |
+| Load throughput | at least 7.99 loads per cycle | 8.000 | sign-off bench (16 of 16), fifth whole sign-off |
+| Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | sign-off bench, fifth whole sign-off; bench `+test=latency`, commit b389a6c |
+| Bench, coverage, mutants | pass | pass (4 survivors, each rerun by `make mutant-survivors`) | fifth whole sign-off |
+| Macro read data used only after an enabled read | no stale use | 0 stale uses in the 12 bench runs (153,422 tag and 143,868 row uses) | `make stale-reads`, commit 7c0a1a1 (same RTL) |
+| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | +8.9 ps in `func` at SS, +157.4 ps in `shift` (slack 42 of 42 items; flow extracted +1.5 ps) | fifth whole sign-off |
+| Hold at FF | slack at least 0 | +8.9 ps in `func` and `shift` at FF | fifth whole sign-off |
+| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 307 ps, worst capacitance 12.1 fF | fifth whole sign-off |
+| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16: register clock-pin slew at TT 35.6 ps against 60 ps, port registers within 32.2 ps of the mean at FF against 45.5 ps | fifth whole sign-off |
+| Router DRC | none | routing 6 of 6 items | fifth whole sign-off |
+| Deck DRC, LVS | none | drc 3 of 3 (the deck ran on 122 of 608 windows), lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | fifth whole sign-off |
+| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | fifth whole sign-off, `make equiv-layout` in it |
+| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,862 | `make scan-shift` in the fifth whole sign-off |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist, and on the final netlist | `make reset-x` in the fifth whole sign-off; `make reset-x-layout`, commit 7a3ca77 |
+| Geometry above M7 or on a reserved M7 track | none | 0 of 189,731 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the fifth whole sign-off |
+| SLVT share | at most 25% of instances | 16.6% of 156,946 | `make check-vt` in the fifth whole sign-off |
+| Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start; goals 2 of 2 | fifth whole sign-off, `make check_floorplan` in it |
+| Static IR drop per rail | at most 3% (21 mV) | VDD 2.86% (20.0 mV), VSS 2.84% (19.9 mV), both at bank 3's tag macro; own IR report passes both rails | fifth whole sign-off, `make ir-report` in it |
+| Power on the workload | part of the IR budget | 130.45 mW (macros 63.8, clock tree 29.2, flops 16.1, logic 8.0, repair buffers 6.9, clock gates 5.1) | fifth whole sign-off |
+| Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized with the macros' clock gates (sign-off size); 163,097 after the repair stage, taps included | fifth whole sign-off, runs/closure-fourth.rst |
+| CI on a fresh clone | within 180 minutes | 69 minutes (4,131 s, CI of the landing of commit 8ed0286); 64 minutes (`.ci/run`, commit 2c8bf13) | CI record; runs/ci-third.rst |
 
-The layout of commit 7a3ca77 differs from that of commit 7c0a1a1 only in the repair stage, which reran from the same routed database, so power and IR were not run again on it.
+The whole sign-off takes about 3 hours 15 minutes from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
 
-Release 1.0 (tag `v1.0`) is the state of the third whole sign-off, handed off from the layout of commit ecd79fa with its open items, IR drop among them. It is not signed off, so `signoff run --release` was not run, since its bars allow no open item.
+Release 1.0 (tag `v1.0`) is the state of the third whole sign-off, handed off from the layout of commit ecd79fa with its open items, IR drop among them. The signed-off layout of commit 7a3ca77 has not been tagged, and the release bars (`signoff run --release`) were not run on it.
 
-Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block. The open items, each with its figure, are in `signoff/pending`.
+Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block.
 
 ## RTL freeze
 
@@ -50,7 +52,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about three hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI) |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours 15 minutes at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
@@ -78,14 +80,14 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- No whole sign-off has been run on the layout with the macros' clock gates. Its clocks, sdc, exceptions, constrained, drc, lvs, gatesim, crossings and the other checks outside the partial runs are judged only on the layout of commit ecd79fa.
-- Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again. All eight tag macros are still the worst instances. The figures are of the layout of commit 7c0a1a1, not rerun on the repair stage of commit 7a3ca77.
+- Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again, and a package or top-level drop up to the feed points would take the block over. All eight tag macros are the worst instances.
+- Hold passes with 8.9 ps and setup with 8.9 ps at sign-off; the flow's own extracted setup slack is +1.5 ps.
+- The sign-off's deck DRC ran on 122 of the die's 608 windows (its default draw), and 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours.
-- The macros' clock pins see about 77 ps of slew at SS from their gates. The sign-off's clock slew check counts register clock pins only, and the macro timing views are typical only.
+- The macros' clock pins see up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks` on the same layout. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
-- The sign-off's `record` check has no runs/signoff.csv to compare, since no whole run has been clean.
-- The whole sign-off takes about three hours from a clean checkout on this machine, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget.
-- Port-register skew passed with 0.8 ps to spare at FF on the layout of commit ecd79fa, and has not been judged on the new layout.
-- The clock tree takes 29.2 mW; 1,866 clock gates each drive their own branch.
+- The whole sign-off takes over three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI.
+- The whole sign-off that passed wrote runs/signoff.csv itself (`--record`), so its record check compared nothing; only the synthesized cell count has since been compared against the file.
+- The clock tree takes 29.2 mW; 1,882 clock gates each drive their own branch.
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
