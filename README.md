@@ -8,7 +8,7 @@ The picture is the final layout of commit 7a3ca77 (378.000 x 151.200 um): eight 
 
 ## Status
 
-The design is **signed off**: the fifth whole sign-off (runs/signoff-fifth.rst) ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 1d22430 and gave **SIGNOFF PASS** with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable, on the layout of commit 7a3ca77 (the clone's final DEF and netlist are byte for byte those of the working build). The own checks that `make signoff` runs after it passed too. `signoff/pending` is empty. The record check compared nothing in that run, since the run wrote runs/signoff.csv; a later `signoff run --only size,record` compared against the file and passed. `signoff run --release` has not been run.
+The design is **signed off**: the fifth whole sign-off (runs/signoff-fifth.rst) ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with its own empty build folder (cloned at commit 8ed0286, whose `make signoff` built the layout, then brought to commit 1d22430, which changes no input of a layout stage, so nothing was rebuilt) and gave **SIGNOFF PASS** with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable, on the layout of commit 7a3ca77 (the clone's final DEF and netlist are byte for byte those of the working build). The own checks that `make signoff` runs after it passed too. `signoff/pending` is empty. The record check compared nothing in that run, since the run wrote runs/signoff.csv; a later `signoff run --only size,record` compared against the file and passed. `signoff run --release` has not been run.
 
 Every figure below is of that run and layout unless its row names another commit.
 
