@@ -8,7 +8,7 @@ Lines from the run
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy in the clone, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 60 s
