@@ -88,6 +88,19 @@ check-vt-broken: $(FLOW_DIR)/final.gds
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLOW_DIR)/final.v > build/faults/all_slvt.v
 	! python3 scripts/check_vt_share.py build/faults/all_slvt.v
 
+# Digests of the final layout
+# A GDS stream carries its write time, so the GDS is compared by the digest
+# of its records with the times cleared.
+digests: $(FLOW_DIR)/final.gds
+	@cd $(FLOW_DIR) && sha256sum final.def final.v final.gds
+	@python3 scripts/gds_digest.py $(FLOW_DIR)/final.gds
+
+# Show the GDS digest failing on a stream cut short
+digests-broken: $(FLOW_DIR)/final.gds
+	@mkdir -p build/faults
+	head -c 100000 $(FLOW_DIR)/final.gds > build/faults/cut.gds
+	! python3 scripts/gds_digest.py build/faults/cut.gds
+
 # IR drop per rail from the results of the whole sign-off
 IR_RESULTS = build/signoff/humenne_l1d/ir
 IR_REPORT = $(PYTHON_EXE) scripts/ir_report.py --def $(LAYOUT_DIR)/final.def --config $(SIGNOFF_CONFIG) --limit-pct 3
@@ -129,4 +142,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
