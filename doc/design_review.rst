@@ -2,7 +2,7 @@
 Humenne-L1D Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes, and rows S1 to S10 from a review of the first routed layout and its whole sign-off. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes, rows S1 to S10 from a review of the first routed layout and its whole sign-off, and rows T1 to T4 from a review of the power-recovery plan that follows release 1.1. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,26 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - The hand-off writes both modes' constraints from the final database with every value resolved and checks them on the routed netlist with its parasitics.
      - ``make handoff``
+   * - T1
+     - Lowering the clock-gating threshold changes the netlist, and the floorplan's pin placer picks every slot from the netlist within each core's quarter of its edge. Release 1.0 and release 1.1 had different pin positions with no change to the floorplan script or its settings. The cores abut the north and south edges, so a moved pin breaks the abutment, and no check looked at exact positions.
+     - high
+     - Release 1.1's pin positions are written once into a committed table by a script, every later floorplan places each pin from that table, and the sign-off's frozen check holds pins, pin order and outline to release 1.1's layout.
+     - the frozen check of the release 1.2 sign-off, and its planted moved pin
+   * - T2
+     - The integration notes tell the top to align its interface clocks to the clock pin plus 474.0 ps at SS and 305.3 ps at FF. A rebuilt tree that lowers the insertion by D while the top keeps its figure takes D of setup from every input against 8.9 ps of block slack, and D of hold from every output with minimum delays of 0. The block's own sign-off times its ports from the new mean and does not see it.
+     - high
+     - Power is taken below the trunk, and any change of the mean insertion is an interface change. It is given in the timing models and named with the old and new figures in the release list and the integration notes.
+     - the hand-off's timing model check, the release list
+   * - T3
+     - On release 1.0, placement put every clock leaf under 50 ps, but routed leaves over the macro row came out above 70 ps at SS, and the sign-off read 68.8 ps at TT against 60 ps. Port-register skew was 44.7 ps at FF against 45.5 ps. Fewer and smaller leaves bring the slow leaves back, the repair stage splits them again and takes the power back, and a judgement by power and IR drop alone does not see it.
+     - high
+     - Every tree candidate is judged after the repair stage with the clocks, slack and electrical checks as well as power and ir, and release 1.1's working margins are kept: leaves at most 52 ps at SS, port registers at most 40 ps from the mean at FF, and the sizes near the macro row and on the macros' gates as released.
+     - the sign-off's clocks, slack and electrical checks on each candidate, recorded in runs/
+   * - T4
+     - The worst point is bank 3's tag macro at 20.0 mV against the job's 18.9 mV. The power target takes 13.45 mW, and every lever cuts it from the 66.65 mW drawn outside the macros, whose 63.8 mW stay. A uniform 20% cut of the cells' power gives the 1.1 mV only if the cells cause at least 5.5 mV of the drop there. An earlier placed analysis moved the worst drop by 0.36 mV per mW of macro power against 0.21 mV per mW for the block as a whole, so the cells' share may be as low as about 11%, which leaves about 19.6 mV.
+     - high
+     - The drop at the tag macros is first split into its macro and cell parts with two placed-design IR runs. The levers are chosen by the current that they remove near the centre channels, and the grid at the tag macros is changed as well where the cells' part is too small, without moving a feed point and within the track budget.
+     - the split in *Humenne-L1D Specification*, section *IR budget*, and the sign-off's ir check on each routed candidate
 
 Testbench runs
 ==============
