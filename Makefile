@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 SIGNOFF_CONFIG := signoff/humenne_l1d.toml
 SIGNOFF_JOBS ?= 5
+# Cores of the sign-off's routing and slack checks in CI, which run alone
+ROUTED_JOBS ?= 8
 # SIGNOFF_FLAGS=--record makes the whole sign-off write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 FLOW_DIR ?= build/flow
@@ -43,7 +45,7 @@ placed-checks: $(FLOW_DIR)/place.odb
 
 # Router violations, unrouted nets and slack of the routed design
 routed-checks: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing,slack --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTED_JOBS) --only routing,slack --out build/signoff/routed
 
 # Feed points of the sign-off configuration
 # The grid stage writes them, and the configuration must hold the same.
@@ -119,17 +121,23 @@ ir-report-broken:
 .PHONY: ir-report ir-report-broken
 
 # Continuous integration
+# The source checks run beside the layout, the placed-design checks beside
+# the routing, and the checks of the routed layout beside each other. Only
+# the layout flow holds its thread count, so the layout is the same as in a
+# run of one part at a time.
+CI_PARALLEL = -O line
 ci:
+	$(MAKE) $(CI_PARALLEL) -j 2 ci-sources ci-layout
+
+ci-sources:
 	$(MAKE) function
 	$(MAKE) coverage
 	$(MAKE) mutants mutant-survivors
+
+ci-layout:
 	$(MAKE) place check_floorplan check-sources
-	$(MAKE) placed-checks
-	$(MAKE) early
-	$(MAKE) gds
-	$(MAKE) check-gds check-vt
-	$(MAKE) routed-checks
-	$(MAKE) equiv-layout
+	$(MAKE) $(CI_PARALLEL) -j 3 placed-checks early gds
+	$(MAKE) $(CI_PARALLEL) -j 4 check-gds check-vt routed-checks equiv-layout
 
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds
@@ -142,4 +150,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
