@@ -103,6 +103,27 @@ digests-broken: $(FLOW_DIR)/final.gds
 	head -c 100000 $(FLOW_DIR)/final.gds > build/faults/cut.gds
 	! python3 scripts/gds_digest.py build/faults/cut.gds
 
+# Deck DRC on windows of other draws
+# A whole run checks a fifth of the die's windows, drawn by its seed. Each
+# seed here runs on its own, side by side with the others under make -j.
+DRC_SEEDS ?= 1 2 3 4
+DRC_JOBS ?= 3
+drc-seeds: $(DRC_SEEDS:%=drc-seed-%)
+
+drc-seed-%: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out build/signoff/drc-seed-$*
+
+# Windows that the deck DRC runs checked, and their union
+DIE_SIZE = $(foreach name,die_width die_height,$(shell sed -n 's/^set $(name) //p' flow/settings.tcl))
+DRC_RUNS ?= whole=build/signoff/humenne_l1d/drc $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)/drc)
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_SIZE) $(DRC_RUNS)
+
+# Show the window list failing on a run without window files
+drc-windows-broken:
+	@mkdir -p build/faults/drc_empty
+	! $(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_SIZE) empty=build/faults/drc_empty
+
 # IR drop per rail from the results of the whole sign-off
 IR_RESULTS = build/signoff/humenne_l1d/ir
 IR_REPORT = $(PYTHON_EXE) scripts/ir_report.py --def $(LAYOUT_DIR)/final.def --config $(SIGNOFF_CONFIG) --limit-pct 3
@@ -150,4 +171,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: drc-seeds drc-windows drc-windows-broken ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
