@@ -146,7 +146,7 @@ ir-report-broken:
 # the routing, and the checks of the routed layout beside each other. Only
 # the layout flow holds its thread count, so the layout is the same as in a
 # run of one part at a time.
-CI_PARALLEL = -O line
+CI_PARALLEL = --output-sync=line
 ci:
 	$(MAKE) $(CI_PARALLEL) -j 2 ci-sources ci-layout
 
