@@ -44,7 +44,7 @@ placed-checks: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/place --only placement,macros,grid --out build/signoff/placed
 
 # Router violations, unrouted nets and slack of the routed design
-routed-checks: $(FLOW_DIR)/final.gds
+routed-checks: $(FLOW_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTED_JOBS) --only routing,slack --out build/signoff/routed
 
 # Feed points of the sign-off configuration
@@ -143,9 +143,10 @@ ir-report-broken:
 
 # Continuous integration
 # The source checks run beside the layout, the placed-design checks beside
-# the routing, and the checks of the routed layout beside each other. Only
-# the layout flow holds its thread count, so the layout is the same as in a
-# run of one part at a time.
+# the routing, and the checks of the routed layout beside each other and
+# beside the GDS merge, which they do not read. Only the layout flow holds
+# its thread count, so the layout is the same as in a run of one part at a
+# time.
 CI_PARALLEL = --output-sync=line
 ci:
 	$(MAKE) $(CI_PARALLEL) -j 2 ci-sources ci-layout
@@ -157,8 +158,8 @@ ci-sources:
 
 ci-layout:
 	$(MAKE) place check_floorplan check-sources
-	$(MAKE) $(CI_PARALLEL) -j 3 placed-checks early gds
-	$(MAKE) $(CI_PARALLEL) -j 4 check-gds check-vt routed-checks equiv-layout
+	$(MAKE) $(CI_PARALLEL) -j 3 placed-checks early final
+	$(MAKE) $(CI_PARALLEL) -j 4 routed-checks equiv-layout gds check-gds check-vt
 
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds

@@ -64,10 +64,15 @@ eco-broken: $(LAYOUT_DIR)/route.odb
 	grep -E '^eco: (routing is not clean|detailed routing failed)' $(ECO_FAULT_DIR)/eco.log
 	test -s $(ECO_FAULT_DIR)/eco_failed.odb && test ! -e $(ECO_FAULT_DIR)/eco.odb
 
-# Fill, final checks and the merged GDS
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.sha256
-	@rm -f $@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def
+# Fill and final checks
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.sha256
+	@rm -f $@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/finish.log)
+	@test -s $@
+
+# Merged GDS
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def
+	@rm -f $@
 	@echo "GDS merge, log in $(LAYOUT_DIR)/gds.log"
 	@klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_files="$(CELL_GDS)" \
 	  -rd lyt_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd black_boxes="$(BLACK_BOXES)" \
@@ -86,9 +91,10 @@ clock-report: $(LAYOUT_DIR)/cts.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
+final: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 
-.PHONY: cts route eco eco-broken gds clock-report FORCE
+.PHONY: cts route eco eco-broken final gds clock-report FORCE
 
 # Draw the final layout
 ROUTE_IMAGE_LEFS = $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
