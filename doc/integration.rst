@@ -283,7 +283,7 @@ The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`
      -
      - 47
 
-The longest chain has 2,862 flops, so a load or unload takes 28.62 us at the 10 ns shift period. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 7a3ca77 every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 8, 9, 14 and 15) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The longest chain has 2,862 flops, so a load or unload takes 28.62 us at the 10 ns shift period. The chains are not balanced. Each pair takes the flops placed in its bank slice of the die, and the slices hold unequal numbers of flops. The pair of bank 3 has 1,268 and 1,269 flops, and that of bank 2 has 2,861 and 2,862. The 39,036 flops of the 16 ``clk_core`` chains would give 2,440 flops a chain if balanced, or 24.40 us a load. The imbalance therefore costs 4.22 us, about 17%, on every pattern load, and the same on every unload that does not overlap the next load. Release 1.1 keeps these chains, and your scan test time must be planned on the 28.62 us. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 7a3ca77 every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 8, 9, 14 and 15) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============
