@@ -4,7 +4,7 @@ Humenne-L1D Integration Notes
 
 Humenne-L1D is delivered as the flat hard macro ``humenne_l1d`` on ASAP7 with M8 and M9 removed. It contains the eight banks with their sixteen SRAM macros, the crossbars, the AXI4 manager and the register block, with its own power grid on M1 to M7 and scan chains stitched in the layout. This guide gives what you need to place the block in a chip and connect it. The ports and their protocols are described in *Humenne-L1D Interface*, and the budgets that these notes repeat are derived in *Humenne-L1D Specification*.
 
-The figures in these notes are those of the layout of commit 7a3ca77, in which each SRAM macro is clocked through its own clock gate, and of its ``make handoff`` run. Release 1.0 (the layout of commit ecd79fa) had other pin positions, scan chain lengths and clock insertion. Take the views and figures of the layout that you receive from its own hand-off run.
+The figures in these notes are those of release 1.1, the layout of commit 7a3ca77 in which each SRAM macro is clocked through its own clock gate, and of the ``make handoff`` run on the release build (*Humenne-L1D Releases*). Release 1.0 (the layout of commit ecd79fa) had other pin positions, scan chain lengths and clock insertion. Take the views and figures of the layout that you receive from its own hand-off run.
 
 Outline
 =======
@@ -329,7 +329,7 @@ The SRAM macros have a typical Liberty view only. The constraints derate their d
 What was run
 ============
 
-The table lists what was run on the layout of commit 7a3ca77.
+The table lists what was run on the layout of commit 7a3ca77, release 1.1. The rows from the layout flow and the clock report come from its working build, whose final DEF and netlist are byte for byte those of the release build, and the others from the release build.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,9 @@ The table lists what was run on the layout of commit 7a3ca77.
      - proven with ``scan_en`` held low, ``scan_out`` not compared
    * - sign-off routing, slack and electrical checks
      - pass: setup +8.9 ps at SS and hold +8.9 ps at FF in both modes, worst slew 307 ps
-   * - whole sign-off
-     - SIGNOFF PASS (``make signoff`` in a clean clone; the record of the fifth whole sign-off under ``runs/``), 27 checks passed and the rest not applicable
+   * - whole sign-off at the release bars
+     - SIGNOFF PASS (``make signoff`` with ``--release`` in a clean clone beside the locked copy; runs/release-1.1.rst), 29 checks passed and the rest not applicable
+   * - deck DRC on further draws of windows
+     - pass on each of four further seeds; the five runs together checked 361 of the die's 608 windows of about 10 um, 59.4% of its area, and left out mostly the windows over the data macros
 
-``make handoff`` wrote the views of this layout into ``build/handoff/`` and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.99 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
+``make handoff`` on the release build wrote the views of this layout into ``build/handoff/`` in 108 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.99 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. The block's deck DRC runs checked only the windows given above, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.

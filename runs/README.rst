@@ -232,7 +232,25 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - CI with its parts side by side, fresh clone (ci-fourth.rst)
+     - 368319b (layout of 7a3ca77)
+     - CI passed in 2,742 s; sign-off routing and slack pass
+     - +8.9 (SS, sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - release 1.1 at the release bars, clean clone (release-1.1.rst)
+     - 8c5aad4 (layout of 7a3ca77)
+     - SIGNOFF PASS, 29 checks passed; deck DRC on four further seeds passes
+     - +8.9 (SS, sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 
+     - 0
+     - 27,943 (placed)
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
 
-runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and it holds that run's 23 figures for the sign-off's record check. It is not edited by hand.
+runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and it holds that run's figures for the sign-off's record check, which the release run compared, 25 of 25. It is not edited by hand.

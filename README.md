@@ -4,42 +4,49 @@ Humenne-L1D is the shared L1 data cache with near-data atomics of one GPU comput
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the final layout of commit 7a3ca77 (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
+The picture is the final layout of release 1.1, that of commit 7a3ca77 (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
 
 ## Status
 
-The design is **signed off**: the fifth whole sign-off (runs/signoff-fifth.rst) ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with its own empty build folder (cloned at commit 8ed0286, whose `make signoff` built the layout, then brought to commit 1d22430, which changes no input of a layout stage, so nothing was rebuilt) and gave **SIGNOFF PASS** with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable, on the layout of commit 7a3ca77 (the clone's final DEF and netlist are byte for byte those of the working build). The own checks that `make signoff` runs after it passed too. `signoff/pending` is empty. The record check compared nothing in that run, since the run wrote runs/signoff.csv; a later `signoff run --only size,record` compared against the file and passed. `signoff run --release` has not been run.
+Release 1.1 is **signed off at the release bars**. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit 8c5aad4 beside the locked limits and testbench, rebuilt the layout of commit 7a3ca77 from the RTL and gave **SIGNOFF PASS** with 29 checks passed (lock and record compared, record 25 of 25) and frozen, antenna, rebuilt, levels and faults not applicable. Every own check that `make signoff` runs after it passed, and `make handoff` on the release build wrote and checked every view. `signoff/pending` is empty. The record of the run is runs/release-1.1.rst, and the release list is *Humenne-L1D Releases* (doc/releases.rst).
 
-Every figure below is of that run and layout unless its row names another commit.
+Every figure below is of that run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `97ece1e9...` and `69d0353f...` given in full in the release list, and the GDS, compared with its write times cleared, `42c5c201...`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load throughput | at least 7.99 loads per cycle | 8.000 | sign-off bench (16 of 16), fifth whole sign-off |
-| Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | sign-off bench, fifth whole sign-off; bench `+test=latency`, commit b389a6c |
-| Bench, coverage, mutants | pass | pass (4 survivors, each rerun by `make mutant-survivors`) | fifth whole sign-off |
-| Macro read data used only after an enabled read | no stale use | 0 stale uses in the 12 bench runs (153,422 tag and 143,868 row uses) | `make stale-reads`, commit 7c0a1a1 (same RTL) |
-| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | +8.9 ps in `func` at SS, +157.4 ps in `shift` (slack 42 of 42 items; flow extracted +1.5 ps) | fifth whole sign-off |
-| Hold at FF | slack at least 0 | +8.9 ps in `func` and `shift` at FF | fifth whole sign-off |
-| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 307 ps, worst capacitance 12.1 fF | fifth whole sign-off |
-| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16: register clock-pin slew at TT 35.6 ps against 60 ps, port registers within 32.2 ps of the mean at FF against 45.5 ps | fifth whole sign-off |
-| Router DRC | none | routing 6 of 6 items | fifth whole sign-off |
-| Deck DRC, LVS | none | drc 3 of 3 (the deck ran on 122 of 608 windows), lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | fifth whole sign-off |
-| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | fifth whole sign-off, `make equiv-layout` in it |
-| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,862 | `make scan-shift` in the fifth whole sign-off |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist, and on the final netlist | `make reset-x` in the fifth whole sign-off; `make reset-x-layout`, commit 7a3ca77 |
-| Geometry above M7 or on a reserved M7 track | none | 0 of 189,731 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the fifth whole sign-off |
-| SLVT share | at most 25% of instances | 16.6% of 156,946 | `make check-vt` in the fifth whole sign-off |
-| Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start; goals 2 of 2 | fifth whole sign-off, `make check_floorplan` in it |
-| Static IR drop per rail | at most 3% (21 mV) | VDD 2.86% (20.0 mV), VSS 2.84% (19.9 mV), both at bank 3's tag macro; own IR report passes both rails | fifth whole sign-off, `make ir-report` in it |
-| Power on the workload | part of the IR budget | 130.45 mW (macros 63.8, clock tree 29.2, flops 16.1, logic 8.0, repair buffers 6.9, clock gates 5.1) | fifth whole sign-off |
-| Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized with the macros' clock gates (sign-off size); 163,097 after the repair stage, taps included | fifth whole sign-off, runs/closure-fourth.rst |
-| CI on a fresh clone | within 180 minutes | 69 minutes (4,131 s, CI of the landing of commit 8ed0286); 64 minutes (`.ci/run`, commit 2c8bf13) | CI record; runs/ci-third.rst |
+| Load throughput | at least 7.99 loads per cycle | 8.000 | sign-off bench (16 of 16), release run |
+| Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | sign-off bench, release run |
+| Bench, coverage, mutants | pass | 12 of 12 runs, 99.8% of lines and 99.2% of branches, 27 of 30 and 19 of 20 mutants caught (4 survivors, each rerun by `make mutant-survivors`) | release run |
+| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | setup +8.9 ps in `func`; worst late check in `shift` +128.0 ps (recovery of `u_port_reset` from `rst_core_n` against its 900 ps bound; setup +157.4 ps); slack 42 of 42 items | release run |
+| Hold at FF | slack at least 0 | +8.9 ps in `func` and `shift` | release run |
+| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 307 ps, worst capacitance 12.1 fF | release run |
+| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16: register clock-pin slew at TT 35.6 ps against 60 ps, port registers within 32.2 ps of the mean at FF against 45.5 ps | release run |
+| Router DRC | none | routing 6 of 6 items, 0 violations | release run |
+| Deck DRC, LVS | none | drc 3 of 3 on 122 of the die's 608 windows, and on four further draws (seeds 1 to 4, each 3 of 3); lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | release run; `make drc-seeds`, runs/release-1.1.rst |
+| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | release run, `make equiv-layout` in it |
+| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,862 | `make scan-shift` in the release run |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist; on the final netlist of the same layout too | `make reset-x` in the release run; `make reset-x-layout`, commit 7a3ca77 |
+| Geometry above M7 or on a reserved M7 track | none | 0 of 189,731 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the release run |
+| SLVT share | at most 25% of instances | 16.6% of 156,946 | `make check-vt` in the release run |
+| Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start; goals 2 of 2 | release run, `make check_floorplan` in it |
+| Static IR drop per rail | at most 3% (21 mV) | VDD 2.86% (20.0 mV), VSS 2.84% (19.9 mV), both at bank 3's tag macro; own IR report passes both rails | release run, `make ir-report` in it |
+| Power on the workload | part of the IR budget | 130.45 mW (macros 63.8, clock tree 29.2, flops 16.1, logic 8.0, repair buffers 6.9, clock gates 5.1) | release run |
+| Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized; 156,930 placed cells | release run |
+| Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed | `make handoff` on the release build |
+| CI on a fresh clone | within 180 minutes, aim 30 | 46 minutes (2,742 s) with its parts side by side | runs/ci-fourth.rst, commit 368319b |
 
-The whole sign-off takes about 3 hours 15 minutes from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
-
-Release 1.0 (tag `v1.0`) is the state of the third whole sign-off, handed off from the layout of commit ecd79fa with its open items, IR drop among them. The signed-off layout of commit 7a3ca77 has not been tagged, and the release bars (`signoff run --release`) were not run on it.
+The whole sign-off takes about 3 hours from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
 
 Timing figures of the layout flow are its own analyses; the sign-off's timing is the flat timing of this one-level block.
+
+## Releases
+
+| Version | Sources | Layout | Sign-off |
+|---|---|---|---|
+| 1.1 | commit 8c5aad4 (tag `v1.1` on the commit that records it) | commit 7a3ca77 | SIGNOFF PASS at the release bars, runs/release-1.1.rst |
+| 1.0 | commit 2b3af5b (tag `v1.0` was on commit e4fc83a) | commit ecd79fa | not signed off: SIGNOFF FAIL, IR drop and clock slew at TT open, runs/signoff-third.rst |
+
+*Humenne-L1D Releases* gives each release's digests, open items and interface figures.
 
 ## RTL freeze
 
@@ -51,8 +58,10 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours 15 minutes at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
+| `make ci` | the test command, with its parts side by side: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
+| `make digests` | the SHA-256 of the final DEF and netlist, and of the GDS with its write times cleared, for comparing rebuilds with the release list |
+| `make drc-seeds drc-windows` | the deck DRC on four further draws of windows (`make -j 4`, outside CI), and the windows that each run and all of them checked |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
@@ -82,12 +91,13 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 - Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again, and a package or top-level drop up to the feed points would take the block over. All eight tag macros are the worst instances.
 - Hold passes with 8.9 ps and setup with 8.9 ps at sign-off; the flow's own extracted setup slack is +1.5 ps.
-- The sign-off's deck DRC ran on 122 of the die's 608 windows (its default draw), and 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
+- The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. The release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%) of the die's windows, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours.
 - The macros' clock pins see up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks` on the same layout. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes over three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI.
-- The whole sign-off that passed wrote runs/signoff.csv itself (`--record`), so its record check compared nothing; only the synthesized cell count has since been compared against the file.
+- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 42 to 46 minutes against its 30-minute aim, of which the sign-off's routing check on the routed layout takes 28 minutes one strip after another (runs/ci-fourth.rst).
 - The clock tree takes 29.2 mW; 1,882 clock gates each drive their own branch.
+- The scan chains are unbalanced, from 1,268 flops (bank 3's slice) to 2,862 (bank 2's), so a load takes 28.62 us where balanced chains would take 24.40 us. The chains were not restitched for release 1.1.
+- A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
