@@ -13,7 +13,7 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
      - Layout
      - Sign-off
      - Open at the release
-   * - 1.1 (tag ``v1.1``)
+   * - 1.1 (tag ``v1.1``, commit 0604280)
      - commit 8c5aad4
      - commit 7a3ca77
      - SIGNOFF PASS at the release bars, 29 checks passed (runs/release-1.1.rst)
@@ -27,7 +27,7 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
 Release 1.1
 ===========
 
-Release 1.1 hands off the layout of commit 7a3ca77, in which each SRAM macro is clocked through its own clock gate. It was built from a clean clone of commit 8c5aad4 beside the locked limits and testbench, with the release bars (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``). No input of a layout stage or of the sign-off configuration changed between commits 7a3ca77 and 8c5aad4, The tag ``v1.1`` marks the commit that records the release. Since commit 8c5aad4 it changes documents, records, make targets and the split of the GDS merge from the fill stage, but no input of a layout stage or of the sign-off.
+Release 1.1 hands off the layout of commit 7a3ca77, in which each SRAM macro is clocked through its own clock gate. It was built from a clean clone of commit 8c5aad4 beside the locked limits and testbench, with the release bars (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``). No input of a layout stage or of the sign-off configuration changed between commits 7a3ca77 and 8c5aad4, The tag ``v1.1`` marks commit 0604280, which records the release. Since commit 8c5aad4 it changes documents, records, make targets and the split of the GDS merge from the fill stage, but no input of a layout stage or of the sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ Timing figures of the layout flow are its own analyses; the sign-off's timing is
 
 | Version | Sources | Layout | Sign-off |
 |---|---|---|---|
-| 1.1 | commit 8c5aad4 (tag `v1.1` on the commit that records it) | commit 7a3ca77 | SIGNOFF PASS at the release bars, runs/release-1.1.rst |
+| 1.1 | commit 8c5aad4 (tag `v1.1` on commit 0604280, which records it) | commit 7a3ca77 | SIGNOFF PASS at the release bars, runs/release-1.1.rst |
 | 1.0 | commit 2b3af5b (tag `v1.0` was on commit e4fc83a) | commit ecd79fa | not signed off: SIGNOFF FAIL, IR drop and clock slew at TT open, runs/signoff-third.rst |
 
 *Humenne-L1D Releases* gives each release's digests, open items and interface figures.
