@@ -6,6 +6,7 @@ FLOW_SETTINGS = flow/settings.tcl
 FLOW_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_32x46.lef)
 FLOW_SDC = $(wildcard constraints/*.sdc)
+PIN_TABLE = flow/pins.tsv
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR)/reduced_stack.log
 GRID_INPUTS = flow/grid.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.odb
@@ -61,8 +62,17 @@ place_images: $(FLOW_DIR)/place.odb
 	  || { tail -20 $(FLOW_DIR)/place_images.log; exit 1; }
 	@grep '^layout_image' $(FLOW_DIR)/place_images.log
 
+# Write the pin table from a layout's DEF
+# PIN_DEF names the DEF, and PIN_LAYOUT says which layout it is of, for the
+# table's header. The table also lists the macros, which the frozen check's
+# start needs.
+PIN_MACROS = $(foreach name,data_macro tag_macro,$(shell sed -n 's/^set $(name) //p' $(FLOW_SETTINGS)))
+pin-table:
+	@test -n "$(PIN_DEF)" -a -n "$(PIN_LAYOUT)" || { echo "pin-table: give PIN_DEF=FILE and PIN_LAYOUT=TEXT"; exit 1; }
+	python3 scripts/pin_table.py table $(PIN_DEF) --layout "$(PIN_LAYOUT)" --macros $(PIN_MACROS) --out $(PIN_TABLE)
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
 
-.PHONY: floorplan grid place check_floorplan place_images FORCE
+.PHONY: pin-table floorplan grid place check_floorplan place_images FORCE
