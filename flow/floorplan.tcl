@@ -160,11 +160,13 @@ for {set x [expr {round($reserved_offset * $units)}]} {$x < round($width * $unit
 }
 puts "floorplan: $reserved_count reserved $reserved_layer tracks blocked"
 
-# Place the pins by edge
-# Core ports 0 to 3 go west to east along the north edge and 4 to 7 along
-# the south edge, each core in its own quarter. The AXI manager owns the
-# east edge, and the register port, clocks, resets and scan the west edge.
-# The east and west edges are closed where a data macro covers M4.
+# Record the edge of each port group
+# Core ports 0 to 3 belong to the north edge and 4 to 7 to the south edge,
+# each core in its own quarter. The AXI manager owns the east edge, and the
+# register port, clocks, resets and scan the west edge. The east and west
+# edges are closed where a data macro covers M4. No pin placer reads these
+# regions now, but the database carries them into every later stage, as it
+# did in release 1.1.
 set quarter [expr {$width / 4}]
 for {set core 0} {$core < 8} {incr core} {
   set edge [expr {$core < 4 ? "top" : "bottom"}]
@@ -178,8 +180,78 @@ set closed_y0 [expr {$row_y - $macro_halo}]
 set closed_y1 [expr {$row_y + $data_height + $macro_halo}]
 exclude_io_pin_region -region left:$closed_y0-$closed_y1
 exclude_io_pin_region -region right:$closed_y0-$closed_y1
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $pin_corner_space
+
+# Place the pins from the frozen table
+# The table holds the pins of release 1.1. Placing them by edge rule would
+# move them with every new netlist, and the cores abut the north and south
+# edges. Each shape is made in odb, because place_pin centres a pin on its
+# location and so cannot give the 0.069 um M6 pins their exact boxes.
+set table_rows {}
+set table_outline {}
+set table_file [open $pin_table]
+while {[gets $table_file line] >= 0} {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    units {
+      set table_units [lindex $fields 1]
+    }
+    die - core {
+      dict set table_outline [lindex $fields 0] [lmap value [lrange $fields 1 end] {expr {round($value * $units)}}]
+    }
+    pin {
+      if {[llength $fields] != 9 || [dict exists $table_rows [lindex $fields 1]]} {
+        error "floorplan: pin row not understood or repeated in $pin_table: $line"
+      }
+      dict set table_rows [lindex $fields 1] [lrange $fields 2 end]
+    }
+  }
+}
+close $table_file
+
+# Check the table against the outline and the netlist
+if {![info exists table_units] || $table_units != $units} {
+  error "floorplan: $pin_table gives no units or other units than $units"
+}
+foreach {key box} [list die [$block getDieArea] core [$block getCoreArea]] {
+  if {![dict exists $table_outline $key] ||
+      [dict get $table_outline $key] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    error "floorplan: the $key of $pin_table differs from this floorplan's"
+  }
+}
+set unlisted {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && ![dict exists $table_rows [$port getName]]} {
+    lappend unlisted [$port getName]
+  }
+}
+set unknown [lmap name [dict keys $table_rows] {
+  if {[$block findBTerm $name] eq "NULL"} {set name} else continue
+}]
+if {[llength $unlisted] || [llength $unknown]} {
+  error "floorplan: [llength $unlisted] ports without a row in $pin_table ([lrange $unlisted 0 4]),\
+    [llength $unknown] rows naming no port ([lrange $unknown 0 4])"
+}
+
+# Make each pin's shape
+set edge_count {}
+foreach port [$block getBTerms] {
+  if {![dict exists $table_rows [$port getName]]} {
+    continue
+  }
+  lassign [dict get $table_rows [$port getName]] direction layer_name edge x0 y0 x1 y1
+  set pin_layer [$tech findLayer $layer_name]
+  if {$direction ne [$port getIoType] || $pin_layer eq "NULL"} {
+    error "floorplan: [$port getName] is [$port getIoType] in the netlist, $direction on $layer_name in $pin_table"
+  }
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $pin_layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+  $pin setPlacementStatus PLACED
+  dict incr edge_count $edge
+}
+puts "floorplan: [dict size $table_rows] pins from $pin_table ([join [lmap {edge count} $edge_count {string cat $edge " " $count}] {, }])"
 
 # Save the floorplan
 write_db $flow_dir/floorplan.odb

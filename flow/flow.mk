@@ -8,7 +8,7 @@ FLOW_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 FLOW_SDC = $(wildcard constraints/*.sdc)
 PIN_TABLE = flow/pins.tsv
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR)/reduced_stack.log
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(PIN_TABLE) $(SYNTH_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR)/reduced_stack.log
 GRID_INPUTS = flow/grid.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.odb
 PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/synchronizers.tcl \
   $(FLOW_SETTINGS) $(FLOW_DIR)/grid.odb $(FLOW_SDC) design.json $(RTL_FILES)
@@ -71,8 +71,24 @@ pin-table:
 	@test -n "$(PIN_DEF)" -a -n "$(PIN_LAYOUT)" || { echo "pin-table: give PIN_DEF=FILE and PIN_LAYOUT=TEXT"; exit 1; }
 	python3 scripts/pin_table.py table $(PIN_DEF) --layout "$(PIN_LAYOUT)" --macros $(PIN_MACROS) --out $(PIN_TABLE)
 
+# Show the floorplan failing on a table that lacks a port or names no port
+PIN_FAULT_DIR = build/faults/floorplan
+floorplan-broken: $(SYNTH_NETLIST)
+	@rm -rf $(PIN_FAULT_DIR) && mkdir -p $(PIN_FAULT_DIR)
+	awk -F'\t' '$$1 != "pin" || $$2 != "clk_core"' $(PIN_TABLE) > $(PIN_FAULT_DIR)/missing.tsv
+	awk -F'\t' -v OFS='\t' '{print} $$1 == "pin" && $$2 == "clk_core" {$$2 = "clk_spare"; print}' $(PIN_TABLE) > $(PIN_FAULT_DIR)/extra.tsv
+	@for table in missing extra; do \
+	  FLOW_DIR=$(PIN_FAULT_DIR)/$$table FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_PIN_TABLE=$(PIN_FAULT_DIR)/$$table.tsv \
+	    $(PNR) flow/floorplan.tcl > $(PIN_FAULT_DIR)/$$table.log 2>&1 \
+	    && { echo "floorplan-broken: the floorplan took the $$table table"; exit 1; }; \
+	  grep -o 'floorplan: [0-9]* ports without a row.*' $(PIN_FAULT_DIR)/$$table.log \
+	    || { echo "floorplan-broken: no verdict on the $$table table"; exit 1; }; \
+	  test ! -e $(PIN_FAULT_DIR)/$$table/floorplan.odb; \
+	done
+	@echo "floorplan-broken: the floorplan refused both tables as it must"
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
 
-.PHONY: pin-table floorplan grid place check_floorplan place_images FORCE
+.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan place_images FORCE

@@ -78,6 +78,10 @@ set reserved_offset 0.016
 set reserved_pitch 0.192
 
 # Floorplan: pins
+set pin_table flow/pins.tsv
+if {[info exists ::env(FLOW_PIN_TABLE)]} {
+  set pin_table $::env(FLOW_PIN_TABLE)
+}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set pin_corner_space 4.0
