@@ -118,8 +118,18 @@ ci:
 	$(MAKE) routed-checks
 	$(MAKE) equiv-layout
 
+# Start of the frozen check
+# No DEF may be committed, so the die, the core rows, the macros and the
+# pins of release 1.1 are written into the build from the pin table.
+FROZEN_START = build/frozen/release-1.1.def
+$(FROZEN_START): $(PIN_TABLE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py start $(PIN_TABLE) --out $@
+
+frozen-start: $(FROZEN_START)
+
 # Whole sign-off from a clean checkout, with the own checks
-signoff: stack gds
+signoff: stack gds $(FROZEN_START)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/humenne_l1d
 	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report
 
@@ -129,4 +139,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: frozen-start sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help

@@ -91,6 +91,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Pins and outline of release 1.1 (the layout of commit 7a3ca77). No DEF is
+# committed, so make frozen-start writes the start from flow/pins.tsv: the die,
+# the core rows, the macros and the signal pins.
+[frozen]
+start = "build/frozen/release-1.1.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the cores of the top level abut the north and south edges and are wired to release 1.1's pins, so every later layout keeps its pins, their order and its outline"
+
 # Feed points on the M7 straps, one a node of each rail's 40 um grid. Generated: the grid
 # stage writes them, and scripts/power_sources.py copies them here (make sources);
 # make check-sources fails when the two differ.
