@@ -99,6 +99,11 @@ start = "build/frozen/release-1.1.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the cores of the top level abut the north and south edges and are wired to release 1.1's pins, so every later layout keeps its pins, their order and its outline"
 
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/move_pin.py $layout.def"
+fails = "frozen:pins"
+
 # Feed points on the M7 straps, one a node of each rail's 40 um grid. Generated: the grid
 # stage writes them, and scripts/power_sources.py copies them here (make sources);
 # make check-sources fails when the two differ.
