@@ -29,7 +29,7 @@ The views, checks and feed points hold for R0 only, and no other orientation has
 Pins
 ====
 
-The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout of commit 7a3ca77.
+The core ports of cores 0 to 3 run west to east along the north edge and those of cores 4 to 7 along the south edge, each core in its own quarter. The AXI4 port takes the east edge, and the register port, the clocks, the resets and scan take the west edge. The east and west edges carry no pins between y = 32.400 and 120.720 um, where the data macro row and its halo cover M4. The counts below are those of the routed layout of commit 7a3ca77. The pins are frozen at the places of release 1.1, which is that layout, so later layouts keep every signal pin's layer, shape and place, and the sign-off fails a layout that moves one.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The core ports of cores 0 to 3 run west to east along the north edge and those o
      - M4 (66), M6 (48)
      - y = 4.044 to 5.292, 8.364, 25.932 to 28.524, 31.596 to 32.400, 120.720 to 122.316, 142.764 to 143.248 and 146.316 to 147.088
 
-Every pin is a single rectangle that touches its edge, 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The order of the pins within a span is that of the pin placer, so take each position from the abstract. The clock, reset and scan enable pins sit on the west edge at these heights (pin centres).
+Every pin is a single rectangle that touches its edge, 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The order of the pins within a span is the one that the pin placer gave release 1.1, so take each position from the abstract. The clock, reset and scan enable pins sit on the west edge at these heights (pin centres).
 
 .. list-table::
    :header-rows: 1

@@ -470,6 +470,8 @@ The die is cut into eight vertical bank slices, with bank 0 at the west. The eig
    * - west
      - register port, clocks, resets and scan
 
+The pins are frozen at their places in release 1.1, the layout of commit 7a3ca77. The cores abut the north and south edges and are wired to those places, while the pin placer chose its slots from the netlist, so a new netlist would have moved them. The floorplan stage therefore places every signal pin from the pin table ``flow/pins.tsv``, which gives each pin's layer and rectangle as release 1.1's final DEF has them, and it stops if a port of the netlist has no row or a row names no port. ``make pin-table`` wrote the table from that DEF, whose SHA-256 the table records. The edge rules above still hold and are checked on the placed design, and the sign-off's frozen check fails a final layout whose pins, pin order or outline differ from release 1.1's. With the table, ``make gds THREADS=8`` at commit 9062354 rebuilt release 1.1's final DEF byte for byte. A port that a later netlist adds needs a row of its own, within its edge's rules.
+
 Every signal pin of a macro lies on its pin edge, where the buses that leave the macro row on M6 also turn down. During global placement a 4 um strip beside each pin edge, outside the halo, is held to half the cell density, so that the wires into the pins find room. Without it, the router left 37 shorts and spacing errors on M6 at the pin edge of bank 3's data macro, next to the centre of the die, on the netlist with the macro clock gates.
 
 If the macro row cannot be routed over (see `Track budget`_), the fallback is the macros turned R90 in two rows of four, 33 um tall, provided their rotated M4 pins can be reached.

@@ -53,6 +53,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 |---|---|
 | `make ci` | the test command: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours 15 minutes at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
+| `make pin-table PIN_DEF=... PIN_LAYOUT=...` | writes the frozen pin table `flow/pins.tsv` from a layout's DEF (the committed table is release 1.1's, from its final DEF); `make floorplan-broken` shows the floorplan refusing a table that lacks a port or names no port |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
@@ -70,7 +71,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | tb/ | the self-checking testbench, its reference model, the AXI memory model and the macro models |
 | model/ | the Murphi models of the messages and of the bank pipeline |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | the layout stages from floorplan to GDS, with their settings |
+| flow/ | the layout stages from floorplan to GDS, with their settings and the frozen pin table |
 | scripts/ | the reduced-stack script, the floorplan check, the clock report, the GDS merge, the IR and power reports, the hand-off checks and the pictures |
 | tests/ | the own checks and their inputs (tests/cases) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
