@@ -59,14 +59,25 @@ check-sources-broken: $(FLOW_DIR)/grid.odb
 	! python3 scripts/power_sources.py $(FLOW_DIR)/power_sources.toml build/faults/moved_source.toml
 
 # Static IR drop of the placed design with the grid's feed points
-# Cell powers come from the last whole sign-off's power table, scaled to
-# its total, since the placed design has no clock tree yet.
+# Cell powers come from a whole sign-off's power table, scaled to its total,
+# since the placed design has no clock tree yet. GRID_IR_CURRENT=macros or
+# cells keeps one part of the current, and GRID_IR_BOXES (x0 y0 x1 y1 in um,
+# one or more boxes) with GRID_IR_BOX_SCALE scales the standard cells there.
 GRID_IR_POWER ?= runs/power/cell_power.tsv
-grid-ir: $(FLOW_DIR)/place.odb
-	@mkdir -p build/grid_ir/place
-	@GRID_IR_DB=$(FLOW_DIR)/place.odb GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_SOURCES=$(FLOW_DIR)/power_sources.toml \
-	  GRID_IR_OUT=build/grid_ir/place $(PNR) scripts/grid_ir.tcl > build/grid_ir/place/log 2>&1; \
-	  status=$$?; grep '^grid_ir' build/grid_ir/place/log; exit $$status
+GRID_IR_DB ?= $(FLOW_DIR)/place.odb
+GRID_IR_SOURCES ?= $(FLOW_DIR)/power_sources.toml
+GRID_IR_OUT ?= build/grid_ir/place
+GRID_IR_CURRENT ?= all
+GRID_IR_BOXES ?=
+GRID_IR_BOX_SCALE ?= 1
+grid-ir: $(GRID_IR_DB)
+	@mkdir -p $(GRID_IR_OUT)
+	@GRID_IR_DB=$(GRID_IR_DB) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_SOURCES=$(GRID_IR_SOURCES) \
+	  GRID_IR_OUT=$(GRID_IR_OUT) GRID_IR_CURRENT=$(GRID_IR_CURRENT) GRID_IR_BOXES="$(GRID_IR_BOXES)" \
+	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
+	  status=$$?; grep '^grid_ir' $(GRID_IR_OUT)/log; exit $$status
+
+.PHONY: grid-ir
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds
@@ -129,4 +140,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: sources check-sources check-sources-broken check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
