@@ -77,7 +77,50 @@ grid-ir: $(GRID_IR_DB)
 	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
 	  status=$$?; grep '^grid_ir' $(GRID_IR_OUT)/log; exit $$status
 
-.PHONY: grid-ir
+# Channels between the data macros, over the macro row
+GRID_IR_BOXES_channel01 = 18.88 34.56 78.86 118.56
+GRID_IR_BOXES_channel23 = 112.30 34.56 172.28 118.56
+GRID_IR_BOXES_channel45 = 205.72 34.56 265.70 118.56
+GRID_IR_BOXES_channel67 = 299.14 34.56 359.12 118.56
+GRID_IR_BOXES_centre = $(GRID_IR_BOXES_channel23) $(GRID_IR_BOXES_channel45)
+GRID_IR_REGIONS = centre channel01 channel23 channel45 channel67
+
+# Split the drop into the macros' and the cells' parts, and cut each region
+# GRID_IR_SIGNOFF_MV (such as VDD=20.0 VSS=19.9) adds the sign-off's fall in
+# proportion to the targets.
+GRID_IR_SPLIT_OUT ?= build/grid_ir/split
+GRID_IR_SIGNOFF_MV ?=
+GRID_IR_SPLIT = $(PYTHON_EXE) scripts/ir_split.py
+grid-ir-split: $(GRID_IR_DB)
+	$(MAKE) grid-ir GRID_IR_CURRENT=all GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/all
+	$(MAKE) grid-ir GRID_IR_CURRENT=macros GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/macros
+	$(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/cells
+	$(foreach region,$(GRID_IR_REGIONS),$(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="$(GRID_IR_BOXES_$(region))" \
+	  GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/$(region) &&) true
+	set -o pipefail; $(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros \
+	  --cells $(GRID_IR_SPLIT_OUT)/cells $(foreach region,$(GRID_IR_REGIONS),--region $(region)=$(GRID_IR_SPLIT_OUT)/$(region)) --rest centre \
+	  $(addprefix --signoff-mv ,$(GRID_IR_SIGNOFF_MV)) | tee $(GRID_IR_SPLIT_OUT)/split.txt
+
+# Show the analysis and its split failing on bad settings and a cut voltage file
+# The last fault needs the folders of an earlier make grid-ir-split.
+GRID_IR_FAULTS = build/faults/grid_ir
+grid-ir-broken: $(GRID_IR_DB)
+	@rm -rf $(GRID_IR_FAULTS) && mkdir -p $(GRID_IR_FAULTS)/cut
+	! $(MAKE) grid-ir GRID_IR_CURRENT=both GRID_IR_OUT=$(GRID_IR_FAULTS)/current
+	grep '^grid_ir: FAIL GRID_IR_CURRENT is both' $(GRID_IR_FAULTS)/current/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="112.30 34.56 172.28" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/box
+	grep '^grid_ir: FAIL GRID_IR_BOXES holds 3 numbers' $(GRID_IR_FAULTS)/box/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=macros GRID_IR_BOXES="$(GRID_IR_BOXES_centre)" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/macros
+	grep '^grid_ir: FAIL GRID_IR_BOX_SCALE scales standard cells' $(GRID_IR_FAULTS)/macros/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="380 0 400 20" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/outside
+	grep '^grid_ir: FAIL no standard cell lies in GRID_IR_BOXES' $(GRID_IR_FAULTS)/outside/log
+	cp $(addprefix $(GRID_IR_SPLIT_OUT)/cells/,power.tsv macros.tsv VDD.voltage.csv) $(GRID_IR_FAULTS)/cut/
+	head -c -10 $(GRID_IR_SPLIT_OUT)/cells/VSS.voltage.csv > $(GRID_IR_FAULTS)/cut/VSS.voltage.csv
+	$(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros --cells $(GRID_IR_FAULTS)/cut \
+	  > $(GRID_IR_FAULTS)/cut.txt; test $$? -eq 2
+	grep '^ir_split: FAIL unparsed line' $(GRID_IR_FAULTS)/cut.txt
+
+.PHONY: grid-ir grid-ir-split grid-ir-broken
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds
