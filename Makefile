@@ -120,7 +120,22 @@ grid-ir-broken: $(GRID_IR_DB)
 	  > $(GRID_IR_FAULTS)/cut.txt; test $$? -eq 2
 	grep '^ir_split: FAIL unparsed line' $(GRID_IR_FAULTS)/cut.txt
 
-.PHONY: grid-ir grid-ir-split grid-ir-broken
+# Grid candidate: extra straps on the standing grid, in a folder of its own
+# The folder takes the floorplan, the feed points and the grid stamp of
+# FLOW_DIR before the straps are drawn, so that make place
+# FLOW_DIR=$(GRID_STRAPS_DIR) places the candidate without rebuilding it.
+GRID_STRAPS_DIR ?= build/candidate
+GRID_STRAPS_M6 ?=
+GRID_STRAPS_M7 ?=
+grid-straps: $(FLOW_DIR)/grid.odb
+	@mkdir -p $(GRID_STRAPS_DIR)
+	@cp -p $(addprefix $(FLOW_DIR)/,floorplan.odb floorplan.def floorplan.sha256 power_sources.toml) $(GRID_STRAPS_DIR)/
+	@$(MAKE) --no-print-directory $(GRID_STRAPS_DIR)/grid.sha256 FLOW_DIR=$(GRID_STRAPS_DIR)
+	@GRID_STRAPS_DB=$(FLOW_DIR)/grid.odb GRID_STRAPS_OUT=$(GRID_STRAPS_DIR) GRID_STRAPS_M6="$(GRID_STRAPS_M6)" \
+	  GRID_STRAPS_M7="$(GRID_STRAPS_M7)" $(PNR) scripts/grid_straps.tcl > $(GRID_STRAPS_DIR)/grid_straps.log 2>&1; \
+	  status=$$?; grep '^grid_straps' $(GRID_STRAPS_DIR)/grid_straps.log; exit $$status
+
+.PHONY: grid-ir grid-ir-split grid-ir-broken grid-straps
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds
