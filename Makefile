@@ -60,10 +60,13 @@ check-sources-broken: $(FLOW_DIR)/grid.odb
 
 # Static IR drop of the placed design with the grid's feed points
 # Cell powers come from a whole sign-off's power table, scaled to its total,
-# since the placed design has no clock tree yet. GRID_IR_CURRENT=macros or
-# cells keeps one part of the current, and GRID_IR_BOXES (x0 y0 x1 y1 in um,
-# one or more boxes) with GRID_IR_BOX_SCALE scales the standard cells there.
+# since the placed design has no clock tree yet. GRID_IR_INSTANCES names that
+# sign-off's instance table, whose powers replace the means for the instances
+# that it names. GRID_IR_CURRENT=macros or cells keeps one part of the
+# current, and GRID_IR_BOXES (x0 y0 x1 y1 in um, one or more boxes) with
+# GRID_IR_BOX_SCALE scales the standard cells there.
 GRID_IR_POWER ?= runs/power/cell_power.tsv
+GRID_IR_INSTANCES ?=
 GRID_IR_DB ?= $(FLOW_DIR)/place.odb
 GRID_IR_SOURCES ?= $(FLOW_DIR)/power_sources.toml
 GRID_IR_OUT ?= build/grid_ir/place
@@ -72,7 +75,7 @@ GRID_IR_BOXES ?=
 GRID_IR_BOX_SCALE ?= 1
 grid-ir: $(GRID_IR_DB)
 	@mkdir -p $(GRID_IR_OUT)
-	@GRID_IR_DB=$(GRID_IR_DB) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_SOURCES=$(GRID_IR_SOURCES) \
+	@GRID_IR_DB=$(GRID_IR_DB) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_INSTANCES=$(GRID_IR_INSTANCES) GRID_IR_SOURCES=$(GRID_IR_SOURCES) \
 	  GRID_IR_OUT=$(GRID_IR_OUT) GRID_IR_CURRENT=$(GRID_IR_CURRENT) GRID_IR_BOXES="$(GRID_IR_BOXES)" \
 	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
 	  status=$$?; grep '^grid_ir' $(GRID_IR_OUT)/log; exit $$status
@@ -101,7 +104,8 @@ grid-ir-split: $(GRID_IR_DB)
 	  --cells $(GRID_IR_SPLIT_OUT)/cells $(foreach region,$(GRID_IR_REGIONS),--region $(region)=$(GRID_IR_SPLIT_OUT)/$(region)) --rest centre \
 	  $(addprefix --signoff-mv ,$(GRID_IR_SIGNOFF_MV)) | tee $(GRID_IR_SPLIT_OUT)/split.txt
 
-# Show the analysis and its split failing on bad settings and a cut voltage file
+# Show the analysis and its split failing on bad settings, a short line of an
+# instance table and a cut voltage file
 # The last fault needs the folders of an earlier make grid-ir-split.
 GRID_IR_FAULTS = build/faults/grid_ir
 grid-ir-broken: $(GRID_IR_DB)
@@ -114,6 +118,9 @@ grid-ir-broken: $(GRID_IR_DB)
 	grep '^grid_ir: FAIL GRID_IR_BOX_SCALE scales standard cells' $(GRID_IR_FAULTS)/macros/log
 	! $(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="380 0 400 20" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/outside
 	grep '^grid_ir: FAIL no standard cell lies in GRID_IR_BOXES' $(GRID_IR_FAULTS)/outside/log
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_one\tINVx1_ASAP7_75t_R\t1e-6\n' > $(GRID_IR_FAULTS)/instances.tsv
+	! $(MAKE) grid-ir GRID_IR_INSTANCES=$(GRID_IR_FAULTS)/instances.tsv GRID_IR_OUT=$(GRID_IR_FAULTS)/instances
+	grep '^grid_ir: FAIL unparsed line' $(GRID_IR_FAULTS)/instances/log
 	cp $(addprefix $(GRID_IR_SPLIT_OUT)/cells/,power.tsv macros.tsv VDD.voltage.csv) $(GRID_IR_FAULTS)/cut/
 	head -c -10 $(GRID_IR_SPLIT_OUT)/cells/VSS.voltage.csv > $(GRID_IR_FAULTS)/cut/VSS.voltage.csv
 	$(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros --cells $(GRID_IR_FAULTS)/cut \

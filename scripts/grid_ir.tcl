@@ -75,9 +75,10 @@ read_db $::env(GRID_IR_DB)
 set block [ord::get_db_block]
 
 # Read the measured power of each cell type
-# The table comes from an earlier layout's sign-off, so each instance takes
-# the mean of its cell type, and the standard cells are scaled to that
-# layout's total, which also stands in for a clock tree not yet built.
+# The table comes from an earlier layout's sign-off, so an instance that its
+# instance table does not name takes the mean of its cell type, and the
+# standard cells are scaled to that layout's total, which also stands in for
+# a clock tree not yet built.
 set table [open $::env(GRID_IR_POWER)]
 set cell_mean [dict create]
 set cell_total 0.0
@@ -111,18 +112,74 @@ if {![dict size $cell_mean]} {
   puts "grid_ir: FAIL no cell powers in $::env(GRID_IR_POWER)"
   exit 1
 }
+
+# Read the power of each instance, if a table is given
+# A macro keeps the power that the sign-off adds to its cell type, which the
+# instance table leaves out, as the difference of the two tables' means.
+set inst_power [dict create]
+set inst_type [dict create]
+if {[info exists ::env(GRID_IR_INSTANCES)] && $::env(GRID_IR_INSTANCES) ne ""} {
+  set path $::env(GRID_IR_INSTANCES)
+  if {![file exists $path]} {
+    puts "grid_ir: FAIL no file $path"
+    exit 1
+  }
+  set table [open $path]
+  if {[gets $table line] < 0 || $line ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    puts "grid_ir: FAIL unexpected header in $path: $line"
+    exit 1
+  }
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      puts "grid_ir: FAIL unparsed line in $path: $line"
+      exit 1
+    }
+    lassign $fields name cell
+    set power [lindex $fields 5]
+    dict set inst_power $name $power
+    if {[dict exists $inst_type $cell]} {
+      lassign [dict get $inst_type $cell] count sum
+      dict set inst_type $cell [list [incr count] [expr {$sum + $power}]]
+    } else {
+      dict set inst_type $cell [list 1 $power]
+    }
+  }
+  close $table
+  if {![dict size $inst_power]} {
+    puts "grid_ir: FAIL no instances in $path"
+    exit 1
+  }
+}
+
+# Give each instance its own power, else its cell type's mean
 set powers [dict create]
 set assigned 0.0
 set missing 0
+set own 0
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {![dict exists $cell_mean $cell]} {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $inst_power $name]} {
+    set power [dict get $inst_power $name]
+    if {[$master isBlock]} {
+      if {![dict exists $cell_mean $cell] || ![dict exists $inst_type $cell]} {
+        puts "grid_ir: FAIL macro $name of $cell is missing from a power table"
+        exit 1
+      }
+      lassign [dict get $inst_type $cell] count sum
+      set power [expr {$power + [dict get $cell_mean $cell] - $sum / $count}]
+    }
+    incr own
+  } elseif {[dict exists $cell_mean $cell]} {
+    set power [dict get $cell_mean $cell]
+  } else {
     incr missing
     continue
   }
-  set power [dict get $cell_mean $cell]
   dict set powers $inst $power
-  if {![[$inst getMaster] isBlock]} {
+  if {![$master isBlock]} {
     set assigned [expr {$assigned + $power}]
   }
 }
@@ -179,8 +236,8 @@ if {[llength $boxes] && !$box_count} {
   exit 1
 }
 set total [expr {[dict get $group_power macros] + [dict get $group_power cells]}]
-puts [format "grid_ir: %d instances powered by cell type, %d of types not in the table, standard cells scaled by %.3f, %.1f mW in all" \
-  [dict size $powers] $missing $scale [expr {1e3 * $total}]]
+puts [format "grid_ir: %d instances powered, %d by their own power and %d by cell type, %d of types not in the table, standard cells scaled by %.3f, %.1f mW in all" \
+  [dict size $powers] $own [expr {[dict size $powers] - $own}] $missing $scale [expr {1e3 * $total}]]
 set carried [dict create all $total macros [dict get $group_power macros] cells [dict get $group_power cells]]
 puts [format "grid_ir: current of %s, %.2f mW of macros %.2f mW and standard cells %.2f mW, %d instances at the router's own power" \
   $current [expr {1e3 * [dict get $carried $current]}] [expr {1e3 * [dict get $group_power macros]}] \
@@ -273,7 +330,7 @@ foreach net_name {VDD VSS} {
   lassign $worst drop inst_name x y
   set pct [expr {100.0 * $drop / $supply}]
   set worst_pct [expr {max($worst_pct, $pct)}]
-  puts [format "grid_ir: %s worst drop %.1f mV (%.2f%%) at %s, %s um, from %d feed points" \
+  puts [format "grid_ir: %s worst drop %.2f mV (%.2f%%) at %s, %s um, from %d feed points" \
     $net_name [expr {1e3 * $drop}] $pct $inst_name "$x $y" [expr {[llength $points] / 3}]]
 }
 puts [format "grid_ir: worst %.2f%% against %.1f%%" $worst_pct 3.0]
