@@ -232,6 +232,24 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - grid candidate, M6 pairs every 2.5 um in the tag channels (ir-split.rst)
+     - 2e65279 (floorplan of 7a3ca77)
+     - placement, sign-off placement, grid and macros pass
+     - -70.2 (SS)
+     - -2852.1
+     - 
+     - 0
+     - 
+     - 
+   * - grid candidate, M7 straps in every period of the tag channels (ir-split.rst)
+     - 2e65279 (floorplan of 7a3ca77)
+     - placement, sign-off placement, grid and macros pass
+     - -91.5 (SS)
+     - -4592.3
+     - 
+     - 0
+     - 
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
 
