@@ -752,6 +752,45 @@ The feed contact is about 1.1 ohm, a single 0.032 um M7 track and the V6 cuts al
 
 The macros' clock gates (see `Clock gates`_) took the workload's power to 130.4 mW, of which the macros take 63.8 mW, and the sign-off's ir on the layout of commit 7c0a1a1 then read 20.0 mV (2.86%) on VDD and 19.9 mV (2.84%) on VSS, both at bank 3's tag macro. The limit is met with about 1 mV to spare, so a layout that adds power must be judged with the sign-off's power and ir again.
 
+The solver is linear, so the worst drop splits into a part from the macros' current and a part from the standard cells' current. The placed-design IR analysis runs with each current alone (``make grid-ir-split``), and further runs remove the cells of one region, such as a channel between facing data macros. The table gives these figures for the routed layout of commit 7a3ca77 as built for release 1.1, with each instance's power from that release's sign-off power table (runs/power/cell_power_7a3ca77.tsv and the instance table it was made from). At the tag macros the analysis reads about 25% above the sign-off, so a fall is carried to the sign-off in proportion. The macros have typical-only models, so all of these are estimates. The run record *IR split and grid candidates at the tag macros* gives every tag macro, the placed design and two grid candidates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - At bank 3's tag macro, routed layout of commit 7a3ca77
+     - VDD
+     - VSS
+   * - drop, analysis (sign-off of release 1.1)
+     - 24.98 mV (20.04 mV)
+     - 25.08 mV (19.89 mV)
+   * - macros' part
+     - 16.63 mV, 67%
+     - 16.76 mV, 67%
+   * - standard cells' part
+     - 8.35 mV, 33%
+     - 8.38 mV, 33%
+   * - change per mW of the macros' power, all macros alike
+     - 0.261 mV
+     - 0.263 mV
+   * - per mW of the cells' power, all cells alike (66.6 mW)
+     - 0.125 mV
+     - 0.126 mV
+   * - per mW of the cells in the centre channels, banks 2 to 5 (17.0 mW)
+     - 0.268 mV
+     - 0.271 mV
+   * - per mW of the cells in the tag macro's own channel (7.9 mW)
+     - 0.480 mV
+     - 0.484 mV
+   * - per mW of the cells outside the centre channels (49.6 mW)
+     - 0.077 mV
+     - 0.076 mV
+   * - cell power to remove for 18.9 mV at the sign-off: all cells alike, centre channels, outside them
+     - 11.3, 5.3, 18.6 mW
+     - 9.9, 4.6, 16.4 mW
+
+The changes are in the analysis's mV, about 0.8 times as much at the sign-off. The cuts are taken over every pin, since a cut in one centre channel moves the worst point to the other. Removing the 13.45 mW of cuttable non-macro power from all cells alike gives about 18.7 mV on VDD and 18.6 mV on VSS at the sign-off. The power levers therefore reach 18.9 mV only if the cut is spread like the cells' power or falls in the centre channels, and taken from outside them it leaves about 19.2 mV on VDD. A second M6 pair of 0.544 um straps between the standing pairs inside each tag channel, from y = 90 to 110 um, gives about 18.5 mV and 17.6 mV by the same proportion, with no overflow at global route and no strap over a data macro. It is not yet in the flow.
+
 Track budget
 ------------
 
