@@ -56,6 +56,8 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
+| `make grid-ir-split` | the same analysis with the macros' and the cells' current apart, and with the cells of each channel removed (`make grid-ir-broken` shows it failing) |
+| `make grid-straps` | a grid candidate with extra M6 or M7 straps in given boxes, in a folder of its own for `make place` |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
 | `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
 | `make stale-reads` | every bench run with a monitor that fails on a use of macro read data without an enabled read before it (outside CI; `make stale-reads-broken` shows it failing) |
@@ -80,7 +82,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again, and a package or top-level drop up to the feed points would take the block over. All eight tag macros are the worst instances.
+- Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again, and a package or top-level drop up to the feed points would take the block over. All eight tag macros are the worst instances. Two thirds of the drop there comes from the macros' current, so a cut of standard-cell power reaches 18.9 mV only if it is spread like the cells' power or falls in the centre channels (*Humenne-L1D Specification*, section *IR budget*).
 - Hold passes with 8.9 ps and setup with 8.9 ps at sign-off; the flow's own extracted setup slack is +1.5 ps.
 - The sign-off's deck DRC ran on 122 of the die's 608 windows (its default draw), and 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours.
