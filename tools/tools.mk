@@ -5,6 +5,11 @@ THREADS ?= 8
 # Tool command lines
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Analyses of a saved design run on fewer threads than the layout stages, and
+# their own count keeps THREADS, which the stage stamps hold, as it is.
+ANALYSIS_THREADS ?= 4
+PNR_ANALYSIS = laypnr -no_init -no_splash -threads $(ANALYSIS_THREADS) -exit
 SIM = poppy sim
 VERILATE = poppy verilate
 EQUIV = eqcheck
