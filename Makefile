@@ -77,7 +77,7 @@ grid-ir: $(GRID_IR_DB)
 	@mkdir -p $(GRID_IR_OUT)
 	@GRID_IR_DB=$(GRID_IR_DB) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_INSTANCES=$(GRID_IR_INSTANCES) GRID_IR_SOURCES=$(GRID_IR_SOURCES) \
 	  GRID_IR_OUT=$(GRID_IR_OUT) GRID_IR_CURRENT=$(GRID_IR_CURRENT) GRID_IR_BOXES="$(GRID_IR_BOXES)" \
-	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
+	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR_ANALYSIS) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
 	  status=$$?; grep '^grid_ir' $(GRID_IR_OUT)/log; exit $$status
 
 # Channels between the data macros, over the macro row
@@ -139,7 +139,7 @@ grid-straps: $(FLOW_DIR)/grid.odb
 	@cp -p $(addprefix $(FLOW_DIR)/,floorplan.odb floorplan.def floorplan.sha256 power_sources.toml) $(GRID_STRAPS_DIR)/
 	@$(MAKE) --no-print-directory $(GRID_STRAPS_DIR)/grid.sha256 FLOW_DIR=$(GRID_STRAPS_DIR)
 	@GRID_STRAPS_DB=$(FLOW_DIR)/grid.odb GRID_STRAPS_OUT=$(GRID_STRAPS_DIR) GRID_STRAPS_M6="$(GRID_STRAPS_M6)" \
-	  GRID_STRAPS_M7="$(GRID_STRAPS_M7)" $(PNR) scripts/grid_straps.tcl > $(GRID_STRAPS_DIR)/grid_straps.log 2>&1; \
+	  GRID_STRAPS_M7="$(GRID_STRAPS_M7)" $(PNR_ANALYSIS) scripts/grid_straps.tcl > $(GRID_STRAPS_DIR)/grid_straps.log 2>&1; \
 	  status=$$?; grep '^grid_straps' $(GRID_STRAPS_DIR)/grid_straps.log; exit $$status
 
 .PHONY: grid-ir grid-ir-split grid-ir-broken grid-straps

@@ -311,14 +311,14 @@ Reproducing
 
 The release build's placed and final databases and feed points were read in place. With ``R`` that build's flow folder and ``T`` the sign-off's instance table::
 
-   make grid-ir-split THREADS=4 GRID_IR_DB=$R/place.odb GRID_IR_SOURCES=$R/power_sources.toml \
+   make grid-ir-split GRID_IR_DB=$R/place.odb GRID_IR_SOURCES=$R/power_sources.toml \
      GRID_IR_POWER=runs/power/cell_power_7a3ca77.tsv GRID_IR_INSTANCES=$T \
      GRID_IR_SIGNOFF_MV="VDD=20.04 VSS=19.89" GRID_IR_SPLIT_OUT=build/grid_ir/place_7a3ca77
    make grid-ir-split ... GRID_IR_DB=$R/final.odb GRID_IR_SPLIT_OUT=build/grid_ir/final_7a3ca77
 
 A cut is one run with all current, for example the centre channels' 5.30 mW::
 
-   make grid-ir THREADS=4 GRID_IR_DB=$R/final.odb ... GRID_IR_BOX_SCALE=0.6881 \
+   make grid-ir GRID_IR_DB=$R/final.odb ... GRID_IR_BOX_SCALE=0.6881 \
      GRID_IR_BOXES="112.30 34.56 172.28 118.56 205.72 34.56 265.70 118.56"
 
 The uniform cuts take the box ``0 0 378 151.2``, and the region outside the centre channels takes seven boxes that tile the rest of the die. The candidates, after ``make place THREADS=8`` of the standing build::
@@ -329,7 +329,7 @@ The uniform cuts take the box ``0 0 378 151.2``, and the region outside the cent
      GRID_STRAPS_M7="18.88 84 78.86 120 112.30 84 172.28 120 205.72 84 265.70 120 299.14 84 359.12 120"
    make place THREADS=8 FLOW_DIR=build/cand_m6
    make placed-checks FLOW_DIR=build/cand_m6
-   make grid-ir-split THREADS=4 GRID_IR_DB=build/cand_m6/place.odb GRID_IR_SOURCES=build/cand_m6/power_sources.toml ...
+   make grid-ir-split GRID_IR_DB=build/cand_m6/place.odb GRID_IR_SOURCES=build/cand_m6/power_sources.toml ...
 
 What was not checked
 --------------------
