@@ -197,6 +197,10 @@ set unset 0
 foreach inst [$block getInsts] {
   set is_macro [[$inst getMaster] isBlock]
   if {![dict exists $powers $inst]} {
+    if {$is_macro && $current ne "all"} {
+      puts "grid_ir: FAIL macro [$inst getName] has no power in the table, so its part cannot be set"
+      exit 1
+    }
     if {$current eq "macros" && !$is_macro} {
       set_pdnsim_inst_power -inst [$inst getName] -power 0.0
     } else {

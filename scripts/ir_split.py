@@ -3,7 +3,6 @@
 
 import argparse
 import os
-import re
 import sys
 
 import numpy as np
