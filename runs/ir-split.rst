@@ -242,7 +242,7 @@ Grid candidates
 
 Two grid changes at the tag macros were built with ``make grid-straps``, which draws extra straps on the standing grid database with the vias that pdngen used for the same crossings, and placed with ``make place THREADS=8`` in their own folders. The feed points and every standing strap stay as they are, and the straps stop at the data macros' edges, so the critical cut of the track budget through a data macro is untouched.
 
-- **M6 in the tag channels.** An M6 pair of both rails, 0.544 um wide, halfway between each standing pair (2.5 um pitch instead of 5 um) in y = 90 to 110 um, across each of the four tag channels: 32 straps, 667 V5 and 4,996 V6 vias. A cut through a tag channel loses about 76 M6 tracks of its 1,312, and keeps M4 and M2 besides.
+- **M6 in the tag channels.** An M6 pair of both rails, 0.544 um wide, halfway between each standing pair (2.5 um pitch instead of 5 um) in y = 90 to 110 um, across each of the four tag channels: 32 straps, 667 V5 and 4,996 V6 vias. A vertical cut through a tag channel loses about 75 of the 1,312 M6 tracks over the macro row, and keeps the channel's M4 and M2 besides.
 - **M7 in the tag channels.** An M7 strap of each rail on the free period beside each standing strap in y = 84 to 120 um across the same channels: 1,250 straps and 9,376 V6 vias. The M7 straps then take both free tracks of every period there, so these windows keep no M7 track for signals.
 
 .. list-table::
