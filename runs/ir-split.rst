@@ -212,6 +212,8 @@ Each region run removes the cells of one region (scale 0), and the difference fr
      - 0.077
      - 0.076
 
+For all macros alike the worst drop moves 0.26 mV per mW, and for the block as a whole 0.19 mV per mW (24.98 mV at 130.45 mW). The 0.36 mV per mW that the placed analysis of commit ecd79fa gave for the macros' clock gates came from a change that cut the tag macros' power by 38% and the data macros' by 18%, which suggests that the tag macros' own current weighs more than the rest at their pins.
+
 A channel's cells matter almost only to the tag macros in it, so a cut in one centre channel moves the worst point to the other. Removing the whole channel of banks 2 and 3 leaves bank 4 on top and cannot take 1.1 mV off the worst pin of either rail. The cuts below are therefore taken over every pin. ``scripts/ir_split.py`` estimates them from the region parts, and each was then run with all current and the region's cells scaled down by the estimated share.
 
 .. list-table:: Cell power to remove, routed design
@@ -235,7 +237,7 @@ A channel's cells matter almost only to the tag macros in it, so a cut in one ce
      - 79% of the channels' power, where 31% is needed
      - run: 23.99 / 24.06 mV, about 19.25 / 19.08 mV at the sign-off
 
-The run figures are the worst VDD / VSS drop of the analysis after the cut, against 24.98 / 25.08 mV before. The 18.9 mV row scales the analysis by the sign-off's reading at the worst pin, so it needs 5.7% off VDD and 5.0% off VSS (23.56 and 23.83 mV in the analysis). The 13.45 mW of cuttable non-macro power meets 18.9 mV only if it is spread like the cells' power or falls in the centre channels, and then with about 0.2 mV to spare. Taken from outside the centre channels it leaves about 19.2 mV on VDD. The analysis mV per mW carry to the sign-off at about 0.8 times, so a uniform cut gives about 0.10 mV per mW there.
+The run figures are the worst VDD / VSS drop of the analysis after the cut, against 24.98 / 25.08 mV before. The 18.9 mV row scales the analysis by the sign-off's reading at the worst pin, so it needs 5.7% off VDD and 5.0% off VSS (23.56 and 23.83 mV in the analysis). The 13.45 mW of cuttable non-macro power meets 18.9 mV only if it is spread like the cells' power, with about 0.2 mV to spare, or falls in the centre channels, where 5.3 mW of it suffice. Taken from outside the centre channels it leaves about 19.2 mV on VDD. The analysis mV per mW carry to the sign-off at about 0.8 times, so a uniform cut gives about 0.10 mV per mW there.
 
 Grid candidates
 ---------------
