@@ -767,6 +767,9 @@ The solver is linear, so the worst drop splits into a part from the macros' curr
    * - macros' part
      - 16.63 mV, 67%
      - 16.76 mV, 67%
+   * - of it, the tag macros' own current (19.7 mW) and the data macros' (44.1 mW), at type means
+     - 11.14 mV, 5.54 mV
+     - 11.29 mV, 5.63 mV
    * - standard cells' part
      - 8.35 mV, 33%
      - 8.38 mV, 33%
@@ -789,7 +792,7 @@ The solver is linear, so the worst drop splits into a part from the macros' curr
      - 11.3, 5.3, 18.6 mW
      - 9.9, 4.6, 16.4 mW
 
-The changes are in the analysis's mV, about 0.8 times as much at the sign-off. The cuts are taken over every pin, since a cut in one centre channel moves the worst point to the other. Removing the 13.45 mW of cuttable non-macro power from all cells alike gives about 18.7 mV on VDD and 18.6 mV on VSS at the sign-off. The power levers therefore reach 18.9 mV only if the cut is spread like the cells' power or falls in the centre channels, and taken from outside them it leaves about 19.2 mV on VDD. A second M6 pair of 0.544 um straps between the standing pairs inside each tag channel, from y = 90 to 110 um, gives about 18.5 mV and 17.6 mV by the same proportion, with no overflow at global route and no strap over a data macro. It is not yet in the flow.
+The changes are in the analysis's mV, about 0.8 times as much at the sign-off. The tag macros' own current makes about 45% of the worst drop (0.565 mV per mW of tag macro power), and the data macros weigh about as much per mW as the cells. The cuts are taken over every pin, since a cut in one centre channel moves the worst point to the other. Removing the 13.45 mW of cuttable non-macro power from all cells alike gives about 18.7 mV on VDD and 18.6 mV on VSS at the sign-off. The power levers therefore reach 18.9 mV only if the cut is spread like the cells' power or falls in the centre channels, and taken from outside them it leaves about 19.2 mV on VDD. A second M6 pair of 0.544 um straps between the standing pairs inside each tag channel, from y = 90 to 110 um, gives about 18.5 mV and 17.6 mV by the same proportion, with no overflow at global route and no strap over a data macro. It is not yet in the flow.
 
 Track budget
 ------------

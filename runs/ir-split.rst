@@ -212,7 +212,7 @@ Each region run removes the cells of one region (scale 0), and the difference fr
      - 0.077
      - 0.076
 
-For all macros alike the worst drop moves 0.26 mV per mW, and for the block as a whole 0.19 mV per mW (24.98 mV at 130.45 mW). The 0.36 mV per mW that the placed analysis of commit ecd79fa gave for the macros' clock gates came from a change that cut the tag macros' power by 38% and the data macros' by 18%, which suggests that the tag macros' own current weighs more than the rest at their pins.
+For all macros alike the worst drop moves 0.26 mV per mW, and for the block as a whole 0.19 mV per mW (24.98 mV at 130.45 mW). Two more runs of the routed design split the macros' part by macro type, each with the macros' current alone and a copy of the cell type table in which the other type's mean is 0 (so these take the type means, not each macro's own power). At bank 3's tag macro the eight tag macros' 19.72 mW give 11.14 mV (VDD) and 11.29 mV (VSS), 0.565 mV per mW, and the eight data macros' 44.12 mW give 5.54 and 5.63 mV, 0.126 mV per mW. The tag macros' own current is thus about 45% of the worst drop, and the data macros weigh no more per mW than the cells. The macros' clock gates cut the tag macros by 11.8 mW and the data macros by 10.2 mW in the placed analysis of commit ecd79fa, and these figures give about 8.0 mV for that change, consistent with the 8.0 mV (0.36 mV per mW) that it measured.
 
 A channel's cells matter almost only to the tag macros in it, so a cut in one centre channel moves the worst point to the other. Removing the whole channel of banks 2 and 3 leaves bank 4 on top and cannot take 1.1 mV off the worst pin of either rail. The cuts below are therefore taken over every pin. ``scripts/ir_split.py`` estimates them from the region parts, and each was then run with all current and the region's cells scaled down by the estimated share.
 
@@ -323,7 +323,7 @@ A cut is one run with all current, for example the centre channels' 5.30 mW::
    make grid-ir GRID_IR_DB=$R/final.odb ... GRID_IR_BOX_SCALE=0.6881 \
      GRID_IR_BOXES="112.30 34.56 172.28 118.56 205.72 34.56 265.70 118.56"
 
-The uniform cuts take the box ``0 0 378 151.2``, and the region outside the centre channels takes seven boxes that tile the rest of the die. The candidates, after ``make place THREADS=8`` of the standing build::
+The uniform cuts take the box ``0 0 378 151.2``, and the region outside the centre channels takes seven boxes that tile the rest of the die. The split by macro type uses ``GRID_IR_CURRENT=macros`` without ``GRID_IR_INSTANCES`` and with ``GRID_IR_POWER`` a copy of runs/power/cell_power_7a3ca77.tsv in build/ whose ``fakeram_256x128`` or ``fakeram_32x46`` mean is set to 0. The candidates, after ``make place THREADS=8`` of the standing build::
 
    make grid-straps THREADS=8 GRID_STRAPS_DIR=build/cand_m6 \
      GRID_STRAPS_M6="18.88 90 78.86 110 112.30 90 172.28 110 205.72 90 265.70 110 299.14 90 359.12 110"
