@@ -104,8 +104,8 @@ grid-ir-split: $(GRID_IR_DB)
 	  --cells $(GRID_IR_SPLIT_OUT)/cells $(foreach region,$(GRID_IR_REGIONS),--region $(region)=$(GRID_IR_SPLIT_OUT)/$(region)) --rest centre \
 	  $(addprefix --signoff-mv ,$(GRID_IR_SIGNOFF_MV)) | tee $(GRID_IR_SPLIT_OUT)/split.txt
 
-# Show the analysis and its split failing on bad settings, a short line of an
-# instance table and a cut voltage file
+# Show the analysis, its split and the strap script failing on bad settings,
+# a short line of an instance table and a cut voltage file
 # The last fault needs the folders of an earlier make grid-ir-split.
 GRID_IR_FAULTS = build/faults/grid_ir
 grid-ir-broken: $(GRID_IR_DB)
@@ -126,6 +126,9 @@ grid-ir-broken: $(GRID_IR_DB)
 	$(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros --cells $(GRID_IR_FAULTS)/cut \
 	  > $(GRID_IR_FAULTS)/cut.txt; test $$? -eq 2
 	grep '^ir_split: FAIL unparsed line' $(GRID_IR_FAULTS)/cut.txt
+	! GRID_STRAPS_DB=$(GRID_IR_DB) GRID_STRAPS_OUT=$(GRID_IR_FAULTS)/straps GRID_STRAPS_M6="112.30 90 172.28" \
+	  $(PNR_ANALYSIS) scripts/grid_straps.tcl > $(GRID_IR_FAULTS)/straps.log 2>&1
+	grep '^grid_straps: FAIL GRID_STRAPS_M6 holds 3 numbers' $(GRID_IR_FAULTS)/straps.log
 
 # Grid candidate: extra straps on the standing grid, in a folder of its own
 # The folder takes the floorplan, the feed points and the grid stamp of
