@@ -61,14 +61,93 @@ check-sources-broken: $(FLOW_DIR)/grid.odb
 	! python3 scripts/power_sources.py $(FLOW_DIR)/power_sources.toml build/faults/moved_source.toml
 
 # Static IR drop of the placed design with the grid's feed points
-# Cell powers come from the last whole sign-off's power table, scaled to
-# its total, since the placed design has no clock tree yet.
+# Cell powers come from a whole sign-off's power table, scaled to its total,
+# since the placed design has no clock tree yet. GRID_IR_INSTANCES names that
+# sign-off's instance table, whose powers replace the means for the instances
+# that it names. GRID_IR_CURRENT=macros or cells keeps one part of the
+# current, and GRID_IR_BOXES (x0 y0 x1 y1 in um, one or more boxes) with
+# GRID_IR_BOX_SCALE scales the standard cells there.
 GRID_IR_POWER ?= runs/power/cell_power.tsv
-grid-ir: $(FLOW_DIR)/place.odb
-	@mkdir -p build/grid_ir/place
-	@GRID_IR_DB=$(FLOW_DIR)/place.odb GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_SOURCES=$(FLOW_DIR)/power_sources.toml \
-	  GRID_IR_OUT=build/grid_ir/place $(PNR) scripts/grid_ir.tcl > build/grid_ir/place/log 2>&1; \
-	  status=$$?; grep '^grid_ir' build/grid_ir/place/log; exit $$status
+GRID_IR_INSTANCES ?=
+GRID_IR_DB ?= $(FLOW_DIR)/place.odb
+GRID_IR_SOURCES ?= $(FLOW_DIR)/power_sources.toml
+GRID_IR_OUT ?= build/grid_ir/place
+GRID_IR_CURRENT ?= all
+GRID_IR_BOXES ?=
+GRID_IR_BOX_SCALE ?= 1
+grid-ir: $(GRID_IR_DB)
+	@mkdir -p $(GRID_IR_OUT)
+	@GRID_IR_DB=$(GRID_IR_DB) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_INSTANCES=$(GRID_IR_INSTANCES) GRID_IR_SOURCES=$(GRID_IR_SOURCES) \
+	  GRID_IR_OUT=$(GRID_IR_OUT) GRID_IR_CURRENT=$(GRID_IR_CURRENT) GRID_IR_BOXES="$(GRID_IR_BOXES)" \
+	  GRID_IR_BOX_SCALE=$(GRID_IR_BOX_SCALE) $(PNR_ANALYSIS) scripts/grid_ir.tcl > $(GRID_IR_OUT)/log 2>&1; \
+	  status=$$?; grep '^grid_ir' $(GRID_IR_OUT)/log; exit $$status
+
+# Channels between the data macros, over the macro row
+GRID_IR_BOXES_channel01 = 18.88 34.56 78.86 118.56
+GRID_IR_BOXES_channel23 = 112.30 34.56 172.28 118.56
+GRID_IR_BOXES_channel45 = 205.72 34.56 265.70 118.56
+GRID_IR_BOXES_channel67 = 299.14 34.56 359.12 118.56
+GRID_IR_BOXES_centre = $(GRID_IR_BOXES_channel23) $(GRID_IR_BOXES_channel45)
+GRID_IR_REGIONS = centre channel01 channel23 channel45 channel67
+
+# Split the drop into the macros' and the cells' parts, and cut each region
+# GRID_IR_SIGNOFF_MV (such as VDD=20.0 VSS=19.9) adds the sign-off's fall in
+# proportion to the targets.
+GRID_IR_SPLIT_OUT ?= build/grid_ir/split
+GRID_IR_SIGNOFF_MV ?=
+GRID_IR_SPLIT = $(PYTHON_EXE) scripts/ir_split.py
+grid-ir-split: $(GRID_IR_DB)
+	$(MAKE) grid-ir GRID_IR_CURRENT=all GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/all
+	$(MAKE) grid-ir GRID_IR_CURRENT=macros GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/macros
+	$(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/cells
+	$(foreach region,$(GRID_IR_REGIONS),$(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="$(GRID_IR_BOXES_$(region))" \
+	  GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_SPLIT_OUT)/$(region) &&) true
+	set -o pipefail; $(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros \
+	  --cells $(GRID_IR_SPLIT_OUT)/cells $(foreach region,$(GRID_IR_REGIONS),--region $(region)=$(GRID_IR_SPLIT_OUT)/$(region)) --rest centre \
+	  $(addprefix --signoff-mv ,$(GRID_IR_SIGNOFF_MV)) | tee $(GRID_IR_SPLIT_OUT)/split.txt
+
+# Show the analysis, its split and the strap script failing on bad settings,
+# a short line of an instance table and a cut voltage file
+# The last fault needs the folders of an earlier make grid-ir-split.
+GRID_IR_FAULTS = build/faults/grid_ir
+grid-ir-broken: $(GRID_IR_DB)
+	@rm -rf $(GRID_IR_FAULTS) && mkdir -p $(GRID_IR_FAULTS)/cut
+	! $(MAKE) grid-ir GRID_IR_CURRENT=both GRID_IR_OUT=$(GRID_IR_FAULTS)/current
+	grep '^grid_ir: FAIL GRID_IR_CURRENT is both' $(GRID_IR_FAULTS)/current/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="112.30 34.56 172.28" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/box
+	grep '^grid_ir: FAIL GRID_IR_BOXES holds 3 numbers' $(GRID_IR_FAULTS)/box/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=macros GRID_IR_BOXES="$(GRID_IR_BOXES_centre)" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/macros
+	grep '^grid_ir: FAIL GRID_IR_BOX_SCALE scales standard cells' $(GRID_IR_FAULTS)/macros/log
+	! $(MAKE) grid-ir GRID_IR_CURRENT=cells GRID_IR_BOXES="380 0 400 20" GRID_IR_BOX_SCALE=0 GRID_IR_OUT=$(GRID_IR_FAULTS)/outside
+	grep '^grid_ir: FAIL no standard cell lies in GRID_IR_BOXES' $(GRID_IR_FAULTS)/outside/log
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_one\tINVx1_ASAP7_75t_R\t1e-6\n' > $(GRID_IR_FAULTS)/instances.tsv
+	! $(MAKE) grid-ir GRID_IR_INSTANCES=$(GRID_IR_FAULTS)/instances.tsv GRID_IR_OUT=$(GRID_IR_FAULTS)/instances
+	grep '^grid_ir: FAIL unparsed line' $(GRID_IR_FAULTS)/instances/log
+	cp $(addprefix $(GRID_IR_SPLIT_OUT)/cells/,power.tsv macros.tsv VDD.voltage.csv) $(GRID_IR_FAULTS)/cut/
+	head -c -10 $(GRID_IR_SPLIT_OUT)/cells/VSS.voltage.csv > $(GRID_IR_FAULTS)/cut/VSS.voltage.csv
+	$(GRID_IR_SPLIT) --all $(GRID_IR_SPLIT_OUT)/all --macros $(GRID_IR_SPLIT_OUT)/macros --cells $(GRID_IR_FAULTS)/cut \
+	  > $(GRID_IR_FAULTS)/cut.txt; test $$? -eq 2
+	grep '^ir_split: FAIL unparsed line' $(GRID_IR_FAULTS)/cut.txt
+	! GRID_STRAPS_DB=$(GRID_IR_DB) GRID_STRAPS_OUT=$(GRID_IR_FAULTS)/straps GRID_STRAPS_M6="112.30 90 172.28" \
+	  $(PNR_ANALYSIS) scripts/grid_straps.tcl > $(GRID_IR_FAULTS)/straps.log 2>&1
+	grep '^grid_straps: FAIL GRID_STRAPS_M6 holds 3 numbers' $(GRID_IR_FAULTS)/straps.log
+
+# Grid candidate: extra straps on the standing grid, in a folder of its own
+# The folder takes the floorplan, the feed points and the grid stamp of
+# FLOW_DIR before the straps are drawn, so that make place
+# FLOW_DIR=$(GRID_STRAPS_DIR) places the candidate without rebuilding it.
+GRID_STRAPS_DIR ?= build/candidate
+GRID_STRAPS_M6 ?=
+GRID_STRAPS_M7 ?=
+grid-straps: $(FLOW_DIR)/grid.odb
+	@mkdir -p $(GRID_STRAPS_DIR)
+	@cp -p $(addprefix $(FLOW_DIR)/,floorplan.odb floorplan.def floorplan.sha256 power_sources.toml) $(GRID_STRAPS_DIR)/
+	@$(MAKE) --no-print-directory $(GRID_STRAPS_DIR)/grid.sha256 FLOW_DIR=$(GRID_STRAPS_DIR)
+	@GRID_STRAPS_DB=$(FLOW_DIR)/grid.odb GRID_STRAPS_OUT=$(GRID_STRAPS_DIR) GRID_STRAPS_M6="$(GRID_STRAPS_M6)" \
+	  GRID_STRAPS_M7="$(GRID_STRAPS_M7)" $(PNR_ANALYSIS) scripts/grid_straps.tcl > $(GRID_STRAPS_DIR)/grid_straps.log 2>&1; \
+	  status=$$?; grep '^grid_straps' $(GRID_STRAPS_DIR)/grid_straps.log; exit $$status
+
+.PHONY: grid-ir grid-ir-split grid-ir-broken grid-straps
 
 # Own checks of the final layout
 check-gds: $(FLOW_DIR)/final.gds
