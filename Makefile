@@ -105,6 +105,58 @@ ir-report-broken:
 
 .PHONY: ir-report ir-report-broken
 
+# Power by group, clock tree by level and clock-gate coverage of a sign-off run
+# SIGNOFF_OUT is the run's folder and LAYOUT the final layout that it judged,
+# without .def. SPEF defaults to the parasitics that the power check read.
+SIGNOFF_OUT ?= build/signoff/humenne_l1d
+LAYOUT ?= $(LAYOUT_DIR)/final
+SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+POWER_REPORT_DIR ?= build/power_report
+POWER_THREADS ?= 4
+
+# Walk the clock nets of a layout into a folder
+# $(1) DEF, $(2) SPEF, $(3) folder
+define clock_levels
+	@mkdir -p $(3)
+	@set -o pipefail; FLOW_DIR=$(3) CLOCK_LEVELS_DEF=$(1) CLOCK_LEVELS_SPEF=$(2) CLOCK_LEVELS_OUT=$(3) \
+	  $(OPENROAD) -threads $(POWER_THREADS) -no_init -exit scripts/clock_levels.tcl 2>&1 \
+	  | tee $(3)/clock_levels.log | grep --line-buffered '^clock_levels'
+endef
+
+power-report:
+	@echo "clock walk of $(LAYOUT).def, log in $(POWER_REPORT_DIR)/levels/clock_levels.log"
+	$(call clock_levels,$(LAYOUT).def,$(SPEF),$(POWER_REPORT_DIR)/levels)
+	@echo "sizing session on the same layout, log in $(POWER_REPORT_DIR)/sizes/power_sizes.log"
+	@mkdir -p $(POWER_REPORT_DIR)/sizes
+	@set -o pipefail; FLOW_DIR=$(POWER_REPORT_DIR)/sizes POWER_SIZES_DEF=$(LAYOUT).def POWER_SIZES_SPEF=$(SPEF) \
+	  POWER_SIZES_SIGNOFF=$(SIGNOFF_OUT) POWER_SIZES_LEVELS=$(POWER_REPORT_DIR)/levels POWER_SIZES_OUT=$(POWER_REPORT_DIR)/sizes \
+	  $(OPENROAD) -threads $(POWER_THREADS) -no_init -exit scripts/power_sizes.tcl 2>&1 \
+	  | tee $(POWER_REPORT_DIR)/sizes/power_sizes.log | grep --line-buffered '^power_sizes'
+	$(PYTHON_EXE) scripts/power_report.py --signoff $(SIGNOFF_OUT) --levels $(POWER_REPORT_DIR)/levels \
+	  --sizes $(POWER_REPORT_DIR)/sizes --out $(POWER_REPORT_DIR)
+
+# Show the power report failing on a power table cut mid-line, on a run
+# without its activity and on a DEF cut short
+POWER_FAULTS = build/faults/power
+power-report-broken:
+	@test -s $(POWER_REPORT_DIR)/power_report.txt || { echo "power-report-broken: run make power-report first"; exit 1; }
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/cut/power $(POWER_FAULTS)/missing
+	ln -s $(abspath $(SIGNOFF_OUT))/activity $(POWER_FAULTS)/cut/activity
+	head -c -10 $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_FAULTS)/cut/power/instances.tsv
+	ln -s $(abspath $(SIGNOFF_OUT))/power $(POWER_FAULTS)/missing/power
+	$(PYTHON_EXE) scripts/power_report.py --signoff $(POWER_FAULTS)/cut --levels $(POWER_REPORT_DIR)/levels \
+	  --sizes $(POWER_REPORT_DIR)/sizes --out $(POWER_FAULTS)/cut_report; test $$? -eq 2
+	$(PYTHON_EXE) scripts/power_report.py --signoff $(POWER_FAULTS)/missing --levels $(POWER_REPORT_DIR)/levels \
+	  --sizes $(POWER_REPORT_DIR)/sizes --out $(POWER_FAULTS)/missing_report; test $$? -eq 2
+	head -c 20000000 $(LAYOUT).def > $(POWER_FAULTS)/cut.def
+	@mkdir -p $(POWER_FAULTS)/cut_levels
+	FLOW_DIR=$(POWER_FAULTS)/cut_levels CLOCK_LEVELS_DEF=$(POWER_FAULTS)/cut.def CLOCK_LEVELS_SPEF=$(SPEF) \
+	  CLOCK_LEVELS_OUT=$(POWER_FAULTS)/cut_levels $(OPENROAD) -threads $(POWER_THREADS) -no_init -exit scripts/clock_levels.tcl \
+	  > $(POWER_FAULTS)/cut_levels/clock_levels.log 2>&1; test $$? -eq 2
+	grep '^clock_levels: FAIL' $(POWER_FAULTS)/cut_levels/clock_levels.log
+
+.PHONY: power-report power-report-broken
+
 # Continuous integration
 ci:
 	$(MAKE) function
