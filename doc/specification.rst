@@ -652,6 +652,301 @@ Port budgets
 
 The inside share is the period less the uncertainty and the outside delay. Because 500 + 500 + 25 ps exceeds the period, ``axi_rready`` cannot follow ``axi_rid`` in the same cycle, which is why R is registered at the edge and ready comes from a register. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 3 fF (5 fF on AXI4).
 
+Power by group
+--------------
+
+The figures of this section come from the power check of the release 1.1 sign-off (``signoff run --release`` from commit 8c5aad4) on the layout of commit 7a3ca77. Commit 8c5aad4 changes no input of a layout stage, and its power table gives the 130.45 mW of the fifth whole sign-off with the same groups. The workload is the bench's ``+test=workload`` run on the final netlist, 10,018 cycles of ``clk_core`` at 0.909 ns, at TT and with the parasitics that the sign-off extracts. ``make power-report SIGNOFF_OUT=... LAYOUT=...`` rebuilds the tables here from a sign-off folder and its final layout in about 20 minutes. The clock nets are walked from the ports to every clock pin, and each cell's power is taken from the power table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group (``scripts/power_groups.py``)
+     - Instances
+     - Power
+     - Share
+   * - macros, Liberty and the added 3.5 mW and 0.8 mW
+     - 16
+     - 63.84 mW
+     - 48.9%
+   * - clock tree
+     - 6,120
+     - 29.21 mW
+     - 22.4%
+   * - flops
+     - 39,097
+     - 16.14 mW
+     - 12.4%
+   * - logic
+     - 76,573
+     - 7.98 mW
+     - 6.1%
+   * - repair buffers
+     - 19,095
+     - 6.92 mW
+     - 5.3%
+   * - clock gates
+     - 1,882
+     - 5.09 mW
+     - 3.9%
+   * - port buffers
+     - 1,000
+     - 0.75 mW
+     - 0.6%
+   * - hold buffers
+     - 11,111
+     - 0.52 mW
+     - 0.4%
+   * - total
+     -
+     - 130.45 mW
+     -
+
+The tree and the gates are 8,002 cells and draw 34.29 mW. The trunk, from the feed repeaters to the delay buffers, and the eight taps take 0.43 mW of it, so nearly all of the tree's power lies below the taps. The branches above the gates run from the taps to the gates and to the leaves of the free flops. Branches and leaves behind a gate lie between a gate and its flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 36 11 11 10
+
+   * - Level
+     - Cells
+     - Cells by size
+     - Internal
+     - Switching
+     - Total
+   * - trunk
+     - 19
+     - BUFx16f 9, BUFx4 10, LVT
+     - 0.10 mW
+     - 0.10 mW
+     - 0.20 mW
+   * - taps
+     - 8
+     - BUFx12f, LVT
+     - 0.05 mW
+     - 0.18 mW
+     - 0.23 mW
+   * - branches above the gates
+     - 1,037
+     - BUFx16f 387, BUFx12f 333, BUFx6f 204, BUFx8 79, BUFx4 34, LVT
+     - 6.51 mW
+     - 8.47 mW
+     - 14.98 mW
+   * - clock gates
+     - 1,882
+     - ICGx8DC SLVT 1,866, ICGx4 LVT 16 (macros)
+     - 4.25 mW
+     - 0.67 mW
+     - 5.09 mW
+   * - leaves above the gates
+     - 360
+     - BUFx4 226, BUFx8 116, BUFx6f 11, BUFx16f 6, BUFx12f 1, LVT
+     - 1.10 mW
+     - 1.08 mW
+     - 2.17 mW
+   * - copies of leaves for the macro gates
+     - 16
+     - BUFx4 to BUFx16f, LVT
+     - 0.07 mW
+     - 0.02 mW
+     - 0.09 mW
+   * - branches behind the gates
+     - 893
+     - BUFx12f 340, BUFx16f 288, BUFx24 265, SLVT
+     - 1.67 mW
+     - 1.32 mW
+     - 3.08 mW
+   * - leaves behind the gates
+     - 3,781
+     - BUFx12f 2,482, BUFx16f 1,052, BUFx24 247, SLVT
+     - 5.79 mW
+     - 2.34 mW
+     - 8.44 mW
+   * - ``clk_reg``, one branch and five leaves
+     - 6
+     - BUFx12f 5, BUFx8 1, LVT
+     - 0.01 mW
+     - 0.00 mW
+     - 0.01 mW
+
+The tree builder is given LVT buffers from BUFx4 to BUFx16f, and synthesis gives each inferred gate an RVT ``ICGx1``. In the final layout, however, every inferred gate is an SLVT ``ICGx8DC`` and every buffer behind a gate is an SLVT BUFx12f, BUFx16f or BUFx24. These sizes already stand in the database of the clock tree stage, whose setup repair resized 81,747 instances, 62,424 of them to another threshold voltage. Which step chose them was not traced.
+
+The switching power of each clock net is shared between its wires and the pins that it drives by their capacitance. The pin loads are Liberty's and the wire loads come from the sign-off's extraction at TT, as the timer reads both. The gates' clock pins take the largest share, because the clock pin of ``ICGx8DC`` is 6.32 fF against 2.14 fF for ``ICGx1`` and 0.48 fF for a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load of the tree's 14.19 mW of switching power
+     - Power
+     - Share
+   * - clock pins of the gates
+     - 6.44 mW
+     - 45.4%
+   * - wires
+     - 3.10 mW
+     - 21.9%
+   * - inputs of tree buffers
+     - 2.37 mW
+     - 16.7%
+   * - clock pins of the flops
+     - 2.16 mW
+     - 15.2%
+   * - clock pins of the macros
+     - 0.12 mW
+     - 0.8%
+
+No gate drives flops directly. Of the 1,866 flop gates, 1,863 drive a single buffer and 3 drive two or more, and the 16 macro gates drive their macros. For 1,250 gates that one buffer is the whole branch, a leaf of 15.1 flops on average, and these leaves take 3.64 mW. The gates stand close to their flops, with a median distance of 2.1 um from a gate to the centroid of its flops, 7.5 um at the 90th percentile and 21.1 um at most, so placement is not a lever.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 11 11 11 10 11
+
+   * - Leaves
+     - Count
+     - Under 5 sinks
+     - 5 to 15
+     - Over 15
+     - Mean
+     - Power
+   * - above the gates, ``clk_core``
+     - 360
+     - 80
+     - 268
+     - 12
+     - 7.6
+     - 2.17 mW
+   * - behind the gates
+     - 3,781
+     - 1,388
+     - 1,692
+     - 701
+     - 9.6
+     - 8.44 mW
+   * - ``clk_reg``
+     - 5
+     - 0
+     - 5
+     - 0
+     - 10.6
+     - 0.01 mW
+
+Clock-gate coverage is taken from the workload's activity of each pin. A flop's clock edges are half the toggles of its clock pin, and an edge whose data is unchanged is one that does not toggle its output, so each flop counts its edges less its output toggles. A gate's enable share is the toggles of its output over those of its clock pin. The flops' internal power was fitted per cell type over their clock edges, output toggles and D toggles (misfit under 4% rms), which gives ``SDFHx1`` RVT 1.20 fJ for each clock edge and 0.65 fJ for each output toggle. That energy prices the unchanged edges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Flops
+     - Count
+     - Edges per cycle
+     - Clock edges
+     - Unchanged
+     - Clock-pin power of unchanged edges
+   * - behind a gate
+     - 36,304
+     - 0.154
+     - 55.9 million
+     - 81.0%
+     - 5.99 mW
+   * - clocked free
+     - 2,793
+     - 0.984
+     - 27.6 million
+     - 88.0%
+     - 3.34 mW
+   * - all
+     - 39,097
+     - 0.213
+     - 83.5 million
+     - 83.3%
+     - 9.33 mW
+
+The flop gates are enabled in 17.8% of the cycles on average. Of the 1,866, 1,259 are enabled in under 10% of the cycles, 255 in 10 to 25%, 88 in 25 to 50% and 96 in 50 to 80%. The other 168 are enabled in 95% of the cycles or more, 72 of them in 99% or more. Of the free flops of ``clk_core``, 1,129 belong to registers with an enable that synthesis left without a gate, and 781 of them to registers of 4 bits or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 15 15
+
+   * - Largest register groups clocked free or behind gates that are mostly on
+     - Flops
+     - Free
+     - Enable
+     - Unchanged edges
+     - Their clock-pin power
+   * - ``g_bank[*].u_bank.row_register``
+     - 1,024
+     - 512
+     - 100% (32 gates)
+     - 71%
+     - 1.00 mW
+   * - ``g_bank[*].u_bank.u_response_queue.head_data``
+     - 592
+     - 0
+     - 99% (40 gates)
+     - 72%
+     - 0.56 mW
+   * - ``u_coreN.rsp_data``, 8 x 64
+     - 512
+     - 512
+     - no enable
+     - 80%
+     - 0.56 mW
+   * - ``g_bank[*].u_bank.entry_state``
+     - 96
+     - 96
+     - free, with an enable
+     - 98%
+     - 0.13 mW
+   * - ``u_req_xbar`` and ``u_rsp_xbar`` arbiters, ``above_q``
+     - 128
+     - 128
+     - free, with an enable
+     - 91%
+     - 0.16 mW
+
+The levers below are estimates from this one workload. The sizing session reads the final layout with the sign-off's parasitics, libraries, port loads and activity, swaps cells in memory and has the timer sum the power again. It reproduces the power table within 0.14% for the 72,318 cells that it prices. Timing is not judged in any of them. The coverage estimates count the flops' clock-pin energy of the unchanged edges and the leaf power that those flops share, less the power of the new gates at the size of ``ICGx1``, so they are upper bounds. The register count of a lower threshold takes one gate for each register name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Lever
+     - Basis
+     - Estimated saving
+   * - flop gates at ``ICGx1`` RVT in place of ``ICGx8DC`` SLVT
+     - sizing session
+     - 7.0 mW
+   * - buffers behind the gates one size down, in LVT
+     - sizing session
+     - 4.2 mW
+   * - both, with the worst flop clock-pin slew at TT going from 35.6 to 40.0 ps
+     - sizing session
+     - 11.7 mW
+   * - branches above the gates rebuilt for the smaller clock pins
+     - 1,037 buffers draw 6.51 mW of internal power
+     - not estimated
+   * - the 1,250 gates whose branch is one leaf driving their flops directly
+     - the leaves' power, which overlaps the line above it
+     - at most 3.6 mW
+   * - the 168 gates enabled 95% or more taken out
+     - gate power and clock pins, less the added edges
+     - 1.6 mW at today's sizes, 0.1 mW with ``ICGx1`` gates
+   * - gating the free registers with an enable of 4 bits or more (a lower inference threshold), 781 flops and about 125 gates
+     - clock-pin energy and leaf share, less 0.26 mW of gates
+     - at most 1.4 mW
+   * - an enable for ``row_register`` that follows its loads, in the RTL (its free half is in the line above)
+     - clock-pin energy and leaf share
+     - at most 1.3 mW
+   * - enables for ``head_data`` and ``rsp_data`` that follow their loads, in the RTL
+     - clock-pin energy only
+     - about 1.1 mW
+   * - repair buffers at the smallest size of their VT
+     - sizing session
+     - 0.7 mW
+
+The figures point first at the sizes below the trunk. The gates and the buffers behind them were sized far above what they drive, and smaller cells save about 11.7 mW. With the repair buffers, that takes the workload to about 118 mW, so reaching 117 mW needs one of the coverage levers or a rebuilt upper branch as well. The repair buffers themselves draw 6.92 mW, but 5.71 mW of it is the switching of the nets that they drive, which stays with whatever drives those nets, so they are a small lever. Each lever needs a new layout, and the sign-off's power and ir judge it.
+
 IR budget
 ---------
 

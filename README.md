@@ -55,6 +55,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours 15 minutes at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
+| `make power-report` | power by group, the clock tree by level, clock-gate coverage and estimated levers from a sign-off folder and its final layout (`SIGNOFF_OUT=`, `LAYOUT=`; `make power-report-broken` shows it failing) |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
 | `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
@@ -88,6 +89,6 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
 - The whole sign-off takes over three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI.
 - The whole sign-off that passed wrote runs/signoff.csv itself (`--record`), so its record check compared nothing; only the synthesized cell count has since been compared against the file.
-- The clock tree takes 29.2 mW; 1,882 clock gates each drive their own branch.
+- The clock tree and its gates take 34.3 mW on the workload. Every inferred gate is an SLVT `ICGx8DC`, and nearly all of them drive a single SLVT buffer of BUFx12f to BUFx24, although the tree builder is given LVT BUFx4 to BUFx16f, and smaller cells there would save about 11.7 mW by the estimate in *Humenne-L1D Specification*, section *Power by group*.
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
