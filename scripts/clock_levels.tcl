@@ -66,6 +66,8 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   sta::set_path_divider /
   puts "clock_levels: read $spef_file with divider $divider"
+} else {
+  puts "clock_levels: no SPEF given, so every wire load is written as 0"
 }
 
 set block [ord::get_db_block]
