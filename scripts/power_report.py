@@ -268,6 +268,8 @@ def main():
             members = [net for net in tree.values() if net["clock"] == clock and net["level"] == level]
             if members:
                 levels[(clock, level)] = members
+    if not any(float(net["wire_ff"]) > 0 for net in nets):
+        faults.append("the clock walk carries no wire load, so it was run without the SPEF")
     unknown = sorted({net["level"] for net in tree.values()} - set(LEVEL_ORDER))
     if unknown:
         faults.append(f"clock nets of unknown level {unknown}")
@@ -613,6 +615,15 @@ def main():
         for flop in flops:
             handle.write(f"{flop['instance']}\t{flop['cell']}\t{flop['clock']}\t{flop['gate']}\t{flop['enable']:.4f}\t"
                          f"{flop['edges']:.0f}\t{flop['toggles']:.0f}\t{flop['unchanged']:.0f}\t{flop['edge_fj']:.3f}\t{flop['group']}\n")
+    flops_of = collections.Counter(flop["gate"] for flop in flops)
+    with open(os.path.join(args.out, "gates.tsv"), "w") as handle:
+        handle.write("gate\tcell\tenable\tflops\tbuffers\tdistance_um\tgate_mw\tbehind_mw\n")
+        for net in gate_nets:
+            name = net["driver"]
+            behind = sum(instances[other["driver"]]["total"] for other in branches[name])
+            distance = f"{distances[name]:.2f}" if name in distances else "-"
+            handle.write(f"{name}\t{net['driver_cell']}\t{gate_enable[name]:.4f}\t{flops_of[name]}\t{len(branches[name])}\t"
+                         f"{distance}\t{instances[name]['total'] * 1e3:.5f}\t{behind * 1e3:.5f}\n")
     with open(os.path.join(args.out, "groups.tsv"), "w") as handle:
         handle.write("group\tflops\tfree\tgates\tenable\tedges\tunchanged\twasted_mw\tenabled_register\n")
         for row in sorted(group_rows, key=lambda row: -row["wasted_w"]):
