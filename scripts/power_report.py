@@ -455,8 +455,6 @@ def main():
     # Clock-gate coverage
     gated = [flop for flop in flops if flop["gate"] != "-"]
     free = [flop for flop in flops if flop["gate"] == "-"]
-    edges = sum(flop["edges"] for flop in flops)
-    unchanged = sum(flop["unchanged"] for flop in flops)
     rows = []
     for name, members in (("behind a gate", gated), ("clocked free", free), ("all", flops)):
         member_edges = sum(flop["edges"] for flop in members)
