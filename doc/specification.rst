@@ -655,7 +655,7 @@ The inside share is the period less the uncertainty and the outside delay. Becau
 Power by group
 --------------
 
-The figures of this section come from the power check of the release 1.1 sign-off (``signoff run --release`` from commit 8c5aad4) on the layout of commit 7a3ca77. Commit 8c5aad4 changes no input of a layout stage, and its power table gives the 130.45 mW of the fifth whole sign-off with the same groups. The workload is the bench's ``+test=workload`` run on the final netlist, 10,018 cycles of ``clk_core`` at 0.909 ns, at TT and with the parasitics that the sign-off extracts. ``make power-report SIGNOFF_OUT=... LAYOUT=...`` rebuilds the tables here from a sign-off folder and its final layout in about 20 minutes. The clock nets are walked from the ports to every clock pin, and each cell's power is taken from the power table.
+The figures of this section come from the power check of the release 1.1 sign-off (``signoff run --release`` from commit 8c5aad4) on the layout of commit 7a3ca77, which passed its 4 items. Commit 8c5aad4 changes no input of a layout stage, and its power table gives the 130.45 mW of the fifth whole sign-off with the same groups. The workload is the bench's ``+test=workload`` run on the final netlist, 10,018 cycles of ``clk_core`` at 0.909 ns, at TT and with the parasitics that the sign-off extracts. ``make power-report SIGNOFF_OUT=... LAYOUT=...`` rebuilds the tables here from a sign-off folder and its final layout in about 20 minutes. The clock nets are walked from the ports to every clock pin, and each cell's power is taken from the power table.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +905,7 @@ The flop gates are enabled in 17.8% of the cycles on average. Of the 1,866, 1,25
      - 91%
      - 0.16 mW
 
-The levers below are estimates from this one workload. The sizing session reads the final layout with the sign-off's parasitics, libraries, port loads and activity, swaps cells in memory and has the timer sum the power again. It reproduces the power table within 0.14% for the 72,318 cells that it prices. Timing is not judged in any of them. The coverage estimates count the flops' clock-pin energy of the unchanged edges and the leaf power that those flops share, less the power of the new gates at the size of ``ICGx1``, so they are upper bounds. The register count of a lower threshold takes one gate for each register name.
+The levers below are estimates from this one workload. The sizing session reads the final layout with the sign-off's parasitics, libraries, port loads and activity, swaps cells in memory and has the timer sum the power again. It reproduces the power table within 0.14% for the 72,318 cells that it prices. Timing is not judged in any of the cases. The coverage estimates count the flops' clock-pin energy of the unchanged edges and the leaf power that those flops share, less the power of the new gates at the size of ``ICGx1``, so they are upper bounds. The register count of a lower threshold takes one gate for each register name.
 
 .. list-table::
    :header-rows: 1
@@ -945,7 +945,7 @@ The levers below are estimates from this one workload. The sizing session reads 
      - sizing session
      - 0.7 mW
 
-The figures point first at the sizes below the trunk. The gates and the buffers behind them were sized far above what they drive, and smaller cells save about 11.7 mW. With the repair buffers, that takes the workload to about 118 mW, so reaching 117 mW needs one of the coverage levers or a rebuilt upper branch as well. The repair buffers themselves draw 6.92 mW, but 5.71 mW of it is the switching of the nets that they drive, which stays with whatever drives those nets, so they are a small lever. Each lever needs a new layout, and the sign-off's power and ir judge it.
+The figures point first at the sizes below the trunk. The gates and the buffers behind them are sized far above what they drive, and smaller cells would save about 11.7 mW. With the repair buffers, that takes the workload to about 118 mW, so reaching 117 mW needs a rebuilt upper branch or at least one of the coverage levers as well, whose figures are upper bounds. The repair buffers themselves draw 6.92 mW, but 5.71 mW of it is the switching of the nets that they drive, which stays with whatever drives those nets, so they are a small lever. Each lever needs a new layout, and the sign-off's power and ir judge it.
 
 IR budget
 ---------
