@@ -233,6 +233,8 @@ def main():
         say("the run has written no report.json yet, so the table's total is not compared with its figure")
     elif abs(total * 1e3 - recorded) > 0.0005 * recorded:
         faults.append(f"the table sums to {total * 1e3:.2f} mW and the run reports {recorded:.2f} mW")
+    else:
+        say(f"the table sums to the run's figure of {recorded:.2f} mW")
 
     def rate(pin):
         if pin not in activity:
