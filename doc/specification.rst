@@ -655,7 +655,7 @@ The inside share is the period less the uncertainty and the outside delay. Becau
 Power by group
 --------------
 
-The figures of this section come from the power check of the release 1.1 sign-off (``signoff run --release`` from commit 8c5aad4) on the layout of commit 7a3ca77, which passed its 4 items. Commit 8c5aad4 changes no input of a layout stage, and its power table gives the 130.45 mW of the fifth whole sign-off with the same groups. The workload is the bench's ``+test=workload`` run on the final netlist, 10,018 cycles of ``clk_core`` at 0.909 ns, at TT and with the parasitics that the sign-off extracts. ``make power-report SIGNOFF_OUT=... LAYOUT=...`` rebuilds the tables here from a sign-off folder and its final layout in about 20 minutes. The clock nets are walked from the ports to every clock pin, and each cell's power is taken from the power table.
+The figures of this section come from the power check of the release 1.1 sign-off (``signoff run --release`` from commit 8c5aad4) on the layout of commit 7a3ca77. The power check passed its 4 items, and the run ended with SIGNOFF PASS. Commit 8c5aad4 changes no input of a layout stage, and its power table gives the 130.45 mW of the fifth whole sign-off with the same groups. The workload is the bench's ``+test=workload`` run on the final netlist, 10,018 cycles of ``clk_core`` at 0.909 ns, at TT and with the parasitics that the sign-off extracts. ``make power-report SIGNOFF_OUT=... LAYOUT=...`` rebuilds the tables here from a sign-off folder and its final layout in about 20 minutes. The clock nets are walked from the ports to every clock pin, and each cell's power is taken from the power table.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +702,7 @@ The figures of this section come from the power check of the release 1.1 sign-of
      - 130.45 mW
      -
 
-The tree and the gates are 8,002 cells and draw 34.29 mW. The trunk, from the feed repeaters to the delay buffers, and the eight taps take 0.43 mW of it, so nearly all of the tree's power lies below the taps. The branches above the gates run from the taps to the gates and to the leaves of the free flops. Branches and leaves behind a gate lie between a gate and its flops.
+The tree and the gates are 8,002 cells and draw 34.29 mW, which is also the clock power that the sign-off reports. The trunk, from the feed repeaters to the delay buffers, and the eight taps take 0.43 mW of it, so nearly all of the tree's power lies below the taps. The branches above the gates run from the taps to the gates and to the leaves of the free flops. Branches and leaves behind a gate lie between a gate and its flops.
 
 .. list-table::
    :header-rows: 1
