@@ -65,6 +65,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make pin-table PIN_DEF=... PIN_LAYOUT=...` | writes the frozen pin table `flow/pins.tsv` from a layout's DEF (the committed table is release 1.1's, from its final DEF); `make floorplan-broken` shows the floorplan refusing a table that lacks a port or names no port |
 | `make handoff` | writes and checks the hand-off views of the final layout in build/handoff/ (*Humenne-L1D Integration Notes*) |
 | `make ir-report` | the IR drop per rail from the sign-off's ir results, with drop maps |
+| `make power-report` | power by group, the clock tree by level, clock-gate coverage and estimated levers from a sign-off folder and its final layout (`SIGNOFF_OUT=`, `LAYOUT=`; `make power-report-broken` shows it failing) |
 | `make grid-ir` | the router's own IR analysis of the placed design, for judging grid candidates |
 | `make grid-ir-split` | the same analysis with the macros' and the cells' current apart, and with the cells of each channel removed (`make grid-ir-broken` shows it failing) |
 | `make grid-straps` | a grid candidate with extra M6 or M7 straps in given boxes, in a folder of its own for `make place` |
@@ -99,8 +100,8 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The macros' clock pins see up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks` on the same layout. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
 - The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 42 to 46 minutes against its 30-minute aim, of which the sign-off's routing check on the routed layout takes 28 minutes one strip after another (runs/ci-fourth.rst).
-- The clock tree takes 29.2 mW; 1,882 clock gates each drive their own branch.
 - The scan chains are unbalanced, from 1,268 flops (bank 3's slice) to 2,862 (bank 2's), so a load takes 28.62 us where balanced chains would take 24.40 us. The chains were not restitched for release 1.1.
 - A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
+- The clock tree and its gates take 34.3 mW on the workload. Every inferred gate is an SLVT `ICGx8DC`, and nearly all of them drive a single SLVT buffer of BUFx12f to BUFx24, although the tree builder is given LVT BUFx4 to BUFx16f, and smaller cells there would save about 11.7 mW by the estimate in *Humenne-L1D Specification*, section *Power by group*.
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
