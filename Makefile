@@ -205,7 +205,7 @@ drc-windows-broken:
 
 # IR drop per rail from the results of the whole sign-off
 IR_RESULTS = build/signoff/humenne_l1d/ir
-IR_REPORT = $(PYTHON_EXE) scripts/ir_report.py --def $(LAYOUT_DIR)/final.def --config $(SIGNOFF_CONFIG) --limit-pct 3
+IR_REPORT = $(PYTHON_EXE) scripts/ir_report.py --def $(LAYOUT_DIR)/final.def --config $(SIGNOFF_CONFIG) --limit-pct 2.7
 ir-report:
 	$(IR_REPORT) --results $(IR_RESULTS) --out build/ir_report
 

@@ -15,6 +15,19 @@ synth = "build/synth/humenne_l1d.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Power recovery after release 1.1
+# The job's own targets, tighter than the specification's: 10% less power on
+# the workload than release 1.1's 130.45 mW, and 2.7% (18.9 mV) of IR drop.
+# The IR bound is a goal on the run's worst drop, because the configuration
+# cannot set a limit that the included limits already set.
+[[goal]]
+figure = "power_mw"
+max = 117
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.7
+
 [[allow]]
 what = "constant_output"
 names = [
