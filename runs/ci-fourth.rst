@@ -56,4 +56,4 @@ CI took 64 to 69 minutes against an aim of 30, with every part of ``make ci`` ru
 
 The sign-off's routing check is now the larger part of CI. It checks the routed wires in strips of 2.5 million shapes, one strip after another, at a tile size of 17 um and again at 21.3 and 13.1 um wherever a marker falls on a tile edge, and each strip holds 8.5 GB. Its 28 minutes do not shrink with more cores, so CI cannot reach 30 minutes while it runs in CI. The layout before it takes 17 minutes at 8 threads.
 
-The routing and slack checks read the DEF and not the GDS, so commit bd289ed made the GDS merge a step of its own and starts them as soon as the fill stage has written the DEF. That takes the 219 s of the merge off the longest path, for about 42 minutes in all. That commit was not timed in a whole CI run. The landing's own CI run gives its time.
+The routing and slack checks read the DEF and not the GDS, so commit bd289ed made the GDS merge a step of its own and starts them as soon as the fill stage has written the DEF. That takes the 219 s of the merge off the longest path. ``.ci/run`` on a fresh clone of commit 3c32549, which also places the pins from the frozen table, passed in 2,610 s (44 minutes), with the machine otherwise running only one layout flow of a candidate at 8 threads. Its routed checks started at 882 s, when the fill stage had written the DEF, and took 1,728 s, while the GDS merge and the GDS checks ended beside them at 1,109 s. That run's final DEF and netlist have the digests of release 1.1's.

@@ -10,6 +10,8 @@ The picture is the final layout of release 1.1, that of commit 7a3ca77 (378.000 
 
 Release 1.1 is **signed off at the release bars**. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit 8c5aad4 beside the locked limits and testbench, rebuilt the layout of commit 7a3ca77 from the RTL and gave **SIGNOFF PASS** with 29 checks passed (lock and record compared, record 25 of 25) and frozen, antenna, rebuilt, levels and faults not applicable. Every own check that `make signoff` runs after it passed, and `make handoff` on the release build wrote and checked every view. `signoff/pending` is empty. The record of the run is runs/release-1.1.rst, and the release list is *Humenne-L1D Releases* (doc/releases.rst).
 
+The sources after release 1.1 carry the start of the power-recovery job towards release 1.2, which is open. The floorplan places every pin from release 1.1's pin table (`flow/pins.tsv`), the sign-off's frozen check holds pins, pin order and outline to release 1.1, and the configuration holds the job's own targets as goals, at most 117 mW on the workload and at most 2.7% (18.9 mV) of static IR drop. Release 1.1's layout misses both (130.45 mW, 2.86%), and each miss stands in `signoff/pending` with its figure and cause, so a whole sign-off of the current sources would end SIGNOFF OPEN, not PASS. No whole sign-off of them has been run. The layout that they build is still release 1.1's, since a fresh-clone CI run of commit 3c32549 rebuilt a final DEF and netlist with the digests of the release build. *Humenne-L1D Specification*, sections *Power by group* and *IR budget*, gives the figures from which the levers are chosen.
+
 Every figure below is of that run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `97ece1e9...` and `69d0353f...` given in full in the release list, and the GDS, compared with its write times cleared, `42c5c201...`.
 
 | Target | Limit | Measured | Run |
@@ -33,7 +35,7 @@ Every figure below is of that run and its layout unless its row names another ru
 | Power on the workload | part of the IR budget | 130.45 mW (macros 63.8, clock tree 29.2, flops 16.1, logic 8.0, repair buffers 6.9, clock gates 5.1) | release run |
 | Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized; 156,930 placed cells | release run |
 | Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed | `make handoff` on the release build |
-| CI on a fresh clone | within 180 minutes, aim 30 | 46 minutes (2,742 s) with its parts side by side | runs/ci-fourth.rst, commit 368319b |
+| CI on a fresh clone | within 180 minutes, aim 30 | 44 minutes (2,610 s) with its parts side by side, 28.8 of them the sign-off's routing and slack checks | runs/ci-fourth.rst, commit 3c32549 |
 
 The whole sign-off takes about 3 hours from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
 
@@ -99,7 +101,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours.
 - The macros' clock pins see up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks` on the same layout. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 42 to 46 minutes against its 30-minute aim, of which the sign-off's routing check on the routed layout takes 28 minutes one strip after another (runs/ci-fourth.rst).
+- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes against its 30-minute aim, of which the sign-off's routing check on the routed layout takes 28 minutes one strip after another (runs/ci-fourth.rst).
 - The scan chains are unbalanced, from 1,268 flops (bank 3's slice) to 2,862 (bank 2's), so a load takes 28.62 us where balanced chains would take 24.40 us. The chains were not restitched for release 1.1.
 - A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
 - The clock tree and its gates take 34.3 mW on the workload. Every inferred gate is an SLVT `ICGx8DC`, and nearly all of them drive a single SLVT buffer of BUFx12f to BUFx24, although the tree builder is given LVT BUFx4 to BUFx16f, and smaller cells there would save about 11.7 mW by the estimate in *Humenne-L1D Specification*, section *Power by group*.
