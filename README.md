@@ -12,7 +12,7 @@ Release 1.1 is **signed off at the release bars**. `make signoff THREADS=8 SIGNO
 
 The sources after release 1.1 carry the start of the power-recovery job towards release 1.2, which is open. The floorplan places every pin from release 1.1's pin table (`flow/pins.tsv`), the sign-off's frozen check holds pins, pin order and outline to release 1.1, and the configuration holds the job's own targets as goals, at most 117 mW on the workload and at most 2.7% (18.9 mV) of static IR drop. Release 1.1's layout misses both (130.45 mW, 2.86%), and each miss stands in `signoff/pending` with its figure and cause, so a whole sign-off of the current sources would end SIGNOFF OPEN, not PASS. No whole sign-off of them has been run. The layout that they build is still release 1.1's, since a fresh-clone CI run of commit 3c32549 rebuilt a final DEF and netlist with the digests of the release build. *Humenne-L1D Specification*, sections *Power by group* and *IR budget*, gives the figures from which the levers are chosen.
 
-Every figure below is of that run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `97ece1e9...` and `69d0353f...` given in full in the release list, and the GDS, compared with its write times cleared, `42c5c201...`.
+Every figure below is of the release run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `97ece1e9...` and `69d0353f...` given in full in the release list, and the GDS, compared with its write times cleared, `42c5c201...`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
