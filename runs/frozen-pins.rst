@@ -17,9 +17,9 @@ The floorplan placed the pins with the pin placer under edge rules, so every new
      - final DEF ``97ece1e9...`` both times, release 1.1's; the GDS differs only in its write times
    * - fresh-clone CI of commit 3c32549 (runs/ci-fourth.rst)
      - final DEF and netlist with release 1.1's digests
-   * - ``signoff run --only frozen`` on that layout
+   * - ``signoff run --only frozen`` on the layout of the build of its own
      - PASS, 3 of 3 items (pins, pin order and outline, each 0 changes), 151 s
-   * - ``signoff run --only frozen,faults``
+   * - ``signoff run --only frozen,faults`` on the same layout
      - frozen PASS, faults PASS 1 of 1 (the planted moved pin was caught), 299 s in all
 
 The sign-off's frozen check needs a start database, and no DEF is committed, so ``make frozen-start`` writes one from the table into the build (the die, the core rows, the macros and the pins), and ``make signoff`` builds it first. The start carries the macros only because the check needs a cell; they are not held. The fault ``moved_pin`` (``tests/move_pin.py``) shifts ``axi_araddr[0]`` one track along the east edge in the copy's final DEF, and the check failed on it as it must:
