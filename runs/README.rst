@@ -268,6 +268,15 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 0
      - 
      - 
+   * - clock gates and the buffers behind them held at their own sizes, candidate (clock-size-candidate.rst)
+     - 8c5aad4 with runs/clock-size-candidate.patch
+     - GDS; sign-off power, electrical and slack pass, about 117.5 mW; clocks stopped unfinished
+     - -1.3 (SS, extracted)
+     - -1.7
+     - +8.8 (FF)
+     - 
+     - 0
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
 
