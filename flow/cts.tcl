@@ -54,6 +54,14 @@ set tap_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_pattern ICG*
 
+# Cells of the branches behind the gates
+# A gated branch drives 9.6 flops a leaf on average, yet the builder took
+# 1,588 BUFx16f and 319 BUFx12f for them from the full list. With BUFx4 to
+# BUFx8 alone it builds about a fifth more cells, and the workload drew
+# 115.87 mW against 117.32 mW with the full list, on otherwise equal flows.
+# The branches are slower, and the trees above are balanced to them.
+set gated_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
 # Aim the leaves at 70 ps of slew
 # The libraries' own aim of 37.5 ps gave a leaf buffer for every ten
 # registers, mostly BUFx12f, and a fifth of the block's power.
@@ -343,15 +351,104 @@ while {[llength $pending]} {
   set pending $next
 }
 
+# Hold a gate and the buffers behind it
+# The tree builder balances the branches behind the gates by sizing their
+# cells as well, and on release 1.1 it took every flop gate from ICGx1 to
+# an SLVT ICGx8DC and every buffer behind one to SLVT BUFx12f to BUFx24.
+# Held cells keep the sizes that their own call gave them, and the trees
+# above are balanced to them instead.
+proc hold_branch {gate} {
+  set held [list $gate]
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::tree_buffers} {
+        lappend held $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return $held
+}
+
+# Count the cells of the gates and of the branches behind them
+proc gated_cells {} {
+  set counts [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set kind "flop gate"
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set kind "macro gate"
+      }
+    }
+    dict incr counts "$kind [[$inst getMaster] getName]"
+    if {$kind eq "macro gate"} {
+      continue
+    }
+    set pending [list $output]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+          dict incr counts "buffer behind a gate [[$cell getMaster] getName]"
+          lappend pending [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $counts
+}
+proc report_gated_cells {when} {
+  dict for {key count} [gated_cells] {
+    puts "cts: $when, $key: $count"
+  }
+}
+
 # Build the trees from the deepest gates up to the taps
-# Each call leaves the trees behind the gates as they stand and counts
-# their delay when it balances its own, so that a gate's clock pin is
-# reached early by as much as its branch takes.
+# Each call counts the delay of the trees behind the gates when it
+# balances its own, so that a gate's clock pin is reached early by as much
+# as its branch takes. The branches of each depth are held once built.
+set held_cells {}
 for {set depth [expr {[llength $gate_levels] - 1}]} {$depth >= 0} {incr depth -1} {
   set nets [lindex $gate_levels $depth]
   puts "cts: trees on [llength $nets] nets at depth $depth"
-  clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -max_skew 20 -max_slew $clock_leaf_slew
+  set buffers [expr {$depth > 0 ? $gated_buffers : $tree_buffers}]
+  clock_tree_synthesis -clk_nets $nets -buf_list $buffers -max_skew 20 -max_slew $clock_leaf_slew
+  if {$depth > 0} {
+    foreach name $nets {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "cts: the gated net $name has no driver"
+      }
+      set held_cells [concat $held_cells [hold_branch [$driver getInst]]]
+    }
+    puts "cts: [llength $held_cells] gates and buffers behind them held"
+  }
 }
+
+# Free the held cells for the repairs
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+report_gated_cells "after the trees"
 
 # Find the leaf buffers below each tap
 # Only buffers that no clock gate precedes are taken, since a macro hung
@@ -564,6 +661,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 puts "cts: after repair, setup [corner_slack max slow] ps at SS, hold [corner_slack min fast] ps at FF and [corner_slack min slow] ps at SS"
+report_gated_cells "after repair"
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_design_area
