@@ -208,10 +208,111 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout 
 # The clock tree is built on placement estimates, which read every leaf
 # under 50 ps, but a few leaves whose flops straddle the macro row came out
 # above 70 ps once routed round it, against 60 ps at TT in the sign-off.
-# The flops of such a leaf above clock_split_from get a buffer of their own
-# at their centre, and the repairs after it time the changed latencies.
+# The flops of such a leaf above clock_split_from are grouped by the side
+# of a macro that they lie on, and each group gets a copy of the leaf's
+# buffer at its centre, driven from the same net as the buffer, so that no
+# flop gains a stage. Where the groups hold all of the leaf's flops, the
+# leaf's own buffer moves to the first group. A leaf driven by a gate gets
+# a buffer in series instead. The repairs after it time the changed
+# latencies. A single buffer at the centre of flops on both sides of a
+# macro stood over the macro and left its wires round it as slow as before
+# (74.3 ps at bank 4's victim buffer on a candidate layout), and a buffer
+# in series put two port registers 56.7 ps from the mean at SS.
 set clock_slew_aim 52.0
 set clock_split_from 40.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {double($value) / [$block getDefUnits]}}]
+  }
+}
+
+# The first macro that a box overlaps, or an empty list
+proc overlapped_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Split flops {pin x y} into groups whose bounding box overlaps no macro
+# Each cut is made at the widest gap between neighbouring flops along the
+# axis on which they spread more, which is the macro between them.
+proc side_groups {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {[llength $entries] < 2 || ![llength [overlapped_macro $x0 $y0 $x1 $y1]]} {
+    return [list $entries]
+  }
+  set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -real -index $index $entries]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [side_groups [lrange $sorted 0 [expr {$cut - 1}]]] [side_groups [lrange $sorted $cut end]]]
+}
+
+# Worst flop clock-pin slew at SS, and the pins over the aim
+proc clock_pin_slews {} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $::clock_slew_aim} {
+      incr over
+    }
+  }
+  return [list $worst $worst_pin $over]
+}
+
+# Halve a group {pin x y} at the median of its wider spread until each part
+# holds at most clock_split_most flops and spans at most clock_split_span
+# um. One buffer at the centre of 15 slow flops came out slower than the
+# leaf that they left (52.6 to 71.3 ps on a candidate layout), since it
+# drove the same wire with a weaker cell, and one between two flops 80 um
+# apart rose from 63.0 to 99.3 ps.
+set clock_split_most 8
+set clock_split_span 20.0
+set clock_split_index 0
+proc halved_groups {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] < 2 ||
+      ([llength $entries] <= $::clock_split_most && max($x_span, $y_span) <= $::clock_split_span)} {
+    return [list $entries]
+  }
+  set index [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -real -index $index $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halved_groups [lrange $sorted 0 [expr {$half - 1}]]] [halved_groups [lrange $sorted $half end]]]
+}
+
 proc split_slow_leaves {} {
   set units [$::block getDefUnits]
   set slow_leaves [dict create]
@@ -231,25 +332,80 @@ proc split_slow_leaves {} {
     if {$worst <= $::clock_slew_aim} {
       continue
     }
-    set loads [lmap entry $pins {lindex $entry 0}]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      set box [[sta::sta_to_db_pin $load] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set entries {}
+    foreach entry $pins {
+      set box [[sta::sta_to_db_pin [lindex $entry 0]] getBBox]
+      lappend entries [list [lindex $entry 0] [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
     }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
-    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name clock_split -net_name clock_split_net]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-    note [format "clock split: %d flops of %s at %.1f ps moved to a buffer at %.1f %.1f" \
-      [llength $loads] $net_name $worst $x $y]
+    set groups {}
+    foreach side [side_groups $entries] {
+      set groups [concat $groups [halved_groups $side]]
+    }
+    # Find the leaf's driver and whether the groups hold all of its loads
+    set net [$::block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    set cloned [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    set keep_first [expr {$cloned && $sinks == [llength $entries]}]
+    foreach group $groups {
+      set loads [lmap entry $group {lindex $entry 0}]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      # A centre over a macro moves to the flop nearest to it
+      if {[llength [overlapped_macro $x $y $x $y]]} {
+        set nearest [lindex [lsort -real -index 0 [lmap entry $group {
+          list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 1] [lindex $entry 2]
+        }]] 0]
+        lassign $nearest distance x y
+      }
+      if {$keep_first} {
+        # The leaf's own buffer moves to the first group
+        set keep_first 0
+        [$driver getInst] setLocation [expr {int(round($x * $units))}] [expr {int(round($y * $units))}]
+        note [format "clock split: %d flops of %s at %.1f ps kept on its buffer, moved to %.1f %.1f" \
+          [llength $loads] $net_name $worst $x $y]
+      } elseif {$cloned} {
+        # A copy of the leaf's buffer beside the leaf's buffer in the tree,
+        # so that the group's flops gain no stage and keep their latency
+        set leaf_buffer [$driver getInst]
+        set index [incr ::clock_split_index]
+        set copy [odb::dbInst_create $::block [$leaf_buffer getMaster] "clock_split_copy_$index"]
+        set copy_net [odb::dbNet_create $::block "clock_split_copy_net_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach load $loads {
+          set iterm [sta::sta_to_db_pin $load]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [expr {int(round($x * $units))}] [expr {int(round($y * $units))}]
+        $copy setPlacementStatus PLACED
+        note [format "clock split: %d flops of %s at %.1f ps moved to a copy of its buffer at %.1f %.1f" \
+          [llength $loads] $net_name $worst $x $y]
+      } else {
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+          -buffer_name clock_split -net_name clock_split_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        note [format "clock split: %d flops of %s at %.1f ps moved to a buffer at %.1f %.1f" \
+          [llength $loads] $net_name $worst $x $y]
+      }
+    }
+    note "clock split: $net_name in [llength $groups] groups"
     incr split_count
   }
   note "clock split: $split_count leaves split"
 }
+
+lassign [clock_pin_slews] clock_worst clock_worst_pin clock_over
+note [format "clock slew: before, worst %.1f ps at %s, %d flop clock pins over %.0f ps at SS" \
+  $clock_worst $clock_worst_pin $clock_over $clock_slew_aim]
 
 # Tie the test enables of the macros' clock gates low
 # The scan stitch joins the test enable of every clock gate to scan_en,
@@ -343,17 +499,19 @@ foreach port [$block getBTerms] {
 # Repair and route again while the extracted routes still fail
 # Wires that the router takes round the crowded macro row can come out
 # far longer than the repair foresaw, so a second round repairs what the
-# first one left.
+# first one left. A candidate layout with the clock gates held small still
+# had one input at 438 ps after the third round, from a buffer that the
+# third round's repair had put in, so a fourth round is allowed.
 set instances_start [llength [$block getInsts]]
-set rounds 3
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   note "round $round"
   # Record the layout ahead of the edits
   set placed_before [placement_record]
   set connections_before [connection_record]
   note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
+  split_slow_leaves
   if {$round == 1} {
-    split_slow_leaves
     tie_macro_gate_enables
   }
   if {$round > 1} {
@@ -602,7 +760,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
     > $flow_dir/reports/eco_hold.txt
 
-  if {!$slew_after && [lindex $figures_after 0] >= 0} {
+  lassign [clock_pin_slews] clock_worst clock_worst_pin clock_over
+  note [format "clock slew: worst %.1f ps at %s, %d flop clock pins over %.0f ps at SS" \
+    $clock_worst $clock_worst_pin $clock_over $clock_slew_aim]
+
+  if {!$slew_after && [lindex $figures_after 0] >= 0 && $clock_worst <= $clock_slew_aim} {
     break
   }
 }
