@@ -222,3 +222,9 @@ foreach net_name {VDD VSS} {
 }
 close $feed_file
 puts "grid: feed points in $flow_dir/power_sources.toml"
+
+# Add the M6 pairs in the tag channels
+source [file join [file dirname [info script]] tag_straps.tcl]
+lassign [add_tag_straps $block $tag_strap_boxes [lindex $m6_strap_macro_row 1]] tag_straps tag_counts
+puts [format "grid: %d M6 straps added in the tag channels, with %d V5 and %d V6 cuts" \
+  [dict get $tag_counts M6] [dict get $tag_counts V5] [dict get $tag_counts V6]]

@@ -101,6 +101,17 @@ set feed_strap_width 0
 set m7_strap_pitch 0.384
 set m6_m7_cut_pitch 0.078
 set macro_m5_strap {0.12 0.072 1.08}
+# Extra M6 pairs in the tag channels, boxes {x0 y0 x1 y1} in um
+# The worst static drop of release 1.1 lay at the tag macros, 20.0 mV on
+# VDD against a target of 18.9 mV, and the cells' current makes only a
+# third of it there. A pair halfway between the standing pairs, from y = 90
+# to 110 um across each tag channel, took about 1.6 mV off VDD and 2.3 mV
+# off VSS in the drop analysis of the placed design, scaled to the sign-off
+# (record "IR split and grid candidates at the tag macros"). The boxes end
+# 5 um short of the data macros, whose pins face the channels: straps up
+# to the macros' edges left 16 router violations at bank 3's pins, where
+# signals reach the pins on M6.
+set tag_strap_boxes {23.88 90 73.86 110 117.30 90 167.28 110 210.72 90 260.70 110 304.14 90 354.12 110}
 
 # Placement
 set place_density 0.62

@@ -56,134 +56,23 @@ proc dbu {value} {
   return [expr {int(round($value * $units))}]
 }
 
-# Collect the straps and the vias of each rail
-# Each via is taken from a crossing that pdngen made, so that a new crossing
-# of the same widths gets the same cut array.
-set straps [dict create]
-set vias [dict create]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach layer_name {M5 M6 M7} {
-    dict set straps $net_name,$layer_name {}
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        set bottom [[$via getBottomLayer] getName]
-        set size [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
-        if {![dict exists $vias $net_name $bottom $size]} {
-          dict set vias $net_name $bottom $size $via
-        }
-        continue
-      }
-      set layer_name [[$box getTechLayer] getName]
-      if {$layer_name in {M5 M6 M7}} {
-        dict lappend straps $net_name,$layer_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-
-# Find the via for a crossing of an M6 strap with an M5 or an M7 strap
-proc crossing_via {net_name bottom lower upper} {
-  global vias
-  if {$bottom eq "M5"} {
-    set width [expr {[lindex $lower 2] - [lindex $lower 0]}]
-    set height [expr {[lindex $upper 3] - [lindex $upper 1]}]
-  } else {
-    set width {}
-    set height [expr {[lindex $lower 3] - [lindex $lower 1]}]
-  }
-  foreach {size via} [dict get $vias $net_name $bottom] {
-    if {($width eq {} || [lindex $size 0] == $width) && [lindex $size 1] == $height} {
-      return $via
-    }
-  }
-  puts "grid_straps: FAIL no $net_name via from $bottom for a crossing [expr {$width eq {} ? "" : "$width by "}]$height dbu"
+# Collect the standing straps and the vias of each rail, and add the M6
+# pairs with the flow's own procedure
+source flow/tag_straps.tcl
+lassign [supply_shapes $block] straps vias
+if {[catch {add_tag_straps $block [dict get $box_lists M6] [lindex $m6_strap_macro_row 1]} result]} {
+  puts "grid_straps: FAIL $result"
   exit 1
 }
-
-# Add M6 straps halfway between the pairs inside each box
-# A new pair is the standing pair moved by half the macro row's pitch,
-# rounded to the M6 track pitch, and cut to the box.
-set m6_pitch [dbu [lindex $m6_strap_macro_row 1]]
-set m6_track [[$tech findLayer M6] getPitch]
-set m6_shift [expr {int(round($m6_pitch / 2.0 / $m6_track)) * $m6_track}]
-set added [dict create M6 0 M7 0 V5 0 V6 0]
-set new_m6 [dict create VDD {} VSS {}]
-foreach {x0 y0 x1 y1} [dict get $box_lists M6] {
-  set box_x0 [dbu $x0]
-  set box_x1 [dbu $x1]
-  foreach net_name {VDD VSS} {
-    foreach strap [dict get $straps $net_name,M6] {
-      lassign $strap sx0 sy0 sx1 sy1
-      if {$sy1 - $sy0 > $sx1 - $sx0} {
-        continue
-      }
-      set ny0 [expr {$sy0 + $m6_shift}]
-      set ny1 [expr {$sy1 + $m6_shift}]
-      set centre [expr {($ny0 + $ny1) / 2.0 / $units}]
-      if {$centre < $y0 || $centre > $y1 || $sx0 > $box_x0 || $sx1 < $box_x1} {
-        continue
-      }
-      set new [list $box_x0 $ny0 $box_x1 $ny1]
-      if {$new ni [dict get $new_m6 $net_name]} {
-        dict lappend new_m6 $net_name $new
-      }
-    }
-  }
-}
-
-# Check the new M6 straps against every standing M6 shape
+lassign $result new_m6 m6_counts
+set added [dict create M6 [dict get $m6_counts M6] M7 0 V5 [dict get $m6_counts V5] V6 [dict get $m6_counts V6]]
 set m6_layer [$tech findLayer M6]
-set m6_spacing [$m6_layer getSpacing]
-foreach net_name {VDD VSS} {
-  foreach new [dict get $new_m6 $net_name] {
-    lassign $new nx0 ny0 nx1 ny1
-    foreach other_net {VDD VSS} {
-      foreach strap [dict get $straps $other_net,M6] {
-        lassign $strap sx0 sy0 sx1 sy1
-        if {$sx1 <= $nx0 || $sx0 >= $nx1} {
-          continue
-        }
-        if {$sy0 < $ny1 + $m6_spacing && $sy1 > $ny0 - $m6_spacing} {
-          puts "grid_straps: FAIL new $net_name M6 strap at y = [expr {$ny0 / double($units)}] um comes within spacing of a $other_net strap"
-          exit 1
-        }
-      }
-    }
+proc crossing_via {net_name bottom lower upper} {
+  if {[catch {strap_crossing_via $::vias $net_name $bottom $lower $upper} via]} {
+    puts "grid_straps: FAIL $via"
+    exit 1
   }
-}
-
-# Draw the new M6 straps and their vias
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  foreach new [dict get $new_m6 $net_name] {
-    lassign $new nx0 ny0 nx1 ny1
-    odb::dbSBox_create $swire $m6_layer $nx0 $ny0 $nx1 $ny1 STRIPE
-    dict incr added M6
-    set y [expr {($ny0 + $ny1) / 2}]
-    foreach strap [dict get $straps $net_name,M5] {
-      lassign $strap sx0 sy0 sx1 sy1
-      set x [expr {($sx0 + $sx1) / 2}]
-      if {$x <= $nx0 || $x >= $nx1 || $sy0 > $ny0 || $sy1 < $ny1} {
-        continue
-      }
-      odb::dbSBox_create $swire [crossing_via $net_name M5 $strap $new] $x $y STRIPE
-      dict incr added V5
-    }
-    foreach strap [dict get $straps $net_name,M7] {
-      lassign $strap sx0 sy0 sx1 sy1
-      set x [expr {($sx0 + $sx1) / 2}]
-      if {$x <= $nx0 || $x >= $nx1 || $sy0 > $ny0 || $sy1 < $ny1} {
-        continue
-      }
-      odb::dbSBox_create $swire [crossing_via $net_name M6 $new $strap] $x $y STRIPE
-      dict incr added V6
-    }
-  }
+  return $via
 }
 
 # Add M7 straps on the free period beside each strap inside each box
