@@ -162,7 +162,7 @@ The plan was reviewed against the requirements before design work, by working co
      - On release 1.0, placement put every clock leaf under 50 ps, but routed leaves over the macro row came out above 70 ps at SS, and the sign-off read 68.8 ps at TT against 60 ps. Port-register skew was 44.7 ps at FF against 45.5 ps. Fewer and smaller leaves bring the slow leaves back, the repair stage splits them again and takes the power back, and a judgement by power and IR drop alone does not see it.
      - high
      - Every tree candidate is judged after the repair stage with the clocks, slack and electrical checks as well as power and ir, and release 1.1's working margins are kept: leaves at most 52 ps at SS, port registers at most 40 ps from the mean at FF, and the sizes near the macro row and on the macros' gates as released.
-     - the sign-off's clocks, slack and electrical checks on each candidate, recorded in runs/
+     - the flow's clock report of each candidate's repair stage, the sign-off's power, ir, slack and electrical checks on each judged candidate, and the clocks check of the release 1.2 sign-off (runs/power-candidates-1.2.rst); the clocks check itself was run on no candidate, since its audit takes about two hours, and the sizes near the macro row were not kept (LVT BUFx4 to BUFx8 behind the gates), while the leaf slew that they protected is held by the repair stage's split
    * - T4
      - The worst point is bank 3's tag macro at 20.0 mV against the job's 18.9 mV. The power target takes 13.45 mW, and every lever cuts it from the 66.65 mW drawn outside the macros, whose 63.8 mW stay. A uniform 20% cut of the cells' power gives the 1.1 mV only if the cells cause at least 5.5 mV of the drop there. An earlier placed analysis moved the worst drop by 0.36 mV per mW of macro power against 0.21 mV per mW for the block as a whole, so the cells' share may be as low as about 11%, which leaves about 19.6 mV.
      - high

@@ -949,6 +949,55 @@ The levers below are estimates from this one workload. The sizing session reads 
 
 The figures point first at the sizes below the trunk. The gates and the buffers behind them are sized far above what they drive, and smaller cells would save about 11.7 mW. With the repair buffers, that takes the workload to about 118 mW, so reaching 117 mW needs a rebuilt upper branch or at least one of the coverage levers as well, whose figures are upper bounds. The repair buffers themselves draw 6.92 mW, but 5.71 mW of it is the switching of the nets that they drive, which stays with whatever drives those nets, so they are a small lever. Each lever needs a new layout, and the sign-off's power and ir judge it.
 
+The levers taken for release 1.2 (the layout of commit 2d613d6) are the sizes below the trunk and the cells of the branches behind the gates. The tree stage holds each flop gate and the buffers behind it at the sizes of their own tree call, so the gates stay RVT ``ICGx1``, and it builds those branches from LVT BUFx4 to BUFx8 only. The coverage levers were not taken: a lower clock-gating threshold adds one gate for each enable and register group, 612 gates at 12 bits and 3,013 at 4 bits, far more than the estimate above assumed (record *Power recovery candidates for release 1.2*). ``make power-report`` on the record run of that layout, whose layout the release run rebuilt, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+     - Instances in 1.2
+   * - macros
+     - 63.84 mW
+     - 63.92 mW
+     - 16
+   * - clock tree
+     - 29.21 mW
+     - 18.20 mW
+     - 7,035
+   * - flops
+     - 16.14 mW
+     - 16.07 mW
+     - 39,097
+   * - logic
+     - 7.98 mW
+     - 7.89 mW
+     - 76,863
+   * - repair buffers
+     - 6.92 mW
+     - 6.80 mW
+     - 19,083
+   * - clock gates
+     - 5.09 mW
+     - 1.53 mW
+     - 1,882
+   * - port buffers
+     - 0.75 mW
+     - 0.77 mW
+     - 1,000
+   * - hold buffers
+     - 0.52 mW
+     - 0.73 mW
+     - 13,600
+   * - total
+     - 130.45 mW
+     - 115.91 mW
+     -
+
+The tree and the gates draw 19.78 mW in 8,989 cells, against 34.29 mW in 8,002. The branches above the gates take 8.60 mW in 884 buffers, the gated branches 1.72 mW in 1,067 and the leaves behind the gates 5.54 mW in 4,770, mostly BUFx8 (4,138); the leaves behind the gates drive 7.6 flops on average. The clock pins of the gates now take 2.22 mW of the tree's 9.02 mW of switching power, against 6.44 mW of 14.19 mW. Clock-gate coverage is unchanged: 36,304 flops behind gates, 2,793 clocked free, and 9.30 mW of clock-pin power on edges whose data does not change.
+
 IR budget
 ---------
 
@@ -1089,7 +1138,9 @@ The solver is linear, so the worst drop splits into a part from the macros' curr
      - 11.3, 5.3, 18.6 mW
      - 9.9, 4.6, 16.4 mW
 
-The changes are in the analysis's mV, about 0.8 times as much at the sign-off. The tag macros' own current makes about 45% of the worst drop (0.565 mV per mW of tag macro power), and the data macros weigh about as much per mW as the cells. The cuts are taken over every pin, since a cut in one centre channel moves the worst point to the other. Removing the 13.45 mW of cuttable non-macro power from all cells alike gives about 18.7 mV on VDD and 18.6 mV on VSS at the sign-off. The power levers therefore reach 18.9 mV only if the cut is spread like the cells' power or falls in the centre channels, and taken from outside them it leaves about 19.2 mV on VDD. A second M6 pair of 0.544 um straps between the standing pairs inside each tag channel, from y = 90 to 110 um, gives about 18.5 mV and 17.6 mV by the same proportion, with no overflow at global route and no strap over a data macro. It is not yet in the flow.
+The changes are in the analysis's mV, about 0.8 times as much at the sign-off. The tag macros' own current makes about 45% of the worst drop (0.565 mV per mW of tag macro power), and the data macros weigh about as much per mW as the cells. The cuts are taken over every pin, since a cut in one centre channel moves the worst point to the other. Removing the 13.45 mW of cuttable non-macro power from all cells alike gives about 18.7 mV on VDD and 18.6 mV on VSS at the sign-off. The power levers therefore reach 18.9 mV only if the cut is spread like the cells' power or falls in the centre channels, and taken from outside them it leaves about 19.2 mV on VDD. A second M6 pair of 0.544 um straps between the standing pairs inside each tag channel, from y = 90 to 110 um, gives about 18.5 mV and 17.6 mV by the same proportion, with no overflow at global route and no strap over a data macro.
+
+Release 1.2 takes both. Its grid stage adds that M6 pair in each tag channel, from x = 5 um past one data macro to 5 um short of the next: straps up to the macros' edges left 16 router violations at bank 3's pin edge. The pairs add 32 straps, 571 V5 and 4,164 V6 cuts, and move no feed point. With 115.91 mW on the workload, the sign-off's ir on the layout of commit 2d613d6 read 17.0 mV (2.43%) on VDD and 16.5 mV (2.36%) on VSS, both at bank 3's tag macro (record *Power recovery candidates for release 1.2*). Without the pairs, a layout at 117.49 mW read 18.97 mV and 18.8 mV, and with them a layout at 117.32 mW read 17.1 mV and 16.6 mV, so the pairs take about 1.9 mV off VDD and 2.2 mV off VSS.
 
 Track budget
 ------------
@@ -1138,4 +1189,4 @@ The crossing nets of the die run east to west, so the critical cut is a vertical
 
 The AXI count holds only if the victim rows and the AR and AW lines of banks 0 to 3 are merged west of the cut, so that one victim bus and one request bus cross it. Without that merge about 1,050 AXI nets cross, and the total reaches 92%.
 
-The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M6 straps every 5 um covers 1.184 um in 5, about 24% of the M6 tracks over the macro row, which leaves about 1,000 of the 1,312 there. The first layout had the pairs 10 um apart over the macro row. The IR budget needs the 5 um pitch (see `IR budget`_), and global routing of the placed design on the 378 x 151.2 um die shows M6 at 46% and no overflow on any layer with it. A 2.5 um pitch would take 47% of the M6 tracks over the macro row, which the crossing nets cannot spare. Every floorplan and grid is judged at global route.
+The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M6 straps every 5 um covers 1.184 um in 5, about 24% of the M6 tracks over the macro row, which leaves about 1,000 of the 1,312 there. The first layout had the pairs 10 um apart over the macro row. The IR budget needs the 5 um pitch (see `IR budget`_), and global routing of the placed design on the 378 x 151.2 um die shows M6 at 46% and no overflow on any layer with it. A 2.5 um pitch would take 47% of the M6 tracks over the macro row, which the crossing nets cannot spare. Release 1.2 halves the pitch only inside the tag channels between y = 90 and 110 um, 5 um clear of the data macros, so the cut through a data macro keeps its tracks; at global route the windows with overflow between y = 90 and 110 um rose from 202 to 371 and the total overflow from 22,798 to 24,032, and detailed routing ended clean without a second round. Every floorplan and grid is judged at global route.
