@@ -4,7 +4,7 @@ Humenne-L1D Integration Notes
 
 Humenne-L1D is delivered as the flat hard macro ``humenne_l1d`` on ASAP7 with M8 and M9 removed. It contains the eight banks with their sixteen SRAM macros, the crossbars, the AXI4 manager and the register block, with its own power grid on M1 to M7 and scan chains stitched in the layout. This guide gives what you need to place the block in a chip and connect it. The ports and their protocols are described in *Humenne-L1D Interface*, and the budgets that these notes repeat are derived in *Humenne-L1D Specification*.
 
-The figures in these notes are those of release 1.1, the layout of commit 7a3ca77 in which each SRAM macro is clocked through its own clock gate, and of the ``make handoff`` run on the release build (*Humenne-L1D Releases*). Release 1.0 (the layout of commit ecd79fa) had other pin positions, scan chain lengths and clock insertion. Take the views and figures of the layout that you receive from its own hand-off run.
+The figures in these notes are those of release 1.2, the layout of commit 2d613d6, whose clock tree and power grid were rebuilt for power, and of the ``make handoff`` run on the release build (*Humenne-L1D Releases*). Release 1.2 keeps release 1.1's pins, pin order and outline, but its clock insertion is higher (section *Clocks*). Release 1.1 (the layout of commit 7a3ca77) and release 1.0 (the layout of commit ecd79fa) had other clock insertion, and release 1.0 other pin positions and scan chain lengths. Take the views and figures of the layout that you receive from its own hand-off run.
 
 Outline
 =======
@@ -120,7 +120,7 @@ The package must contact each rail at exactly these points on M7, one point a no
 IR drop
 -------
 
-The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so it takes the whole 3%, and the sign-off measures the drop from the feed points above. In a hierarchy the drops of the levels add, so the limit is split between the levels and whatever the package and the top spend up to the feed points is taken from the block's share. With the whole 3% the block meets the limit by about 1 mV on each rail, so a package or top-level drop up to the feed points leaves it over. The latest measured figures are listed in the read-me *Humenne-L1D*, section *Status*, and in the sign-off run records under ``runs/``. The budget and the grid candidates are given in *Humenne-L1D Specification*, section *IR budget*.
+The limit is 3% of 0.7 V, 21 mV, per rail at TT. The block is flat, so it takes the whole 3%, and the sign-off measures the drop from the feed points above. In a hierarchy the drops of the levels add, so the limit is split between the levels and whatever the package and the top spend up to the feed points is taken from the block's share. Release 1.2 measured 17.0 mV (2.43%) on VDD and 16.5 mV (2.36%) on VSS at bank 3's tag macro, with 115.9 mW on the testbench's workload, so a package or top-level drop of up to about 4 mV up to the feed points keeps the block within 21 mV; release 1.1 left about 1 mV. Release 1.2 adds M6 straps of both rails in the four tag channels (y = 90 to 110 um) and moves no feed point. The latest measured figures are listed in the read-me *Humenne-L1D*, section *Status*, and in the sign-off run records under ``runs/``. The budget and the grid candidates are given in *Humenne-L1D Specification*, section *IR budget*.
 
 Clocks
 ======
@@ -139,35 +139,37 @@ Clocks
    * - ``clk_core``
      - 909 ps (1.1 GHz)
      - SS
-     - 474.0 ps
-     - 443.1 ps
-     - 504.7 ps
-     - 61.6 ps
+     - 543.6 ps
+     - 517.2 ps
+     - 679.7 ps
+     - 162.6 ps
    * - ``clk_core``
      -
      - FF
-     - 305.3 ps
-     - 278.7 ps
-     - 346.4 ps
-     - 67.6 ps
+     - 336.3 ps
+     - 317.1 ps
+     - 399.9 ps
+     - 82.8 ps
    * - ``clk_reg``
      - 5 ns (200 MHz)
      - SS
-     - 63.6 ps
-     - 63.2 ps
-     - 63.9 ps
-     - 0.7 ps
+     - 64.9 ps
+     - 64.4 ps
+     - 65.3 ps
+     - 0.9 ps
    * - ``clk_reg``
      -
      - FF
-     - 36.5 ps
-     - 36.1 ps
-     - 36.7 ps
-     - 0.6 ps
+     - 36.9 ps
+     - 36.3 ps
+     - 37.2 ps
+     - 0.9 ps
 
-The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout of commit 7a3ca77 (the flow's clock report of that stage). The clock pins of the SRAM macros, behind their clock gates, lie 7.6 to 26.3 ps below the flop mean at SS and 10.0 to 26.6 ps below it at FF. The two clocks are asynchronous, and every crossing between them is handled inside the block.
+The table gives the insertion delay from the clock pin to the clock pins of the block's flops (39,060 in ``clk_core`` and 53 in ``clk_reg``) after the final repair of the routed layout of commit 2d613d6 (the flow's clock report of that stage). The clock pins of the SRAM macros, behind their clock gates, lie from 7.1 ps below to 14.3 ps above the flop mean at SS and from 4.1 ps below to 10.4 ps above it at FF.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 474.0 ps at SS and 305.3 ps at FF for ``clk_core``. The 4,453 port registers of ``clk_core`` lie within 23.3 ps of the mean at SS and 32.5 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and the 48 of ``clk_reg`` within 0.4 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
+Release 1.2 changes the insertion delay of ``clk_core`` from release 1.1's 474.0 ps to 543.6 ps at SS and from 305.3 ps to 336.3 ps at FF, and that of ``clk_reg`` from 63.6 to 64.9 ps at SS and from 36.5 to 36.9 ps at FF. A top level balanced to release 1.1's figures would take 69.6 ps of setup at SS from every input of ``clk_core``, more than the block's slack, so it must take the figures and timing models of release 1.2 again. The skew at SS grew from 61.6 to 162.6 ps: the repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer, and where many copies hang on one net, as under bank 3's victim buffer gate, that net arrives late. The block's own timing counts these arrivals. The two clocks are asynchronous, and every crossing between them is handled inside the block.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 543.6 ps at SS and 336.3 ps at FF for ``clk_core``. The 4,456 port registers of ``clk_core`` lie within 41.7 ps of the mean at SS and 27.9 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and the 48 of ``clk_reg`` within 0.5 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
 
 Resets
 ======

@@ -277,7 +277,34 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - candidate C2: held gate sizes, tag-channel pairs, leaf split by macro side (power-candidates-1.2.rst)
+     - e704e66 with the changes of 03a222b to 2d613d6 in part
+     - GDS; sign-off power 117.32 mW, ir 17.1 / 16.6 mV and slack pass, electrical fails (one scan wire at 392.6 ps)
+     - +4.0 (SS, sign-off)
+     - 
+     - +5.8 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - candidate B2: as C2 with BUFx4 to BUFx8 behind the gates (power-candidates-1.2.rst)
+     - e704e66 with the changes of 03a222b to 2d613d6 in part
+     - GDS; sign-off power 115.87 mW, ir 17.0 / 16.5 mV, slack and electrical pass
+     - +6.5 (SS, sign-off)
+     - 
+     - +6.7 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - candidate B4, the chosen flow, record run (power-candidates-1.2.rst)
+     - 2d613d6
+     - GDS; sign-off placement, size, power (115.91 mW), ir (17.0 / 16.5 mV), slack, electrical and routing pass; runs/signoff.csv renewed
+     - +8.6 (SS, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 
+     - 0
+     - 26,836 (placed)
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 7a3ca77 (``make route_images``).
 
-runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and it holds that run's figures for the sign-off's record check, which the release run compared, 25 of 25. It is not edited by hand.
+runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check. It is not edited by hand.
