@@ -251,41 +251,41 @@ The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`
    * - bank 0
      - 9
      - 8
-     - 2,752 and 2,752
+     - 2,743 and 2,743
    * - bank 1
      - 7
      - 6
-     - 2,518 and 2,518
+     - 2,521 and 2,521
    * - bank 2
      - 5
      - 4
-     - 2,861 and 2,862
+     - 2,860 and 2,860
    * - bank 3
      - 3
      - 2
-     - 1,268 and 1,269
+     - 1,276 and 1,277
    * - bank 4
      - 1
      - 15
-     - 2,101 and 2,102
+     - 2,092 and 2,092
    * - bank 5
      - 14
      - 13
-     - 2,360 and 2,361
+     - 2,374 and 2,375
    * - bank 6
      - 12
      - 11
-     - 2,825 and 2,825
+     - 2,823 and 2,824
    * - bank 7
      - 10
      - 0
-     - 2,831 and 2,831
+     - 2,827 and 2,828
    * - ``clk_reg``
      - 16
      -
      - 47
 
-The longest chain has 2,862 flops, so a load or unload takes 28.62 us at the 10 ns shift period. The chains are not balanced. Each pair takes the flops placed in its bank slice of the die, and the slices hold unequal numbers of flops. The pair of bank 3 has 1,268 and 1,269 flops, and that of bank 2 has 2,861 and 2,862. The 39,036 flops of the 16 ``clk_core`` chains would give 2,440 flops a chain if balanced, or 24.40 us a load. The imbalance therefore costs 4.22 us, about 17%, on every pattern load, and the same on every unload that does not overlap the next load. Release 1.1 keeps these chains, and your scan test time must be planned on the 28.62 us. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 7a3ca77 every chain with an odd number of flops inverts, and the chains with an even number (3, 4, 6, 7, 8, 9, 14 and 15) do not. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The chain lengths are those of the layout of commit 2d613d6, release 1.2; the chains are stitched by placement, so they differ by a few flops from release 1.1's (2,862 at most). The longest chain has 2,860 flops, so a load or unload takes 28.60 us at the 10 ns shift period. The chains are not balanced. Each pair takes the flops placed in its bank slice of the die, and the slices hold unequal numbers of flops. The pair of bank 3 has 1,276 and 1,277 flops, and that of bank 2 has 2,860 each. The 39,036 flops of the 16 ``clk_core`` chains would give 2,440 flops a chain if balanced, or 24.40 us a load. The imbalance therefore costs 4.20 us, about 17%, on every pattern load, and the same on every unload that does not overlap the next load. Your scan test time must be planned on the 28.60 us. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 2d613d6 every chain with an odd number of flops inverts, and the chains with an even number (0, 1, 3, 4, 5, 11, 14 and 15) do not, as the scan shift test found. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============
@@ -331,7 +331,7 @@ The SRAM macros have a typical Liberty view only. The constraints derate their d
 What was run
 ============
 
-The table lists what was run on the layout of commit 7a3ca77, release 1.1. The rows from the layout flow and the clock report come from its working build, whose final DEF and netlist are byte for byte those of the release build, and the others from the release build.
+The table lists what was run on the layout of commit 2d613d6, release 1.2. The release run's clean clone and a fresh-clone CI run of commit 06a6b60 both rebuilt it, with the same final DEF and netlist digests; the rows name the build that each check ran on.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +340,20 @@ The table lists what was run on the layout of commit 7a3ca77, release 1.1. The r
    * - Run on this layout
      - Result
    * - layout flow to GDS with the repair on the routed database
-     - 0 routing and 0 antenna violations, setup +1.5 ps at SS, hold +9.1 ps at FF and no electrical violation, by the flow's own analysis
+     - 0 routing and 0 antenna violations, setup -1.1 ps (TNS -3.7 ps) at SS, hold +8.1 ps at FF and no electrical violation, by the flow's own analysis
    * - floorplan check
-     - pass, outline, pin edges and layers, core order, 17 chains and feed rows
-   * - feed points against the sign-off configuration
-     - pass, 80 points
+     - pass, outline, pin edges and layers, core order, 17 chains and feed rows (CI run)
    * - GDS layer check
-     - pass, nothing above M7 and no shape on the 1,969 reserved tracks
+     - pass, nothing above M7 and no shape on the 1,969 reserved tracks (CI run)
    * - scan shift simulation
-     - pass, all 17 chains shifted with the lengths and polarities above
+     - pass, all 17 chains shifted with the lengths and polarities above (CI build)
    * - hand-off views and their checks
-     - pass, see below
+     - pass, see below (CI build)
    * - equivalence of the hand-off netlist with the RTL
      - proven with ``scan_en`` held low, ``scan_out`` not compared
-   * - sign-off routing, slack and electrical checks
-     - pass: setup +8.9 ps at SS and hold +8.9 ps at FF in both modes, worst slew 307 ps
+   * - sign-off power, ir, slack, electrical and routing checks
+     - pass: 115.91 mW, 17.0 mV on VDD and 16.5 mV on VSS, setup +8.6 ps at SS and hold +5.9 ps at FF in both modes, worst slew 283 ps (record run of the same layout, runs/power-candidates-1.2.rst)
    * - whole sign-off at the release bars
-     - SIGNOFF PASS (``make signoff`` with ``--release`` in a clean clone beside the locked copy; runs/release-1.1.rst), 29 checks passed and the rest not applicable
-   * - deck DRC on further draws of windows
-     - pass on each of four further seeds; the five runs together checked 361 of the die's 608 windows of about 10 um, 59.4% of its area, and left out mostly the windows over the data macros
+     - running at the release bars in a clean clone of commit 49fae32 beside the locked copy; 22 checks passed when these notes were written, and release 1.2 is not yet signed off (see the read-me)
 
-``make handoff`` on the release build wrote the views of this layout into ``build/handoff/`` in 108 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 23 sampled ports at each corner lie within 0.99 ps of the block's. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints. The block's deck DRC runs checked only the windows given above, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
+``make handoff`` on the CI build, whose final DEF and netlist have the release build's digests, wrote the views of this layout into ``build/handoff/`` in 122 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 46 sampled ports lie within 1.27 ps of the block's at SS and 0.57 ps at FF. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints; by the flow's extraction, which these checks use, the worst setup slack in ``func`` at SS is -1.08 ps, against +8.6 ps by the sign-off's extraction. The release run's deck DRC checked 122 of the die's 608 windows of about 10 um, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
