@@ -4,38 +4,38 @@ Humenne-L1D is the shared L1 data cache with near-data atomics of one GPU comput
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the final layout of release 1.1, that of commit 7a3ca77 (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
+The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 x 151.200 um): eight data macros in facing pairs at mid-height with the tag macros in the channels between them, cores 0 to 3 on the north edge, cores 4 to 7 on the south edge, AXI on the east and the register port, clocks and scan on the west. The wiring covers most of it.
 
 ## Status
 
-Release 1.1 is **signed off at the release bars**. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit 8c5aad4 beside the locked limits and testbench, rebuilt the layout of commit 7a3ca77 from the RTL and gave **SIGNOFF PASS** with 29 checks passed (lock and record compared, record 25 of 25) and frozen, antenna, rebuilt, levels and faults not applicable. Every own check that `make signoff` runs after it passed, and `make handoff` on the release build wrote and checked every view. `signoff/pending` is empty. The record of the run is runs/release-1.1.rst, and the release list is *Humenne-L1D Releases* (doc/releases.rst).
+Release 1.2's layout is built and judged, and its whole sign-off at the release bars is running at this commit. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 49fae32 beside the locked limits and testbench rebuilt the layout of commit 2d613d6 from the RTL, and 22 of its checks had passed when this was written: lock, size, structure, design, bench, grid, coverage, equiv, crossings, frozen, lvs, rtl, gatesim, macros, placement, electrical, parasitics, slack, corners, power, drc and mutants, with rebuilt and antenna not applicable. Its ir, routing, clocks, sdc, constrained, exceptions, goals and record checks had not reported, so release 1.2 is **not yet signed off**, and release 1.1 remains the last release that is (runs/release-1.1.rst). The ir check's first solve of VDD in that run read 32.1 mV, where the same script rerun on the same database reads 17.0 mV, as the record run of the same layout did; the check has not yet given its verdict. The record run of the same layout passed power, ir, slack, electrical, routing, placement and size, and a fresh-clone CI run of commit 06a6b60, `make scan-shift`, `make reset-x` and `make handoff` on the same layout passed. `signoff/pending` is empty.
 
-The sources after release 1.1 carry the start of the power-recovery job towards release 1.2, which is open. The floorplan places every pin from release 1.1's pin table (`flow/pins.tsv`), the sign-off's frozen check holds pins, pin order and outline to release 1.1, and the configuration holds the job's own targets as goals, at most 117 mW on the workload and at most 2.7% (18.9 mV) of static IR drop. Release 1.1's layout misses both (130.45 mW, 2.86%), and each miss stands in `signoff/pending` with its figure and cause, so a whole sign-off of the current sources would end SIGNOFF OPEN, not PASS. No whole sign-off of them has been run. The layout that they build is still release 1.1's, since a fresh-clone CI run of commit 3c32549 rebuilt a final DEF and netlist with the digests of the release build. *Humenne-L1D Specification*, sections *Power by group* and *IR budget*, gives the figures from which the levers are chosen.
+Release 1.2 recovers power below the clock trunk and widens the IR margin. The workload draws 115.91 mW against release 1.1's 130.45 mW and the target of 117 mW, and the static drop is 17.0 mV (2.43%) on VDD and 16.5 mV (2.36%) on VSS against the target of 18.9 mV (2.7%), both targets held as goals in the sign-off configuration and by the own IR report. The clock gates and the buffers behind them keep the sizes of their own tree call (RVT `ICGx1`, LVT BUFx4 to BUFx8), the repair stage splits slow clock leaves by the side of a macro, and the grid adds an M6 pair between the standing pairs in each tag channel. Pins, pin order and outline are release 1.1's, held by the frozen check. The mean clock insertion of `clk_core` rose from 474.0 to 543.6 ps at SS and from 305.3 to 336.3 ps at FF, an interface change that the integration notes and the timing models give. runs/power-candidates-1.2.rst records the candidates that decided the flow.
 
-Every figure below is of the release run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `97ece1e9...` and `69d0353f...` given in full in the release list, and the GDS, compared with its write times cleared, `42c5c201...`.
+Every figure below is of release 1.2's layout, from the checks of the release run that had passed, unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `ed0829d0...` and `61ba3a86...` given in full in the release list, and the GDS, compared with its write times cleared, `738c5cda...` (CI build).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Load throughput | at least 7.99 loads per cycle | 8.000 | sign-off bench (16 of 16), release run |
 | Load hit, request port to response port | at most 7 cycles | 6 (stores and atomics 7) | sign-off bench, release run |
 | Bench, coverage, mutants | pass | 12 of 12 runs, 99.8% of lines and 99.2% of branches, 27 of 30 and 19 of 20 mutants caught (4 survivors, each rerun by `make mutant-survivors`) | release run |
-| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | setup +8.9 ps in `func`; worst late check in `shift` +128.0 ps (recovery of `u_port_reset` from `rst_core_n` against its 900 ps bound; setup +157.4 ps); slack 42 of 42 items | release run |
-| Hold at FF | slack at least 0 | +8.9 ps in `func` and `shift` | release run |
-| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 307 ps, worst capacitance 12.1 fF | release run |
-| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16: register clock-pin slew at TT 35.6 ps against 60 ps, port registers within 32.2 ps of the mean at FF against 45.5 ps | release run |
-| Router DRC | none | routing 6 of 6 items, 0 violations | release run |
-| Deck DRC, LVS | none | drc 3 of 3 on 122 of the die's 608 windows, and on four further draws (seeds 1 to 4, each 3 of 3); lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | release run; `make drc-seeds`, runs/release-1.1.rst |
-| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | release run, `make equiv-layout` in it |
-| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,862 | `make scan-shift` in the release run |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist; on the final netlist of the same layout too | `make reset-x` in the release run; `make reset-x-layout`, commit 7a3ca77 |
-| Geometry above M7 or on a reserved M7 track | none | 0 of 189,731 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the release run |
-| SLVT share | at most 25% of instances | 16.6% of 156,946 | `make check-vt` in the release run |
-| Outline | 378.000 x 151.200 um, at most 57,160 um2 | 378.000 x 151.200 um, 57,153.6 um2, 58.0% at the start; goals 2 of 2 | release run, `make check_floorplan` in it |
-| Static IR drop per rail | at most 3% (21 mV) | VDD 2.86% (20.0 mV), VSS 2.84% (19.9 mV), both at bank 3's tag macro; own IR report passes both rails | release run, `make ir-report` in it |
-| Power on the workload | part of the IR budget | 130.45 mW (macros 63.8, clock tree 29.2, flops 16.1, logic 8.0, repair buffers 6.9, clock gates 5.1) | release run |
-| Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized; 156,930 placed cells | release run |
-| Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed | `make handoff` on the release build |
-| CI on a fresh clone | within 180 minutes, aim 30 | 44 minutes (2,610 s) with its parts side by side, 28.8 of them the sign-off's routing and slack checks | runs/ci-fourth.rst, commit 3c32549 |
+| Core clock at SS with 5% OCV | 909 ps, slack at least 0 | setup +8.6 ps in `func`; worst late check in `shift` +157.5 ps (setup; recovery of `u_port_reset` from `rst_core_n` +159.4 ps); slack 42 of 42 items | release run |
+| Hold at FF | slack at least 0 | +5.9 ps in `func` and `shift` (`core5_req_addr[27]` to `u_core5.entry_addr[0][27]`) | release run |
+| Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 283 ps, worst capacitance 12.9 fF | release run |
+| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19 (CI run); clocks: not yet reported by the release run; by the flow's clock report, register clock-pin slew at most 51.2 ps at SS and port registers within 41.7 ps of the mean at SS and 27.9 ps at FF against 45.5 ps | runs/ci-fifth.rst; flow |
+| Router DRC | none | routing 6 of 6 items, 0 violations | record run; CI run |
+| Deck DRC, LVS | none | drc 3 of 3 on 122 of the die's 608 windows (release 1.1's layout also passed four further draws; they were not run on release 1.2's); lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | release run; runs/release-1.1.rst |
+| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | release run; `make equiv-layout` in the CI run |
+| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,860 | `make scan-shift` on the CI build |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x` in the CI clone |
+| Geometry above M7 or on a reserved M7 track | none | 0 of 187,256 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the CI run |
+| SLVT share | at most 25% of instances | 10.8% of 160,703 | `make check-vt` in the CI run |
+| Pins, pin order, outline | release 1.1's; 378.000 x 151.200 um, at most 57,160 um2 | frozen 3 of 3; 378.000 x 151.200 um, 57,153.6 um2 | release run |
+| Static IR drop per rail | at most 2.7% (18.9 mV), the power-recovery target; the limit is 3% | VDD 2.43% (17.0 mV), VSS 2.36% (16.5 mV), both at bank 3's tag macro | record run (runs/power-candidates-1.2.rst); the release run's ir check had not reported |
+| Power on the workload | at most 117 mW, the power-recovery target | 115.91 mW (macros 63.9, clock tree 18.2, flops 16.1, logic 7.9, repair buffers 6.8, clock gates 1.5) | release run; `make power-report` on the record run of the same layout |
+| Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized; 160,687 placed cells | release run |
+| Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed (on the CI build, whose final DEF and netlist equal the release build's) | `make handoff` on the release build |
+| CI on a fresh clone | within 180 minutes, aim 30 | 58 minutes (3,465 s) with the release sign-off running beside it; 44 minutes (2,610 s) on commit 3c32549 beside one layout flow | runs/ci-fifth.rst, commit 06a6b60; runs/ci-fourth.rst |
 
 The whole sign-off takes about 3 hours from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
 
@@ -45,6 +45,7 @@ Timing figures of the layout flow are its own analyses; the sign-off's timing is
 
 | Version | Sources | Layout | Sign-off |
 |---|---|---|---|
+| 1.2 (in sign-off) | commit 49fae32 | commit 2d613d6 | whole sign-off at the release bars running; not yet signed off |
 | 1.1 | commit 8c5aad4 (tag `v1.1` on commit 0604280, which records it) | commit 7a3ca77 | SIGNOFF PASS at the release bars, runs/release-1.1.rst |
 | 1.0 | commit 2b3af5b (tag `v1.0` was on commit e4fc83a) | commit ecd79fa | not signed off: SIGNOFF FAIL, IR drop and clock slew at TT open, runs/signoff-third.rst |
 
@@ -95,15 +96,18 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 
 ## Known weaknesses
 
-- Static IR drop passes with about 1 mV to spare (20.0 mV against 21 mV), so any layout change that adds power must be judged with the sign-off's power and ir again, and a package or top-level drop up to the feed points would take the block over. All eight tag macros are the worst instances. Two thirds of the drop there comes from the macros' current, so a cut of standard-cell power reaches 18.9 mV only if it is spread like the cells' power or falls in the centre channels (*Humenne-L1D Specification*, section *IR budget*).
-- Hold passes with 8.9 ps and setup with 8.9 ps at sign-off; the flow's own extracted setup slack is +1.5 ps.
-- The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. The release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%) of the die's windows, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
-- The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours.
-- The macros' clock pins see up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks` on the same layout. The sign-off's clock slew check counts register clock pins only.
+- Static IR drop is 17.0 mV on VDD and 16.5 mV on VSS against the 21 mV limit, so a package or top-level drop of about 4 mV up to the feed points takes the block to the limit. Bank 3's tag macro is the worst instance, and two thirds of the drop there is the macros' own current, whose models are typical only (*Humenne-L1D Specification*, section *IR budget*).
+- Hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each.
+- The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. On release 1.1's layout the release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%); on release 1.2's only the release run's draw was checked, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
+- The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire.
+- On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes against its 30-minute aim, of which the sign-off's routing check on the routed layout takes 28 minutes one strip after another (runs/ci-fourth.rst).
-- The scan chains are unbalanced, from 1,268 flops (bank 3's slice) to 2,862 (bank 2's), so a load takes 28.62 us where balanced chains would take 24.40 us. The chains were not restitched for release 1.1.
+- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst).
+- The scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The chains are stitched by placement and were not balanced for release 1.2.
+- The hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off.
 - A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
-- The clock tree and its gates take 34.3 mW on the workload. Every inferred gate is an SLVT `ICGx8DC`, and nearly all of them drive a single SLVT buffer of BUFx12f to BUFx24, although the tree builder is given LVT BUFx4 to BUFx16f, and smaller cells there would save about 11.7 mW by the estimate in *Humenne-L1D Specification*, section *Power by group*. The tree builder's call on the taps chooses those sizes. A candidate layout that holds the gated branches at their own sizes drew about 117.5 mW, but it broke the 52 ps leaf slew margin beside banks 3 and 4 and moved the insertion mean at SS by 22.2 ps, and it is not taken (runs/clock-size-candidate.rst).
+- The clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, but spreading the copies over several nets would keep the tree tighter (runs/power-candidates-1.2.rst).
+- The branches behind the clock gates near the macro row are LVT BUFx4 to BUFx8, not the SLVT BUFx12f to BUFx24 of release 1.1, so the review's margin on cell sizes near the macro row (*Humenne-L1D Design Review*, row T3) is not kept as written; the leaf slew that it protected is held at 52 ps at SS by the repair stage's split. The sign-off's clocks check ran on the release layout only, not on each candidate.
+- The mean clock insertion of `clk_core` rose by 69.6 ps at SS and 31.0 ps at FF from release 1.1, so a top level built against release 1.1 must take release 1.2's timing models and figures (*Humenne-L1D Integration Notes*, section *Clocks*).
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
