@@ -354,6 +354,6 @@ The table lists what was run on the layout of commit 2d613d6, release 1.2. The r
    * - sign-off power, ir, slack, electrical and routing checks
      - pass: 115.91 mW, 17.0 mV on VDD and 16.5 mV on VSS, setup +8.6 ps at SS and hold +5.9 ps at FF in both modes, worst slew 283 ps (record run of the same layout, runs/power-candidates-1.2.rst)
    * - whole sign-off at the release bars
-     - running at the release bars in a clean clone of commit 49fae32 beside the locked copy; 22 checks passed when these notes were written, and release 1.2 is not yet signed off (see the read-me)
+     - SIGNOFF PASS (``make signoff`` with ``--release`` in a clean clone of commit 49fae32 beside the locked copy; runs/release-1.2.rst), 31 checks passed and the rest not applicable
 
 ``make handoff`` on the CI build, whose final DEF and netlist have the release build's digests, wrote the views of this layout into ``build/handoff/`` in 122 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 46 sampled ports lie within 1.27 ps of the block's at SS and 0.57 ps at FF. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints; by the flow's extraction, which these checks use, the worst setup slack in ``func`` at SS is -1.08 ps, against +8.6 ps by the sign-off's extraction. The release run's deck DRC checked 122 of the die's 608 windows of about 10 um, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.

@@ -13,6 +13,11 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
      - Layout
      - Sign-off
      - Open at the release
+   * - 1.2 (tag ``v1.2``)
+     - commit 49fae32
+     - commit 2d613d6
+     - SIGNOFF PASS at the release bars, 31 checks passed (runs/release-1.2.rst)
+     - nothing in the pending list; the weaknesses that the read-me lists, among them 5.9 ps of hold slack at FF and 162.6 ps of clock skew at SS
    * - 1.1 (tag ``v1.1``, commit 0604280)
      - commit 8c5aad4
      - commit 7a3ca77
@@ -23,6 +28,30 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
      - commit ecd79fa
      - SIGNOFF FAIL, not signed off (runs/signoff-third.rst); ``--release`` was not run
      - static IR drop 3.93% (27.5 mV) on VDD and 3.89% (27.3 mV) on VSS against 3%, clock slew at TT 68.8 ps on 5 of 39,097 register clock pins against 60 ps, and no record of figures
+
+Release 1.2
+===========
+
+Release 1.2 hands off the layout of commit 2d613d6, rebuilt for power. It was built from a clean clone of commit 49fae32 beside the locked limits and testbench, with the release bars (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``). Commits after 2d613d6 up to 49fae32 renew the recorded figures, empty the pending list and add a record; none changes an input of a layout stage. The tag ``v1.2`` marks the commit that adds this entry and the run record runs/release-1.2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - SHA-256
+   * - ``final.def``
+     - ``ed0829d09e8851595f54c929b5ea30373fe7ef5777045ea1b576b22392a85b3d``
+   * - ``final.v``
+     - ``61ba3a860b6b274db4cd9c7c3ea333f0deeceb19e21657530e010b25cf90f5bc``
+   * - ``final.gds``, write times cleared
+     - ``738c5cda57ffe1bd19b4307d0b40b72a934ebc00d2639fa162001d3628d43039``
+   * - ``final.gds`` of the release build, as written
+     - ``f103234720f04bc5ffde4de22c44c24d926d2f9a5ed65d803a821333074a8d0d``
+
+The workload draws 115.91 mW (release 1.1: 130.45 mW), and the static IR drop is 17.0 mV on VDD and 16.5 mV on VSS (release 1.1: 20.0 and 19.9 mV), both at bank 3's tag macro. Pins, pin order and outline are release 1.1's, and the sign-off's frozen check held them to release 1.1's layout. The own checks that ``make signoff`` runs after the sign-off passed in the release clone, and ``make handoff`` on the CI build of runs/ci-fifth.rst, whose final DEF and netlist have the release build's digests, wrote and checked every hand-off view.
+
+The interface changes in its clock insertion. By the flow's clock report of the repair stage, the mean insertion of ``clk_core`` is 543.6 ps at SS and 336.3 ps at FF, against release 1.1's 474.0 ps and 305.3 ps, and that of ``clk_reg`` 64.9 ps and 36.9 ps, against 63.6 ps and 36.5 ps. A top level balanced to release 1.1 must take release 1.2's timing models and figures, since 69.6 ps of insertion at SS exceeds the block's setup slack.
 
 Release 1.1
 ===========

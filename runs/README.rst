@@ -304,7 +304,25 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 26,836 (placed)
+   * - release 1.2 at the release bars, clean clone (release-1.2.rst)
+     - 49fae32 (layout of 2d613d6)
+     - SIGNOFF PASS, 31 checks passed; own checks pass
+     - +8.6 (SS, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 
+     - 0
+     - 26,836 (placed)
+   * - CI on release 1.2's sources, fresh clone (ci-fifth.rst)
+     - 06a6b60 (layout of 2d613d6)
+     - CI passed in 3,465 s beside the release sign-off
+     - +8.6 (SS, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 
+     - 0
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst).
 
-runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check. It is not edited by hand.
+runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check, which the release 1.2 run compared, 25 of 25. It is not edited by hand.
