@@ -19,7 +19,7 @@ Synthesis gates the clocks of enabled registers of 16 bits or more. A lower thre
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Threshold (``set_clock_gating -min_bits``)
+   * - Synthesis clock-gating threshold, register bits of one enable
      - ``ICGx1`` gates
      - Change
    * - 16 (released)

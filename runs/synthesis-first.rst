@@ -1,10 +1,7 @@
 First synthesis of the full design
 ==================================
 
-The first synthesis of the whole RTL at the SS corner, with scan-ready flops and the functional constraints, gave 141,451 cells, 41,631 of them registers, and 34,421 um2 including the 16 macros. The RTL was the first complete version, before the bank was committed (the parent of commit fcb22f1). The synthesis log gave::
-
-  Note: [FLOW-040] 141451 cells, 41631 of them registers, area 34421.1; the clock of 909 ps is missed by 117 ps
-  Note: [FLOW-046] the latest path runs from u_core_reset.rst_sync_n$_DFF_PN0_/QN to axi_wvalid
+The first synthesis of the whole RTL at the SS corner, with scan-ready flops and the functional constraints, gave 141,451 cells, 41,631 of them registers, and 34,421 um2 including the 16 macros. The RTL was the first complete version, before the bank was committed (the parent of commit fcb22f1). By the synthesis log's estimate of the layout, the 909 ps clock was missed by 117 ps, and the latest path ran from ``u_core_reset.rst_sync_n`` to ``axi_wvalid``.
 
 Two causes were read from the reports.
 

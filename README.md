@@ -8,11 +8,11 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
-Release 1.2's layout is built and judged, and its whole sign-off at the release bars is running at this commit. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 49fae32 beside the locked limits and testbench rebuilt the layout of commit 2d613d6 from the RTL, and 22 of its checks had passed when this was written: lock, size, structure, design, bench, grid, coverage, equiv, crossings, frozen, lvs, rtl, gatesim, macros, placement, electrical, parasitics, slack, corners, power, drc and mutants, with rebuilt and antenna not applicable. Its ir, routing, clocks, sdc, constrained, exceptions, goals and record checks had not reported, so release 1.2 is **not yet signed off**, and release 1.1 remains the last release that is (runs/release-1.1.rst). The ir check's first solve of VDD in that run read 32.1 mV, where the same script rerun on the same database reads 17.0 mV, as the record run of the same layout did; the check has not yet given its verdict. The record run of the same layout passed power, ir, slack, electrical, routing, placement and size, and a fresh-clone CI run of commit 06a6b60, `make scan-shift`, `make reset-x` and `make handoff` on the same layout passed. `signoff/pending` is empty.
+Release 1.2 is **signed off at the release bars** with both power-recovery targets met. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit 49fae32 beside the locked limits and testbench, rebuilt the layout of commit 2d613d6 from the RTL and gave **SIGNOFF PASS** (12,314 s in all) with 31 checks passed (lock, frozen and record compared, record 25 of 25, the planted moved pin caught, goals 4 of 4) and antenna, rebuilt and levels not applicable. Every own check that `make signoff` runs after it passed, and `make handoff` on the CI build of the same layout wrote and checked every view. `signoff/pending` is empty. The record of the run is runs/release-1.2.rst, and the release list is *Humenne-L1D Releases* (doc/releases.rst).
 
 Release 1.2 recovers power below the clock trunk and widens the IR margin. The workload draws 115.91 mW against release 1.1's 130.45 mW and the target of 117 mW, and the static drop is 17.0 mV (2.43%) on VDD and 16.5 mV (2.36%) on VSS against the target of 18.9 mV (2.7%), both targets held as goals in the sign-off configuration and by the own IR report. The clock gates and the buffers behind them keep the sizes of their own tree call (RVT `ICGx1`, LVT BUFx4 to BUFx8), the repair stage splits slow clock leaves by the side of a macro, and the grid adds an M6 pair between the standing pairs in each tag channel. Pins, pin order and outline are release 1.1's, held by the frozen check. The mean clock insertion of `clk_core` rose from 474.0 to 543.6 ps at SS and from 305.3 to 336.3 ps at FF, an interface change that the integration notes and the timing models give. runs/power-candidates-1.2.rst records the candidates that decided the flow.
 
-Every figure below is of release 1.2's layout, from the checks of the release run that had passed, unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `ed0829d0...` and `61ba3a86...` given in full in the release list, and the GDS, compared with its write times cleared, `738c5cda...` (CI build).
+Every figure below is of the release 1.2 run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `ed0829d0...` and `61ba3a86...` given in full in the release list, and the GDS, compared with its write times cleared, `738c5cda...`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,19 +22,19 @@ Every figure below is of release 1.2's layout, from the checks of the release ru
 | Core clock at SS with 5% OCV | 909 ps, slack at least 0 | setup +8.6 ps in `func`; worst late check in `shift` +157.5 ps (setup; recovery of `u_port_reset` from `rst_core_n` +159.4 ps); slack 42 of 42 items | release run |
 | Hold at FF | slack at least 0 | +5.9 ps in `func` and `shift` (`core5_req_addr[27]` to `u_core5.entry_addr[0][27]`) | release run |
 | Port buffers, slew, capacitance | every data port buffered, slew at most 320 ps | electrical 13 of 13 items, worst slew 283 ps, worst capacitance 12.9 fF | release run |
-| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19 (CI run); clocks: not yet reported by the release run; by the flow's clock report, register clock-pin slew at most 51.2 ps at SS and port registers within 41.7 ps of the mean at SS and 27.9 ps at FF against 45.5 ps | runs/ci-fifth.rst; flow |
-| Router DRC | none | routing 6 of 6 items, 0 violations | record run; CI run |
+| Constraints, exceptions, clocks | judged in every mode | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16: register clock-pin slew at TT 38.4 ps against 60 ps, port registers within 33.6 ps of the mean at SS and 22.8 ps at FF against 45.5 ps | release run |
+| Router DRC | none | routing 6 of 6 items, 0 violations of 164,361 signal nets | release run |
 | Deck DRC, LVS | none | drc 3 of 3 on 122 of the die's 608 windows (release 1.1's layout also passed four further draws; they were not run on release 1.2's); lvs 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck and its LEF no antenna rules) | release run; runs/release-1.1.rst |
-| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | release run; `make equiv-layout` in the CI run |
-| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,860 | `make scan-shift` on the CI build |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x` in the CI clone |
-| Geometry above M7 or on a reserved M7 track | none | 0 of 187,256 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the CI run |
-| SLVT share | at most 25% of instances | 10.8% of 160,703 | `make check-vt` in the CI run |
-| Pins, pin order, outline | release 1.1's; 378.000 x 151.200 um, at most 57,160 um2 | frozen 3 of 3; 378.000 x 151.200 um, 57,153.6 um2 | release run |
-| Static IR drop per rail | at most 2.7% (18.9 mV), the power-recovery target; the limit is 3% | VDD 2.43% (17.0 mV), VSS 2.36% (16.5 mV), both at bank 3's tag macro | record run (runs/power-candidates-1.2.rst); the release run's ir check had not reported |
+| Equivalence of the final netlist | proven | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; own check EQUIVALENT with `scan_en` low | release run, `make equiv-layout` in it |
+| Scan shift through every chain | pass | pass, 39,083 flops in 17 chains, the longest of 2,860 | `make scan-shift` in the release run |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x` in the release run |
+| Geometry above M7 or on a reserved M7 track | none | 0 of 187,256 M7 shapes on the 1,969 reserved tracks, none above M7 | `make check-gds` in the release run |
+| SLVT share | at most 25% of instances | 10.8% of 160,703 | `make check-vt` in the release run |
+| Pins, pin order, outline | release 1.1's; 378.000 x 151.200 um, at most 57,160 um2 | frozen 3 of 3; 378.000 x 151.200 um, 57,153.6 um2; goals 4 of 4 | release run |
+| Static IR drop per rail | at most 2.7% (18.9 mV), the power-recovery target; the limit is 3% | VDD 2.43% (17.0 mV), VSS 2.36% (16.5 mV), both at bank 3's tag macro; own IR report at 2.7%: PASS, VDD 17.03 mV and VSS 16.54 mV | release run, `make ir-report` in it |
 | Power on the workload | at most 117 mW, the power-recovery target | 115.91 mW (macros 63.9, clock tree 18.2, flops 16.1, logic 7.9, repair buffers 6.8, clock gates 1.5) | release run; `make power-report` on the record run of the same layout |
 | Instances | 118,024 synthesized (corrected planned size) | 119,454 synthesized; 160,687 placed cells | release run |
-| Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed (on the CI build, whose final DEF and netlist equal the release build's) | `make handoff` on the release build |
+| Hand-off views | written and checked | LEF, GDS, Liberty at SS and FF, netlists, SPEF, SDC of both modes: every check passed in 122 s | `make handoff` on the CI build of runs/ci-fifth.rst, whose final DEF and netlist equal the release build's |
 | CI on a fresh clone | within 180 minutes, aim 30 | 58 minutes (3,465 s) with the release sign-off running beside it; 44 minutes (2,610 s) on commit 3c32549 beside one layout flow | runs/ci-fifth.rst, commit 06a6b60; runs/ci-fourth.rst |
 
 The whole sign-off takes about 3 hours from a clean checkout on this machine, so CI runs the parts that fit its budget (see `make ci` below).
@@ -45,7 +45,7 @@ Timing figures of the layout flow are its own analyses; the sign-off's timing is
 
 | Version | Sources | Layout | Sign-off |
 |---|---|---|---|
-| 1.2 (in sign-off) | commit 49fae32 | commit 2d613d6 | whole sign-off at the release bars running; not yet signed off |
+| 1.2 | commit 49fae32 (tag `v1.2` on commit 8690e1b, which records it) | commit 2d613d6 | SIGNOFF PASS at the release bars, runs/release-1.2.rst |
 | 1.1 | commit 8c5aad4 (tag `v1.1` on commit 0604280, which records it) | commit 7a3ca77 | SIGNOFF PASS at the release bars, runs/release-1.1.rst |
 | 1.0 | commit 2b3af5b (tag `v1.0` was on commit e4fc83a) | commit ecd79fa | not signed off: SIGNOFF FAIL, IR drop and clock slew at TT open, runs/signoff-third.rst |
 
@@ -105,6 +105,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst).
 - The scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The chains are stitched by placement and were not balanced for release 1.2.
 - The hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off.
+- In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
 - A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
 - The clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, but spreading the copies over several nets would keep the tree tighter (runs/power-candidates-1.2.rst).
 - The branches behind the clock gates near the macro row are LVT BUFx4 to BUFx8, not the SLVT BUFx12f to BUFx24 of release 1.1, so the review's margin on cell sizes near the macro row (*Humenne-L1D Design Review*, row T3) is not kept as written; the leaf slew that it protected is held at 52 ps at SS by the repair stage's split. The sign-off's clocks check ran on the release layout only, not on each candidate.
