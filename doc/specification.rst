@@ -771,7 +771,7 @@ The tree and the gates are 8,002 cells and draw 34.29 mW, which is also the cloc
      - 0.00 mW
      - 0.01 mW
 
-The tree builder is given LVT buffers from BUFx4 to BUFx16f, and synthesis gives each inferred gate an RVT ``ICGx1``. In the final layout, however, every inferred gate is an SLVT ``ICGx8DC`` and every buffer behind a gate is an SLVT BUFx12f, BUFx16f or BUFx24. These sizes already stand in the database of the clock tree stage, whose setup repair resized 81,747 instances, 62,424 of them to another threshold voltage. Which step chose them was not traced.
+The tree builder is given LVT buffers from BUFx4 to BUFx16f, and synthesis gives each inferred gate an RVT ``ICGx1``. In the final layout, however, every inferred gate is an SLVT ``ICGx8DC`` and every buffer behind a gate is an SLVT BUFx12f, BUFx16f or BUFx24. These sizes already stand in the database of the clock tree stage, whose setup repair resized 81,747 instances, 62,424 of them to another threshold voltage. The tree builder's call on the taps chose them, as the record *Clock gate sizes, a candidate* later traced.
 
 The switching power of each clock net is shared between its wires and the pins that it drives by their capacitance. The pin loads are Liberty's and the wire loads come from the sign-off's extraction at TT, as the timer reads both. The gates' clock pins take the largest share, because the clock pin of ``ICGx8DC`` is 6.32 fF against 2.14 fF for ``ICGx1`` and 0.48 fF for a flop.
 
