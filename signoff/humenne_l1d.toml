@@ -28,6 +28,17 @@ max = 117
 figure = "ir_drop_pct"
 max = 2.7
 
+# Timing margins of release 1.3
+# The targets ask for at least 10 ps of setup and of hold on the worst mode
+# and corner, which is SS for setup and FF for hold.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [[allow]]
 what = "constant_output"
 names = [
