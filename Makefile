@@ -156,6 +156,48 @@ check-gds: $(FLOW_DIR)/final.gds
 check-vt: $(FLOW_DIR)/final.gds
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/final.v
 
+# Clock tree bounds of release 1.3
+# The measure is the flow's clock report of the final repair stage, which
+# the timing models and the integration notes carry, with 1 ps of tolerance
+# on the mean insertion (the design review, fourth round, U2). The leaf slew
+# comes from the repair stage's own report.
+CLOCK_REPORT_FINAL = $(LAYOUT_DIR)/reports/clock_eco.txt
+CLOCK_REPAIR_REPORT = $(LAYOUT_DIR)/reports/eco.txt
+CLOCK_CHECK = python3 scripts/clock_check.py --clock clk_core --skew-ps 80 --mean-ss-ps 543.6 --mean-ff-ps 336.3 \
+  --mean-tolerance-ps 1 --port-ff-ps 40 --slew-ps 52
+clock-check: $(LAYOUT_DIR)/eco.odb
+	$(CLOCK_CHECK) $(CLOCK_REPORT_FINAL) --repair-report $(CLOCK_REPAIR_REPORT)
+
+# Show the clock check failing on a missing report, a line cut short and
+# each bound missed
+# A copy of the report with the SS skew cut to 62.6 ps passes first, and
+# each fault is planted in that copy.
+CLOCK_FAULTS = build/faults/clock
+clock-check-broken: $(LAYOUT_DIR)/eco.odb
+	@rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)
+	sed '/clk_core slow: .* flops,/s/max [0-9.]*, skew [0-9.]* ps$$/max 579.8, skew 62.6 ps/' $(CLOCK_REPORT_FINAL) > $(CLOCK_FAULTS)/held.txt
+	$(CLOCK_CHECK) $(CLOCK_FAULTS)/held.txt --repair-report $(CLOCK_REPAIR_REPORT)
+	$(CLOCK_CHECK) $(CLOCK_FAULTS)/none.txt --repair-report $(CLOCK_REPAIR_REPORT); test $$? -eq 2
+	head -c -20 $(CLOCK_FAULTS)/held.txt > $(CLOCK_FAULTS)/cut.txt
+	$(CLOCK_CHECK) $(CLOCK_FAULTS)/cut.txt --repair-report $(CLOCK_REPAIR_REPORT) > $(CLOCK_FAULTS)/cut.log; test $$? -eq 2
+	grep '^clock_check: FAIL .*unparsed line' $(CLOCK_FAULTS)/cut.log
+	grep -v '^clock slew: worst' $(CLOCK_REPAIR_REPORT) > $(CLOCK_FAULTS)/no_slew.txt
+	$(CLOCK_CHECK) $(CLOCK_FAULTS)/held.txt --repair-report $(CLOCK_FAULTS)/no_slew.txt; test $$? -eq 2
+	sed '/clk_core slow: .* flops,/s/mean [0-9.]* ps/mean 544.7 ps/' $(CLOCK_FAULTS)/held.txt > $(CLOCK_FAULTS)/mean_ss.txt
+	sed '/clk_core fast: .* flops,/s/mean [0-9.]* ps/mean 337.4 ps/' $(CLOCK_FAULTS)/held.txt > $(CLOCK_FAULTS)/mean_ff.txt
+	sed '/clk_core fast: .* port registers,/s/worst [0-9.]* ps/worst 40.1 ps/' $(CLOCK_FAULTS)/held.txt > $(CLOCK_FAULTS)/port_ff.txt
+	cp $(CLOCK_REPORT_FINAL) $(CLOCK_FAULTS)/skew.txt
+	@for fault in skew mean_ss mean_ff port_ff; do \
+	  $(CLOCK_CHECK) $(CLOCK_FAULTS)/$$fault.txt --repair-report $(CLOCK_REPAIR_REPORT) > $(CLOCK_FAULTS)/$$fault.log; \
+	  status=$$?; grep '^clock_check: FAIL ' $(CLOCK_FAULTS)/$$fault.log; \
+	  test $$status -eq 1 || { echo "clock-check-broken: the fault in $$fault was not caught"; exit 1; }; done
+	{ cat $(CLOCK_REPAIR_REPORT); echo 'clock slew: worst 52.1 ps at u_one/CLK, 1 flop clock pins over 52 ps at SS'; } > $(CLOCK_FAULTS)/slew.txt
+	$(CLOCK_CHECK) $(CLOCK_FAULTS)/held.txt --repair-report $(CLOCK_FAULTS)/slew.txt > $(CLOCK_FAULTS)/slew.log; test $$? -eq 1
+	grep '^clock_check: FAIL  clk_core flop clock-pin slew at SS' $(CLOCK_FAULTS)/slew.log
+	@echo "clock-check-broken: every fault was caught"
+
+.PHONY: clock-check clock-check-broken
+
 # Show the own layout checks failing on planted faults
 check-gds-broken: $(FLOW_DIR)/final.gds
 	@mkdir -p build/faults
@@ -305,7 +347,7 @@ frozen-start: $(FROZEN_START)
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds $(FROZEN_START)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/humenne_l1d
-	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report
+	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report clock-check
 
 help:
 	@echo "sources:  function coverage mutants mutant-survivors model model-faults reset-x-rtl"
