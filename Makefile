@@ -212,11 +212,35 @@ check-vt-broken: $(FLOW_DIR)/final.gds
 	! python3 scripts/check_vt_share.py build/faults/all_slvt.v
 
 # Digests of the final layout
-# A GDS stream carries its write time, so the GDS is compared by the digest
-# of its records with the times cleared.
+# The merge writes the GDS's write times as zeros, so its file digest equals
+# the digest with the times cleared. Releases up to 1.2 carry their write
+# times and are compared by the cleared digest alone.
 digests: $(FLOW_DIR)/final.gds
 	@cd $(FLOW_DIR) && sha256sum final.def final.v final.gds
 	@python3 scripts/gds_digest.py $(FLOW_DIR)/final.gds
+
+# Merge the final DEF again in a folder of its own and compare the files
+GDS_REPEAT_DIR ?= build/gds_repeat
+gds-repeat: $(FLOW_DIR)/final.gds
+	@mkdir -p $(GDS_REPEAT_DIR)
+	@echo "GDS merge of $(FLOW_DIR)/final.def into $(GDS_REPEAT_DIR), log in $(GDS_REPEAT_DIR)/gds.log"
+	@klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_files="$(CELL_GDS)" \
+	  -rd lyt_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd black_boxes="$(BLACK_BOXES)" \
+	  -rd reserved="$(RESERVED_TRACKS)" \
+	  -rd out_file=$(GDS_REPEAT_DIR)/final.gds -r scripts/merge_gds.py > $(GDS_REPEAT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(GDS_REPEAT_DIR)/gds.log; echo "GDS merge failed"; exit 1; }
+	@ls -l --time-style=+%T $(FLOW_DIR)/final.gds $(GDS_REPEAT_DIR)/final.gds | awk '{print "gds-repeat: written at", $$6, $$7}'
+	@sha256sum $(FLOW_DIR)/final.gds $(GDS_REPEAT_DIR)/final.gds
+	@cmp $(FLOW_DIR)/final.gds $(GDS_REPEAT_DIR)/final.gds && echo "gds-repeat: the two merges are the same file"
+
+# Show the comparison failing on a copy with a write time in its header
+# The cleared digest of that copy still equals the layout's.
+gds-repeat-broken: $(FLOW_DIR)/final.gds
+	@mkdir -p build/faults
+	cp $(FLOW_DIR)/final.gds build/faults/timed.gds
+	printf '\x07\xea\x00\x0c\x00\x19' | dd of=build/faults/timed.gds bs=1 seek=10 conv=notrunc status=none
+	! cmp $(FLOW_DIR)/final.gds build/faults/timed.gds
+	python3 scripts/gds_digest.py $(FLOW_DIR)/final.gds build/faults/timed.gds
 
 # Show the GDS digest failing on a stream cut short
 digests-broken: $(FLOW_DIR)/final.gds
@@ -355,4 +379,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: frozen-start drc-seeds drc-windows drc-windows-broken ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: frozen-start drc-seeds drc-windows drc-windows-broken ci-sources ci-layout digests digests-broken gds-repeat gds-repeat-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help

@@ -96,5 +96,10 @@ if on_tracks:
     fail("shapes on tracks that the top level owns")
 
 # Write the merged layout with every cell as an instance
-layout.write(out_file)
+# The stream's header and every structure carry write times, which are
+# written as zeros so that each merge of the same DEF gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 say(f"wrote {out_file}")
