@@ -37,7 +37,7 @@ HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HAND
 HANDOFF_CHECKS = handoff-lef handoff-gds $(HANDOFF_CORNERS:%=handoff-lib-%) handoff-equiv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=handoff-sdc-$(mode)-%))
 
-HANDOFF_BROKEN_CHECKS = handoff-broken-lef handoff-broken-lib handoff-broken-sdc
+HANDOFF_BROKEN_CHECKS = handoff-broken-lef handoff-broken-lib handoff-broken-sdc handoff-broken-shift
 
 # Size in um and port count of the routed die, read from its DEF when a check runs
 HANDOFF_DIE = $(shell awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units; exit}' \
@@ -128,6 +128,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff: $(HANDOFF_CHECKS)
 	@echo "handoff: all views of $(LAYOUT_DIR) written and checked in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_VIEWS) | awk '{printf "handoff:   %-40s %12d bytes\n", $$9, $$5}'
+	@echo "handoff: timing of the delivered netlist, SPEF and SDC:"
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  grep -h -E '^handoff: (pass|FAIL)  sdc [a-z]+ [a-z]+ (setup slack|hold slack|unclocked):' \
+	    $(HANDOFF_LOGS)/check_sdc_$${mode}_$${corner}.log | sed 's/^handoff: /handoff:   /'; done; done
 
 # Show the own checks failing on faulty views
 # The abstract is shrunk, loses one AXI pin and has another moved to the
@@ -135,11 +139,14 @@ handoff: $(HANDOFF_CHECKS)
 # over the first reserved track and the next one is dropped. The SS block is
 # held to the FF model, with one untimed port taken off the block's list. The
 # SDC sources a file, names a ninth core port and widens the core clock's
-# setup uncertainty.
+# setup and hold uncertainty, which also turns both slacks negative. The
+# shift SDC holds the register clock at 0, so that its registers are
+# unclocked.
 HANDOFF_BROKEN = $(HANDOFF_WORK)/broken
 HANDOFF_BROKEN_LEF_FAULTS = size pins edges M3 reserved_open reserved_between
-HANDOFF_BROKEN_SDC_FAULTS = text constraints setup
-handoff-broken: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.lib $(HANDOFF_BASE)_ff.lib $(HANDOFF_BASE)_func.sdc
+HANDOFF_BROKEN_SDC_FAULTS = text constraints setup hold setup_slack hold_slack
+handoff-broken: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.lib $(HANDOFF_BASE)_ff.lib $(HANDOFF_BASE)_func.sdc \
+  $(HANDOFF_BASE)_shift.sdc
 	@mkdir -p $(HANDOFF_BROKEN)
 	@sed -e '/^  SIZE /s/BY [0-9.]*/BY 150.000/' -e '/PIN axi_araddr\[1\]$$/,/END axi_araddr\[1\]$$/d' \
 	  -e '/PIN axi_araddr\[0\]$$/,/END axi_araddr\[0\]$$/s/RECT .*/RECT  0 4.032 0.084 4.056 ;/' \
@@ -160,11 +167,17 @@ handoff-broken: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.lib $(H
 	@touch $(HANDOFF_BROKEN)/empty.tcl
 	@{ cat $(HANDOFF_BASE)_func.sdc; echo 'source $(HANDOFF_BROKEN)/empty.tcl'; \
 	  echo 'set_load -pin_load 3.0000 [get_ports {core8_rsp_valid}]'; \
-	  echo 'set_clock_uncertainty -setup 40.0000 clk_core'; } > $(HANDOFF_BROKEN)/func.sdc
+	  echo 'set_clock_uncertainty -setup 40.0000 clk_core'; echo 'set_clock_uncertainty -hold 40.0000 clk_core'; } \
+	  > $(HANDOFF_BROKEN)/func.sdc
 	@! $(MAKE) --no-print-directory handoff-broken-sdc
-	@for fault in $(HANDOFF_BROKEN_SDC_FAULTS); do grep -q "FAIL  sdc func ss $$fault:" $(HANDOFF_LOGS)/broken_sdc.log \
+	@for fault in $(HANDOFF_BROKEN_SDC_FAULTS); do grep -q "FAIL  sdc func ss $${fault/_/ }:" $(HANDOFF_LOGS)/broken_sdc.log \
 	  || { echo "handoff-broken: the SDC check missed the fault in $$fault"; exit 1; }; done
 	@echo "handoff-broken: the SDC check failed as it must"
+	@{ cat $(HANDOFF_BASE)_shift.sdc; echo 'set_case_analysis 0 [get_ports {clk_reg}]'; } > $(HANDOFF_BROKEN)/shift.sdc
+	@! $(MAKE) --no-print-directory handoff-broken-shift
+	@grep -q "FAIL  sdc shift ss unclocked:" $(HANDOFF_LOGS)/broken_shift.log \
+	  || { echo "handoff-broken: the SDC check missed the unclocked registers"; exit 1; }
+	@echo "handoff-broken: the shift SDC check failed as it must"
 
 handoff-broken-lef:
 	$(call handoff_lef_check,$(HANDOFF_BROKEN)/$(HANDOFF_TOP).lef,$(HANDOFF_LOGS)/broken_lef.log)
@@ -174,5 +187,8 @@ handoff-broken-lib:
 
 handoff-broken-sdc:
 	$(call handoff_sdc_check,$(HANDOFF_BROKEN)/func.sdc,func,ss,$(HANDOFF_LOGS)/broken_sdc.log)
+
+handoff-broken-shift:
+	$(call handoff_sdc_check,$(HANDOFF_BROKEN)/shift.sdc,shift,ss,$(HANDOFF_LOGS)/broken_shift.log)
 
 .PHONY: handoff handoff-broken $(HANDOFF_BROKEN_CHECKS) $(HANDOFF_CHECKS)

@@ -33,6 +33,18 @@ proc worst_slack {side args} {
   return [format %.2f $worst]
 }
 
+# Count the register clock pins that no clock reaches
+proc unclocked_registers {} {
+  with_output_to_variable text {check_setup -no_clock}
+  set count 0
+  foreach line [split [string trim $text] \n] {
+    if {![regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+      error "handoff: unparsed line of the clock check: $line"
+    }
+  }
+  return $count
+}
+
 # Split an SDC file into commands with their continuation lines
 proc sdc_commands {path} {
   set sdc_file [open $path]
@@ -168,6 +180,56 @@ switch $step {
     # the mean at both corners, so one file serves each corner.
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
+    puts "handoff: $mode [unclocked_registers] of [llength [all_registers -clock_pins]] registers unclocked with the source constraints"
+
+    # Hold the scan enable's loads in shift, not its port
+    # A clock gate whose test enable is held at 1 passes no rising edge in
+    # some timers, so the flops behind every gate would be unclocked there. The
+    # case analysis moves to every pin that the enable's buffers and
+    # inverters drive, with the value that it has there, except the gates'
+    # test enables. The enable stands still through a shift, so no path ends
+    # at those. The sign-off's shift mode reads constraints/shift.sdc as it is.
+    if {$mode eq "shift"} {
+      set block [ord::get_db_block]
+      set nets [list [list [[$block findBTerm scan_en] getNet] 1]]
+      set held [dict create 0 {} 1 {}]
+      set gate_enables {}
+      while {[llength $nets]} {
+        lassign [lindex $nets 0] net value
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+          if {[regexp {^(BUF|HB|INV)} $master kind]} {
+            set output_value [expr {$kind eq "INV" ? 1 - $value : $value}]
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [list [$output getNet] $output_value]
+              }
+            }
+          } elseif {[string match {ICG*} $master] && [[$iterm getMTerm] getName] eq "SE"} {
+            lappend gate_enables $pin
+          } else {
+            dict lappend held $value $pin
+          }
+        }
+      }
+      unset_case_analysis [get_ports scan_en]
+      dict for {value pins} $held {
+        if {[llength $pins]} {
+          set_case_analysis $value [get_pins $pins]
+        }
+      }
+      set_false_path -to [get_pins $gate_enables]
+      puts "handoff: $mode case analysis on [llength [dict get $held 1]] loads of scan_en at 1 and [llength [dict get $held 0]] at 0,\
+        [llength $gate_enables] clock gate test enables left free"
+      puts "handoff: $mode [unclocked_registers] registers unclocked on the hand-off constraints"
+    }
+
     set raw_sdc $work_dir/${top}_$mode.raw.sdc
     write_sdc -digits 4 $raw_sdc
 

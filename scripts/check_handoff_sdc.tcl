@@ -66,6 +66,25 @@ if {[quiet_run constraints [list read_sdc $sdc]]} {
   exit 1
 }
 
+# Find the registers that no clock reaches
+# A register with a constant clock counts as unclocked too.
+set registers [llength [all_registers -clock_pins]]
+with_output_to_variable text {check_setup -verbose -no_clock}
+set lines [split [string trim $text] \n]
+set unclocked 0
+if {[llength $lines] && ![regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> unclocked]} {
+  puts "handoff: FAIL  sdc $label unclocked: unparsed line of the clock check: [lindex $lines 0]"
+  incr failures
+} elseif {$unclocked} {
+  foreach line [lrange $lines 1 5] {
+    puts "handoff: sdc $label unclocked: [string trim $line]"
+  }
+  puts "handoff: FAIL  sdc $label unclocked: $unclocked of $registers register clock pins without a clock"
+  incr failures
+} else {
+  puts "handoff: pass  sdc $label unclocked: every one of $registers register clock pins clocked"
+}
+
 # Compare the slack with that of the source constraints on the layout
 set slack_file [open $::env(HANDOFF_SLACK)]
 set source_slack [dict create]
@@ -76,10 +95,12 @@ foreach line [split [string trim [read $slack_file]] \n] {
 close $slack_file
 foreach side {max min} {
   set worst {}
+  set worst_end none
   foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq {} || $slack < $worst} {
       set worst $slack
+      set worst_end [get_full_name [get_property $path endpoint]]
     }
   }
   if {$worst eq {}} {
@@ -89,6 +110,14 @@ foreach side {max min} {
   }
   set expected [expr {[dict exists $source_slack $corner $side] ? [dict get $source_slack $corner $side] : "missing"}]
   set check [expr {$side eq "max" ? "setup" : "hold"}]
+
+  # Fail on a negative slack of the views as delivered
+  if {[string is double -strict $worst] && $worst >= 0} {
+    puts "handoff: pass  sdc $label $check slack: worst $worst ps on the delivered views, at $worst_end"
+  } else {
+    puts "handoff: FAIL  sdc $label $check slack: worst $worst ps on the delivered views, at $worst_end"
+    incr failures
+  }
   if {[string is double -strict $worst] && [string is double -strict $expected] &&
       abs($worst - $expected) <= $::env(SLACK_TOLERANCE)} {
     puts "handoff: pass  sdc $label $check: worst slack $worst ps, $expected ps with the source constraints"
