@@ -34,10 +34,10 @@ HANDOFF_RESERVED_OPEN = 0.096
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_pg.v \
   $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.spef) \
   $(HANDOFF_MODES:%=$(HANDOFF_BASE)_%.sdc)
-HANDOFF_CHECKS = handoff-lef handoff-gds $(HANDOFF_CORNERS:%=handoff-lib-%) handoff-equiv \
+HANDOFF_CHECKS = handoff-lef handoff-gds $(HANDOFF_CORNERS:%=handoff-lib-%) $(HANDOFF_CORNERS:%=handoff-model-%) handoff-equiv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=handoff-sdc-$(mode)-%))
 
-HANDOFF_BROKEN_CHECKS = handoff-broken-lef handoff-broken-lib handoff-broken-sdc handoff-broken-shift
+HANDOFF_BROKEN_CHECKS = handoff-broken-lef handoff-broken-lib handoff-broken-model handoff-broken-sdc handoff-broken-shift
 
 # Size in um and port count of the routed die, read from its DEF when a check runs
 HANDOFF_DIE = $(shell awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units; exit}' \
@@ -109,6 +109,19 @@ handoff-lib-$(1): $(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE).lef $(HANDOFF_BASE).v
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(corner))))
 
+# Time the model of each corner on the delivered budgets
+# The session takes the wrapper that the model check wrote.
+# $(call handoff_model_timing,LIB,SDC,LOG,CORNER)
+handoff_model_timing = $(call handoff_session,scripts/time_handoff_model.tcl,timing of $(1) on the delivered budgets,$(3), \
+  HANDOFF_LIB=$(1) HANDOFF_LEF=$(HANDOFF_BASE).lef HANDOFF_CORNER=$(HANDOFF_CORNER_$(4)) \
+  MODEL_WRAPPER=$(HANDOFF_WORK)/$(notdir $(basename $(1)))_wrapper.v MODEL_TIMING_SDC=$(2))
+
+define handoff_model_rule
+handoff-model-$(1): handoff-lib-$(1)
+	$$(call handoff_model_timing,$(HANDOFF_BASE)_$(1).lib,$(HANDOFF_WORK)/model_timing_$(1).sdc,$(HANDOFF_LOGS)/model_$(1).log,$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
+
 # Prove the netlist without physical cells equal to the RTL
 handoff-equiv: $(HANDOFF_BASE).v
 	$(call prove_equal,$(HANDOFF_WORK)/equiv,$<)
@@ -128,10 +141,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff: $(HANDOFF_CHECKS)
 	@echo "handoff: all views of $(LAYOUT_DIR) written and checked in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_VIEWS) | awk '{printf "handoff:   %-40s %12d bytes\n", $$9, $$5}'
-	@echo "handoff: timing of the delivered netlist, SPEF and SDC:"
+	@echo "handoff: timing of the delivered netlist, SPEF and SDC, and of the func models:"
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  grep -h -E '^handoff: (pass|FAIL)  sdc [a-z]+ [a-z]+ (setup slack|hold slack|unclocked):' \
 	    $(HANDOFF_LOGS)/check_sdc_$${mode}_$${corner}.log | sed 's/^handoff: /handoff:   /'; done; done
+	@grep -h -E '^handoff: (pass|FAIL)  model ' $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/model_%.log) | sed 's/^handoff: /handoff:   /'
 
 # Show the own checks failing on faulty views
 # The abstract is shrunk, loses one AXI pin and has another moved to the
@@ -164,6 +178,13 @@ handoff-broken: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_ss.lib $(H
 	  && grep -q 'FAIL  lib $(HANDOFF_TOP)_ff untimed' $(HANDOFF_LOGS)/broken_lib.log \
 	  || { echo "handoff-broken: the model check missed a fault"; exit 1; }
 	@echo "handoff-broken: the model check failed as it must"
+	@{ cat $(HANDOFF_WORK)/model_timing_ss.sdc; echo 'set_clock_uncertainty -setup 400.0000 clk_core'; \
+	  echo 'set_clock_uncertainty -hold 400.0000 clk_core'; } > $(HANDOFF_BROKEN)/model_timing_ss.sdc
+	@! $(MAKE) --no-print-directory handoff-broken-model
+	@grep -q 'FAIL  model $(HANDOFF_TOP)_ss setup slack' $(HANDOFF_LOGS)/broken_model.log \
+	  && grep -q 'FAIL  model $(HANDOFF_TOP)_ss hold slack' $(HANDOFF_LOGS)/broken_model.log \
+	  || { echo "handoff-broken: the model timing missed a fault"; exit 1; }
+	@echo "handoff-broken: the model timing failed as it must"
 	@touch $(HANDOFF_BROKEN)/empty.tcl
 	@{ cat $(HANDOFF_BASE)_func.sdc; echo 'source $(HANDOFF_BROKEN)/empty.tcl'; \
 	  echo 'set_load -pin_load 3.0000 [get_ports {core8_rsp_valid}]'; \
@@ -184,6 +205,9 @@ handoff-broken-lef:
 
 handoff-broken-lib:
 	$(call handoff_lib_check,$(HANDOFF_BASE)_ff.lib,ss,$(HANDOFF_LOGS)/broken_lib.log,$(HANDOFF_BROKEN)/untimed_ss.txt)
+
+handoff-broken-model:
+	$(call handoff_model_timing,$(HANDOFF_BASE)_ss.lib,$(HANDOFF_BROKEN)/model_timing_ss.sdc,$(HANDOFF_LOGS)/broken_model.log,ss)
 
 handoff-broken-sdc:
 	$(call handoff_sdc_check,$(HANDOFF_BROKEN)/func.sdc,func,ss,$(HANDOFF_LOGS)/broken_sdc.log)

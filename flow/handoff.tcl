@@ -289,15 +289,27 @@ switch $step {
     # the block and its own name are unknown there.
     set model_sdc {}
     set check_sdc {}
+    set check_commands {}
+    set clock_ports {}
+    set data_drivers {}
     foreach command [sdc_commands $handoff_dir/${top}_func.sdc] {
       set name [lindex [split [string trim $command]] 0]
+      set reference {}
+      regexp {\s-reference_pin\s+\[get_pins\s+\{([^\}]*)\}\]} $command -> reference
       regsub {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $command {} command
+      if {$name eq "create_clock" && [regexp {\[get_ports \{(\S+)\}\]} $command -> port_name]} {
+        lappend clock_ports $port_name
+      }
       if {$name eq "set_driving_cell"} {
+        if {![regexp {\[get_ports \{(\S+)\}\]} $command -> port_name] || $port_name ni $clock_ports} {
+          append data_drivers $command
+        }
         continue
       }
       append model_sdc $command
       if {$name ne "current_design" && ![string match {*get_lib_cells*} $command]} {
         append check_sdc $command
+        lappend check_commands [list $command $reference]
       }
     }
     foreach {name text} [list model_$tag.sdc $model_sdc model_check_$tag.sdc $check_sdc] {
@@ -371,6 +383,69 @@ switch $step {
     }
     close $port_file
     puts "handoff: $tag [dict size $picked] ports picked for the model check"
+
+    # Measure how far the reference pins move the port delays
+    # The delivered delays count from the clock's arrival at a reference
+    # register, which the model lacks. The timer's own reading of that
+    # arrival is taken on one port of each clock, direction and side, from
+    # its slack with and without the reference, and the model's delays move
+    # by as much. A larger delay lowers a setup slack and raises a hold
+    # slack. This comes last, since it changes the port delays.
+    set delays {}
+    set uses [dict create]
+    foreach entry $check_commands {
+      lassign $entry command reference
+      if {$reference eq {}} {
+        continue
+      }
+      if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] .*-(min|max) .*\[get_ports \{([^\}]*)\}\]$} \
+              [string trim $command] -> direction delay clock_name side port_name]} {
+        error "handoff: unparsed port delay: $command"
+      }
+      lappend delays [list $direction $delay $clock_name $side $port_name $reference]
+      dict incr uses [list $port_name $direction $side]
+    }
+    set shifts [dict create]
+    foreach delay $delays {
+      lassign $delay direction value clock_name side port_name reference
+      set key [list $clock_name $direction $side]
+      if {[dict exists $shifts $key] || [dict get $uses [list $port_name $direction $side]] > 1} {
+        continue
+      }
+      set end [expr {$direction eq "input" ? "-from" : "-to"}]
+      set before [worst_slack $side $end [get_ports $port_name]]
+      if {$before eq "none"} {
+        continue
+      }
+      set_${direction}_delay $value -clock [get_clocks $clock_name] -$side -reference_pin [get_pins $reference] [get_ports $port_name]
+      set after [worst_slack $side $end [get_ports $port_name]]
+      dict set shifts $key [expr {$side eq "max" ? $before - $after : $after - $before}]
+      puts "handoff: $tag reference of $clock_name moves the $side $direction delays by [format %.2f [dict get $shifts $key]] ps, at $port_name"
+    }
+
+    # Write the model's constraints on the delivered budgets
+    # The data inputs keep their delivered driving cells, and the clock
+    # ports have none, as in the model's arcs.
+    set timing_sdc $data_drivers
+    foreach entry $check_commands {
+      lassign $entry command reference
+      if {$reference eq {}} {
+        append timing_sdc $command
+      }
+    }
+    foreach delay $delays {
+      lassign $delay direction value clock_name side port_name
+      set key [list $clock_name $direction $side]
+      if {![dict exists $shifts $key]} {
+        error "handoff: no timed port to measure the $side $direction delays of $clock_name"
+      }
+      append timing_sdc [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay \[get_ports {%s}\]\n" \
+        $direction [expr {$value + [dict get $shifts $key]}] $clock_name $side $port_name]
+    }
+    set out [open $work_dir/model_timing_$tag.sdc w]
+    puts -nonewline $out $timing_sdc
+    close $out
+    puts "handoff: wrote $work_dir/model_timing_$tag.sdc"
   }
 
   default {

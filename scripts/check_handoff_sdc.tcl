@@ -127,6 +127,27 @@ foreach side {max min} {
   }
 }
 
+# Give the worst slack of the port paths, which the timing models carry
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_slack {}
+foreach side {max min} {
+  set worst {}
+  foreach path [concat [find_timing_paths -from $data_inputs -path_delay $side -group_path_count 1] \
+                  [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1]] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  lappend port_slack [expr {$worst eq {} ? "none" : [format %.2f $worst]}]
+}
+puts "handoff: sdc $label port paths: worst setup slack [lindex $port_slack 0] ps, hold [lindex $port_slack 1] ps"
+
 if {$failures} {
   puts "handoff: sdc $label: $failures checks failed"
   exit 1
