@@ -312,16 +312,18 @@ Hand-off views
      - the netlist with every cell and the supply connections
      -
    * - ``humenne_l1d_ss.lib``, ``humenne_l1d_ff.lib``
-     - the timing models of ``func`` at SS and FF
-     - port slacks and untimed ports against the block
+     - the timing models of ``func`` at SS and FF, each written in a session of its own without a driving cell on the clock ports
+     - port slacks and untimed ports against the block, and no negative slack on the delivered port budgets
    * - ``humenne_l1d_ss.spef``, ``humenne_l1d_ff.spef``
      - the parasitics of each corner
      -
    * - ``humenne_l1d_func.sdc``, ``humenne_l1d_shift.sdc``
      - the constraints of each mode with every value resolved, each port delay from a register near the clock mean
-     - slack at SS and FF against the source constraints
+     - slack at SS and FF against the source constraints, no negative setup or hold slack and no unclocked register
 
 To rebuild one view, give its path as the target, for example ``make build/handoff/humenne_l1d_ss.lib``. ``make handoff-broken`` shows the checks of the abstract, the models and the constraints failing on planted faults.
+
+``make handoff`` times the views as you receive them. The netlist, SPEF and constraints of each mode are timed at SS and FF, and each model is timed on the delivered port budgets, with every delay moved by the clock arrival at its reference register as the timer reads it. A negative setup or hold slack, or a register that no clock reaches, fails the hand-off. In ``humenne_l1d_shift.sdc`` the scan enable is held at 1 on the pins that its buffer tree drives rather than on the port, and the test enables of the clock gates are left free, with no path ending at them. A timer that passes no rising edge through a clock gate whose test enable is held at 1 therefore still clocks the flops behind the gates. The sign-off's ``shift`` mode holds the port as before.
 
 Estimates
 =========
@@ -356,4 +358,4 @@ The table lists what was run on the layout of commit 2d613d6, release 1.2. The r
    * - whole sign-off at the release bars
      - SIGNOFF PASS (``make signoff`` with ``--release`` in a clean clone of commit 49fae32 beside the locked copy; runs/release-1.2.rst), 31 checks passed and the rest not applicable
 
-``make handoff`` on the CI build, whose final DEF and netlist have the release build's digests, wrote the views of this layout into ``build/handoff/`` in 122 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 46 sampled ports lie within 1.27 ps of the block's at SS and 0.57 ps at FF. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints; by the flow's extraction, which these checks use, the worst setup slack in ``func`` at SS is -1.08 ps, against +8.6 ps by the sign-off's extraction. The release run's deck DRC checked 122 of the die's 608 windows of about 10 um, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.
+``make handoff`` on the CI build, whose final DEF and netlist have the release build's digests, wrote the views of this layout into ``build/handoff/`` in 122 s and passed every check in the table of *Hand-off views*. The abstract matches the die size, the 2,834 signal pins on their edges and the 972 and 973 supply straps of the layout, obstructs M1 to M6 and leaves all 1,969 reserved M7 tracks open. The GDS has nothing above M7 and no shape on a reserved track. At SS and FF the timing models leave the same 134 ports untimed as the block, and the setup and hold slacks of 46 sampled ports lie within 1.27 ps of the block's at SS and 0.57 ps at FF. Both constraint files give the same worst setup and hold slack at SS and FF as the source constraints; by the flow's extraction, which these checks use, the worst setup slack in ``func`` at SS is -1.08 ps, against +8.6 ps by the sign-off's extraction. With the timing of the views as delivered added for release 1.3, ``make handoff`` on a build of this layout fails on that -1.08 ps alone (runs/handoff-1.3.rst). The release run's deck DRC checked 122 of the die's 608 windows of about 10 um, so chip-level DRC on the whole die, the block included, remains yours. No top-level trial placement or route against the abstract was made, the timing models were not used in a top-level timing run, and no IR analysis included a package or a top-level grid.

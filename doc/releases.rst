@@ -2,7 +2,7 @@
 Humenne-L1D Releases
 ====================
 
-Each release hands off one routed layout of ``humenne_l1d``. A release is built from the commit of its sources with ``make signoff THREADS=8`` in a clean clone, and its layout must come out byte for byte as that of the commit it hands off. The final DEF and netlist are compared by their SHA-256. A GDS stream carries its write time, so the GDS is compared by the SHA-256 that ``make digests`` gives with the write times cleared (``scripts/gds_digest.py``).
+Each release hands off one routed layout of ``humenne_l1d``. A release is built from the commit of its sources with ``make signoff THREADS=8`` in a clean clone, and its layout must come out byte for byte as that of the commit it hands off. The final DEF and netlist are compared by their SHA-256. A GDS stream carries its write time, so the GDS is compared by the SHA-256 that ``make digests`` gives with the write times cleared (``scripts/gds_digest.py``). From release 1.3 on, the merge writes those times as zeros, so the file's own SHA-256 is the same on every build and equals the cleared one.
 
 .. list-table::
    :header-rows: 1

@@ -322,6 +322,15 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - release 1.3 checks on release 1.2's layout (handoff-1.3.rst)
+     - 9418b13 (layout of 2d613d6)
+     - hand-off views; setup and hold goals open, clock check fails on 162.6 ps of skew, hand-off timing fails on its setup, two GDS merges equal
+     - -1.08 (SS, hand-off views)
+     - 
+     - +8.05 (FF, hand-off views)
+     - 
+     - 
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst).
 
