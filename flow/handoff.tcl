@@ -38,7 +38,7 @@ proc unclocked_registers {} {
   with_output_to_variable text {check_setup -no_clock}
   set count 0
   foreach line [split [string trim $text] \n] {
-    if {![regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+    if {![regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
       error "handoff: unparsed line of the clock check: $line"
     }
   }

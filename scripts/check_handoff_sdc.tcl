@@ -72,7 +72,7 @@ set registers [llength [all_registers -clock_pins]]
 with_output_to_variable text {check_setup -verbose -no_clock}
 set lines [split [string trim $text] \n]
 set unclocked 0
-if {[llength $lines] && ![regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> unclocked]} {
+if {[llength $lines] && ![regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} [lindex $lines 0] -> unclocked]} {
   puts "handoff: FAIL  sdc $label unclocked: unparsed line of the clock check: [lindex $lines 0]"
   incr failures
 } elseif {$unclocked} {
