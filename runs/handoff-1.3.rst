@@ -1,7 +1,7 @@
 Release 1.3 checks on release 1.2's layout
 ==========================================
 
-Release 1.3 holds the hand-off views, the clock tree and the GDS to new targets (*Humenne-L1D Design Review*, fourth round, rows U2 and U3). The checks for them were run on the layout of release 1.2 in a build seeded from the release build at ``THREADS=8``, so that only the floorplan and fill stages reran. The final DEF and netlist came out with the release digests (``ed0829d0...`` and ``61ba3a86...``). The figures below are of the sources of commit 9418b13 unless a row names another commit.
+Release 1.3 holds the hand-off views, the clock tree and the GDS to new targets (*Humenne-L1D Design Review*, fourth round, rows U2 and U3). The checks for them were run on the layout of release 1.2 in a build seeded from the release build at ``THREADS=8``, so that only the floorplan and fill stages reran. The final DEF and netlist came out with the release digests (``ed0829d0...`` and ``61ba3a86...``). The figures below are of the sources of commit 9418b13 unless a row names another commit, and the hand-off checks gave the same figures again on commit 6cb180b.
 
 Timing targets
 --------------
