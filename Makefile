@@ -272,6 +272,21 @@ power-report-broken:
 
 .PHONY: power-report power-report-broken
 
+# Timing of one corner and mode for the extraction gap
+# The router's timer runs the session unless GAP_TIMER=openroad names the
+# sign-off's timer, which reads the sign-off's own database. Endpoint names
+# hold a dollar sign, so the settings are passed as written.
+GAP_OUT ?= build/diagnosis/gap
+GAP_TIMER ?= router
+GAP_SETTINGS = GAP_DB GAP_CORNER GAP_MODE GAP_SPEF GAP_SEQ_DIR GAP_SDC GAP_NETLIST GAP_ENDPOINTS GAP_TREE GAP_DETAIL
+timing-gap:
+	@mkdir -p $(GAP_OUT)
+	@$(foreach name,$(GAP_SETTINGS),$(name)='$(value $(name))') GAP_OUT=$(GAP_OUT) \
+	  $(if $(filter openroad,$(GAP_TIMER)),openroad -no_init -no_splash -threads $(ANALYSIS_THREADS) -exit,$(PNR_ANALYSIS)) \
+	  scripts/timing_gap.tcl > $(GAP_OUT).log 2>&1; status=$$?; grep '^timing_gap' $(GAP_OUT).log; exit $$status
+
+.PHONY: timing-gap
+
 # Continuous integration
 # The source checks run beside the layout, the placed-design checks beside
 # the routing, and the checks of the routed layout beside each other and
