@@ -23,7 +23,9 @@ def read_session(folder, check):
     for row in read_table(folder / f"{check}.tsv"):
         for key in ("slack", "arrival", "required", "capture_clock", "check"):
             row[key] = value(row[key])
-        ends[row["endpoint"]] = row
+        # Keep the worst path of an endpoint that ends paths of several groups
+        if row["endpoint"] not in ends or row["slack"] < ends[row["endpoint"]]["slack"]:
+            ends[row["endpoint"]] = row
     sinks = {row["pin"]: (float(row["early"]), float(row["late"])) for row in read_table(folder / "sinks.tsv")}
     if not ends or not sinks:
         sys.exit(f"timing_gap: FAIL {folder} has no {check} paths or no clock pins")
@@ -67,6 +69,7 @@ def main():
     parser.add_argument("--count", type=int, default=50)
     parser.add_argument("--facts", type=Path, help="the sign-off's own slack table (sta.tsv) for a third column")
     parser.add_argument("--rst", action="store_true", help="print the lists as reStructuredText tables")
+    parser.add_argument("--target", type=float, help="sign-off slack in ps that the flow's margin must give")
     parser.add_argument("--window", type=float, default=20.0,
                         help="ps above the worst flow slack within which every endpoint's gap is summed up")
     args = parser.parse_args()
@@ -79,7 +82,8 @@ def main():
         with open(args.facts) as file:
             for line in file:
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] == "slack" and fields[1] == side and fields[2] in (args.check, "output"):
+                kinds = (args.check, "output " + args.check, "recovery" if args.check == "setup" else "removal")
+                if fields[0] == "slack" and fields[1] == side and fields[2] in kinds:
                     slack = float(fields[4]) * 1000
                     if fields[5] not in facts or slack < facts[fields[5]]:
                         facts[fields[5]] = slack
@@ -131,6 +135,52 @@ def main():
                                  f"min {min(gaps):.2f}, median {statistics.median(gaps):.2f}, max {max(gaps):.2f} ps; "
                                  f"worst path {text(rows[0][key], 1)} ps")
     worst_flow = min(row["slack"] for row in flow.values())
+
+    # Find the flow margin that lifts every path to the target at sign-off
+    # A path of flow slack s and gap g ends at max(s, margin) + g once the
+    # repair has run, so each path that misses the target asks for a margin
+    # of target - g. Paths from input ports and register paths are apart.
+    if args.target is not None:
+        reference = facts if facts else {name: row["slack"] for name, row in signoff.items()}
+        kinds = {}
+        for endpoint, slack in reference.items():
+            one = flow.get(endpoint)
+            if one is None:
+                continue
+            gap = slack - one["slack"]
+            kind = "from a port" if "/" not in one["startpoint"] else "to a port" if "/" not in endpoint else "register"
+            entry = kinds.setdefault(kind, {"short": [], "gaps": []})
+            entry["gaps"].append((gap, one["slack"], endpoint))
+            if slack < args.target:
+                entry["short"].append((args.target - gap, gap, one["slack"], slack, endpoint))
+        print(f"{args.check}: margin for {args.target:.1f} ps at sign-off, by the "
+              f"{'sign-off' + chr(39) + 's own table' if facts else 'sign-off session'}, {len(reference)} endpoints")
+        for kind, entry in sorted(kinds.items()):
+            near = sorted(gap for gap, flow_slack, name in entry["gaps"] if flow_slack < worst_flow + args.window)
+            if near:
+                print(f"{args.check}: {kind}: {len(near)} endpoints within {args.window:.0f} ps of the flow's worst, "
+                      f"gap min {near[0]:.2f}, 5th percentile {near[max(0, int(0.05 * len(near)) - 1)]:.2f}, "
+                      f"median {statistics.median(near):.2f} ps")
+            short = sorted(entry["short"], reverse=True)
+            if not short:
+                print(f"{args.check}: {kind}: no endpoint under {args.target:.1f} ps")
+                continue
+            # Raise the margin while a path that the repair would lift has a smaller gap
+            margin = short[0][0]
+            while True:
+                lifted = [gap for gap, flow_slack, name in entry["gaps"] if flow_slack < margin]
+                wider = max([margin] + [args.target - gap for gap in lifted])
+                if wider <= margin + 1e-9:
+                    break
+                margin = wider
+            repaired = sum(1 for gap, flow_slack, name in entry["gaps"] if flow_slack < margin)
+            print(f"{args.check}: {kind}: {len(short)} endpoints under {args.target:.1f} ps, margin {margin:.2f} ps "
+                  f"(first asked by a gap of {short[0][1]:.2f} at {short[0][4]}, flow {short[0][2]:.2f}, "
+                  f"sign-off {short[0][3]:.2f}); "
+                  f"{repaired} endpoints under that margin on the flow's extraction")
+            for needed, gap, flow_slack, slack, name in short[:8]:
+                print(f"{args.check}:   {name[:60]:60s} flow {flow_slack:8.2f} sign-off {slack:8.2f} gap {gap:7.2f} "
+                      f"margin {needed:6.2f}")
 
     # Sum up the gaps of every endpoint near the flow's worst slack
     # Repair leaves a wall of paths just above its margin, and the one among

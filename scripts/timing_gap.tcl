@@ -86,6 +86,10 @@ if {$spef eq ""} {
   set parasitics "the repair stage's extraction"
 } elseif {$netlist ne ""} {
   # Read the hand-off's netlist, SPEF and constraints as delivered
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
   foreach lib [corner_libs $corner] {
     read_liberty $lib
   }
@@ -112,35 +116,52 @@ puts "timing_gap: $mode at $corner on $parasitics"
 
 # Write the worst path of each endpoint
 # Each row holds the slack, the data arrival and required times, the
-# capture clock's arrival and the library check, all in ps.
+# capture clock's arrival and the library check, all in ps. The channel is
+# kept in a global: in the sign-off's timer a long loop of path queries once
+# lost a local variable of this procedure, and a path that cannot be read is
+# counted and reported instead of ending the session.
 proc write_endpoints {side file_name} {
-  set file [open $file_name w]
-  puts $file [join {endpoint startpoint start_clock end_clock slack arrival required capture_clock check} \t]
-  set count 0
+  set ::gap_channel [open $file_name w]
+  set ::gap_rows 0
+  set ::gap_unread 0
+  puts $::gap_channel [join {endpoint startpoint start_clock end_clock slack arrival required capture_clock check} \t]
   foreach path_end [find_timing_paths -path_delay $side {*}$::scene_option -sort_by_slack \
-                 -group_path_count $::endpoint_count -endpoint_path_count 1] {
-    if {[catch {get_property $path_end startpoint_clock} launch_clock_name]} {
-      set launch_clock_name {}
+                      -group_path_count $::endpoint_count -endpoint_path_count 1] {
+    if {[catch {endpoint_row $path_end} row]} {
+      incr ::gap_unread
+      continue
     }
-    if {[catch {get_property $path_end endpoint_clock} capture_clock_name]} {
-      set capture_clock_name {}
-    }
-    set row [list [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]] \
-      [expr {[llength $launch_clock_name] ? [get_name $launch_clock_name] : "none"}] \
-      [expr {[llength $capture_clock_name] ? [get_name $capture_clock_name] : "none"}]]
-    set capture_path [$path_end target_clk_path]
-    set capture NA
-    if {$capture_path ne "NULL" && $capture_path ne ""} {
-      set capture [$capture_path arrival]
-    }
-    foreach value [list [$path_end slack] [$path_end data_arrival_time] [$path_end data_required_time] $capture [$path_end margin]] {
-      lappend row [expr {$value eq "NA" ? "NA" : [format %.3f [expr {$value * 1e12}]]}]
-    }
-    puts $file [join $row \t]
-    incr count
+    puts $::gap_channel [join $row \t]
+    incr ::gap_rows
   }
-  close $file
-  return $count
+  close $::gap_channel
+  if {$::gap_unread} {
+    puts "timing_gap: $::gap_unread paths of $file_name could not be read"
+  }
+  return $::gap_rows
+}
+
+proc endpoint_row {path_end} {
+  # A path without a launch clock gives an error in one timer and NULL in the other
+  if {[catch {get_property $path_end startpoint_clock} launch_clock_name] || $launch_clock_name eq "NULL"} {
+    set launch_clock_name {}
+  }
+  if {[catch {get_property $path_end endpoint_clock} capture_clock_name] || $capture_clock_name eq "NULL"} {
+    set capture_clock_name {}
+  }
+  set row [list [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]] \
+    [expr {[llength $launch_clock_name] ? [get_name $launch_clock_name] : "none"}] \
+    [expr {[llength $capture_clock_name] ? [get_name $capture_clock_name] : "none"}]]
+  set capture_path [$path_end target_clk_path]
+  set capture NA
+  if {$capture_path ne "NULL" && $capture_path ne ""} {
+    set capture [$capture_path arrival]
+  }
+  foreach value [list [$path_end slack] [$path_end data_arrival_time] [$path_end data_required_time] $capture \
+                   [$path_end margin]] {
+    lappend row [expr {$value eq "NA" ? "NA" : [format %.3f [expr {$value * 1e12}]]}]
+  }
+  return $row
 }
 
 # Find the worst slack of one side
