@@ -149,14 +149,16 @@ def spef_totals(path):
 
 def summary(first, second):
     """Capacitance and resistance of the second SPEF against the first, by net size"""
-    shared = [name for name in first if name in second]
-    print(f"{len(shared)} nets in both, {len(first) - len(shared)} only in the first, "
-          f"{len(second) - len(shared)} only in the second")
+    common = [name for name in first if name in second]
+    if not common:
+        sys.exit("net_parasitics: FAIL the two SPEF files have no net in common")
+    print(f"{len(common)} nets in both, {len(first) - len(common)} only in the first, "
+          f"{len(second) - len(common)} only in the second")
     print(f"{'total cap of the first (fF)':28s} {'nets':>7s} {'cap 1':>9s} {'cap 2':>9s} {'ratio':>6s} "
           f"{'coupling 1':>10s} {'coupling 2':>10s} {'R 1 ohm':>9s} {'R 2 ohm':>9s} {'ratio':>6s}")
     edges = [0, 0.5, 1, 2, 4, 8, 16, 32, 1e9]
     for low, high in zip(edges, edges[1:]):
-        names = [name for name in shared if low <= first[name][0] < high]
+        names = [name for name in common if low <= first[name][0] < high]
         if not names:
             continue
         sums = [sum(table[name][index] for name in names) for table in (first, second) for index in range(3)]

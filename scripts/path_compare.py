@@ -92,15 +92,15 @@ def main():
     # Sum each part of the path in both reports
     # A port's launch clock ends at the reference pin that the port budgets
     # name, which each session picks for itself, so the parts are summed in
-    # full and not only over the pins that both reports share.
+    # full and not only over the pins that both reports hold.
     print()
-    print(f"{'part':20s} {first_label:>8s} {second_label:>8s} {'diff':>7s} {'shared pins':>11s}")
+    print(f"{'part':20s} {first_label:>8s} {second_label:>8s} {'diff':>7s} {'common pins':>11s}")
     for section in ("launch clock", "data", "capture clock"):
         for kind in ("wire", "cell"):
             sums = [sum(line["delay"] for line in report["lines"] if line["section"] == section and line["kind"] == kind)
                     for report in (first, second)]
-            shared = totals.get((section, kind), 0.0)
-            print(f"{section + ' ' + kind:20s} {sums[0]:8.2f} {sums[1]:8.2f} {sums[1] - sums[0]:+7.2f} {shared:+11.2f}")
+            common = totals.get((section, kind), 0.0)
+            print(f"{section + ' ' + kind:20s} {sums[0]:8.2f} {sums[1]:8.2f} {sums[1] - sums[0]:+7.2f} {common:+11.2f}")
     for report, label in ((first, first_label), (second, second_label)):
         ends = [line["pin"] for line in report["lines"] if line["section"] == "launch clock"]
         if ends:

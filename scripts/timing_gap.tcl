@@ -59,12 +59,11 @@ proc corner_libs {corner} {
 }
 
 # Read the parasitics as the repair stage or the sign-off does
-# The sign-off's side reads a database that holds its own technology and
-# cells, as the sign-off's export writes it.
 # The repair stage extracts with both corners defined and reads its
 # constraints before and after the extraction. The sign-off reads one
 # corner's SPEF, the constraints, then the SPEF again, since the port
-# budgets ask for arrivals while the constraints are read.
+# budgets ask for arrivals while the constraints are read. Its database
+# holds its own technology and cells, as its export writes them.
 set ::clock_tree_built 1
 if {$spef eq ""} {
   read_lef $tech_lef
