@@ -53,9 +53,34 @@ proc tail_input {chain} {
   return [$driver findITerm A]
 }
 
-# Order each core chain by leaf, and along columns within a leaf
+# Find the slice tap above a clock net, or -1 above none
+proc leaf_tap {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[regexp {^clk_core_tap_([0-9]+)$} [$net getName] -> tap]} {
+      return $tap
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+
+# Order each core chain by tap, by leaf, and along columns within a leaf
 # Flops on one leaf net share their clock edge, so a hop between them needs
 # no hold padding. The leaves follow their buffers' places in 10 um columns.
+# A chain that crosses a slice border takes the leaves of the western tap
+# first, so that it hops between the two slice trees once.
 set column_width [expr {round(10.0 * $units)}]
 set flop_column [expr {round(4.0 * $units)}]
 set rewired 0
@@ -74,17 +99,23 @@ dict for {chain entries} $members {
     set clock_net [[$inst findITerm CLK] getNet]
     dict lappend leaves [$clock_net getName] $inst
   }
-  set leaf_points {}
+  set tap_points [dict create]
   dict for {leaf flops} $leaves {
-    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
-    lappend leaf_points [concat [inst_center $driver] [list $leaf]]
+    set net [$block findNet $leaf]
+    set driver [[$net getFirstOutput] getInst]
+    dict lappend tap_points [leaf_tap $net] [concat [inst_center $driver] [list $leaf]]
   }
   set order {}
-  foreach point [column_order $leaf_points $column_width] {
-    set points [lmap inst [dict get $leaves [lindex $point 2]] {concat [inst_center $inst] [list $inst]}]
-    foreach item [column_order $points $flop_column] {
-      lappend order [lindex $item 2]
+  foreach tap [lsort -integer [dict keys $tap_points]] {
+    foreach point [column_order [dict get $tap_points $tap] $column_width] {
+      set points [lmap inst [dict get $leaves [lindex $point 2]] {concat [inst_center $inst] [list $inst]}]
+      foreach item [column_order $points $flop_column] {
+        lappend order [lindex $item 2]
+      }
     }
+  }
+  if {[llength $order] != [llength $entries]} {
+    error "scan_order: chain $chain has [llength $order] flops after ordering, [llength $entries] before"
   }
   set previous $head_net
   set previous_leaf {}
@@ -107,7 +138,8 @@ dict for {chain entries} $members {
   $tail disconnect
   $tail connect $previous
   $tail_buffer setDoNotTouch 1
-  puts [format "scan_order: chain %2d has %5d flops on %4d leaves" $chain [llength $order] [dict size $leaves]]
+  puts [format "scan_order: chain %2d has %5d flops on %4d leaves under taps %s" $chain [llength $order] \
+    [dict size $leaves] [join [lsort -integer [dict keys $tap_points]] " and "]]
 }
 puts "scan_order: $rewired scan inputs rewired, $hops_across hops between leaves"
 

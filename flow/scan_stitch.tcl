@@ -67,37 +67,54 @@ if {$all_scan != [llength $core_flops] + [llength $reg_flops]} {
   error "scan_stitch: $all_scan scan flops, but [llength $core_flops] in clk_core and [llength $reg_flops] in clk_reg"
 }
 
-# Give each bank slice two chains
-# A chain that crosses slices hops between clock branches, and each such
-# hop needs hold buffers. The flops of a slice are cut at their median
-# height into a south and a north chain, each ordered along 4 um columns
-# here and again by clock leaf once the tree stands.
+# Cut the core flops into runs of equal length from west to east
+# Two runs fall on each slice pitch, and a run crosses at most one slice
+# border as long as every slice holds more flops than a run. A crossing hop
+# joins leaves of two slice trees, whose hold the repairs cover through the
+# scan inputs. Each run is ordered along 4 um columns here and again by
+# clock leaf once the tree stands.
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set slice_width [expr {double([$core dx]) / $bank_count}]
-set slices {}
+if {$core_chains != 2 * $bank_count} {
+  error "scan_stitch: $core_chains core chains, but two a slice pitch need [expr {2 * $bank_count}]"
+}
+set placed {}
+set slice_counts [dict create]
 foreach inst $core_flops {
   lassign [center $inst] x y
-  set slice [expr {min($bank_count - 1, max(0, int(($x - $core_x0) / $slice_width)))}]
-  dict lappend slices $slice [list $y $inst]
+  lappend placed [list $x $y $inst]
+  dict incr slice_counts [expr {min($bank_count - 1, max(0, int(($x - $core_x0) / $slice_width)))}]
 }
-if {$core_chains != 2 * $bank_count} {
-  error "scan_stitch: $core_chains core chains, but two a slice need [expr {2 * $bank_count}]"
+set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+set run_length [expr {[llength $placed] / $core_chains}]
+set longer [expr {[llength $placed] % $core_chains}]
+set longest [expr {$run_length + ($longer > 0)}]
+for {set slice 0} {$slice < $bank_count} {incr slice} {
+  if {![dict exists $slice_counts $slice] || [dict get $slice_counts $slice] <= $longest} {
+    error "scan_stitch: slice $slice holds [expr {[dict exists $slice_counts $slice] ? [dict get $slice_counts $slice] : 0}] scan flops, not more than a run of $longest"
+  }
 }
+
+# Give the runs to the chains in the order of their scan_in pins
 set chain_order {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chain_order [list [port_y "scan_in\[$chain\]"] $chain]
 }
 set chain_order [lmap item [lsort -integer -index 0 $chain_order] {lindex $item 1}]
 set chains {}
-for {set slice 0} {$slice < $bank_count} {incr slice} {
-  if {![dict exists $slices $slice]} {
-    error "scan_stitch: slice $slice has no scan flops"
-  }
-  set members [lmap item [lsort -integer -index 0 [dict get $slices $slice]] {lindex $item 1}]
-  set half [expr {[llength $members] / 2}]
-  dict set chains [lindex $chain_order [expr {2 * $slice}]] [snake [lrange $members 0 [expr {$half - 1}]] 1]
-  dict set chains [lindex $chain_order [expr {2 * $slice + 1}]] [snake [lrange $members $half end] 1]
+set first 0
+for {set run 0} {$run < $core_chains} {incr run} {
+  set last [expr {$first + $run_length + ($run < $longer) - 1}]
+  set members [lmap item [lrange $placed $first $last] {lindex $item 2}]
+  dict set chains [lindex $chain_order $run] [snake $members 1]
+  set west [lindex $placed $first 0]
+  set east [lindex $placed $last 0]
+  puts [format "scan_stitch: run %2d from x = %6.1f to %6.1f um, slices %d to %d" $run \
+    [expr {double($west) / $units}] [expr {double($east) / $units}] \
+    [expr {min($bank_count - 1, int(($west - $core_x0) / $slice_width))}] \
+    [expr {min($bank_count - 1, int(($east - $core_x0) / $slice_width))}]]
+  set first [expr {$last + 1}]
 }
 
 # The register clock has one chain of its own
