@@ -54,6 +54,20 @@ check_floorplan: $(FLOW_DIR)/place.odb
 	  status=$$?; grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
 
+# Show the floorplan check failing on chains of unequal length
+CHECK_FAULT_DIR = build/faults/check_floorplan
+check_floorplan-broken: $(FLOW_DIR)/place.odb
+	@rm -rf $(CHECK_FAULT_DIR) && mkdir -p $(CHECK_FAULT_DIR)
+	UNBALANCE_DB=$(FLOW_DIR)/place.odb UNBALANCE_DEF=$(CHECK_FAULT_DIR)/unbalanced.def \
+	  $(PNR) tests/unbalance_chains.tcl > $(CHECK_FAULT_DIR)/unbalance.log 2>&1 || { tail -5 $(CHECK_FAULT_DIR)/unbalance.log; exit 1; }
+	@grep '^unbalance_chains' $(CHECK_FAULT_DIR)/unbalance.log
+	! FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_FAULT_DIR)/unbalanced.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_FAULT_DIR)/check_floorplan.log 2>&1
+	grep '^check_floorplan: FAIL  chain_balance' $(CHECK_FAULT_DIR)/check_floorplan.log
+	@grep -c '^check_floorplan: FAIL' $(CHECK_FAULT_DIR)/check_floorplan.log | grep -qx 1 \
+	  || { echo "check_floorplan-broken: other checks failed too"; grep '^check_floorplan: FAIL' $(CHECK_FAULT_DIR)/check_floorplan.log; exit 1; }
+	@echo "check_floorplan-broken: the check failed on the chain lengths as it must"
+
 # Draw the placed layout and its congestion at global route
 place_images: $(FLOW_DIR)/place.odb
 	@IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_PNG=$(FLOW_DIR)/place_layout.png \
@@ -91,4 +105,4 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
 
-.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan place_images FORCE
+.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan check_floorplan-broken place_images FORCE

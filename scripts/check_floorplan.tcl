@@ -339,6 +339,7 @@ proc next_in_chain {net chain} {
   return [list $found $reached]
 }
 set chained {}
+set chain_lengths [dict create]
 set chain_count [expr {$core_chains + 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set want_clock [expr {$chain == $reg_chain ? "clk_reg" : "clk_core"}]
@@ -363,9 +364,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set net [[$inst findITerm QN] getNet]
   }
+  dict set chain_lengths $chain $length
   verdict chain_$chain [expr {$length > 0 && $reached && $mixed == 0 && $forks == 0}] \
     "$length flops in $want_clock, $mixed in another clock, $forks forks, [expr {$reached ? {reaches} : {does not reach}}] scan_out\[$chain\]"
 }
+
+# Chain lengths: each clk_core chain within 2% of their mean
+set chain_spread 0.02
+set chain_most 2489
+set core_lengths [lmap chain [lsort -integer [dict keys $chain_lengths]] {
+  if {$chain == $reg_chain} continue
+  dict get $chain_lengths $chain
+}]
+set mean_length [expr {double([tcl::mathop::+ {*}$core_lengths]) / [llength $core_lengths]}]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set spread [expr {max($longest - $mean_length, $mean_length - $shortest) / $mean_length}]
+verdict chain_balance [expr {$spread <= $chain_spread && $longest <= $chain_most}] \
+  [format "%d clk_core chains of %d to %d flops, at most %.2f%% from their mean of %.2f (limits %.0f%% and %d flops)" \
+    [llength $core_lengths] $shortest $longest [expr {100 * $spread}] $mean_length [expr {100 * $chain_spread}] $chain_most]
+
 set scan_flops 0
 set loose 0
 foreach inst $cells {
