@@ -156,6 +156,28 @@ check-gds: $(FLOW_DIR)/final.gds
 check-vt: $(FLOW_DIR)/final.gds
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/final.v
 
+# Hold of the scan hops between clock leaves, at FF and SS
+# The hops are timed on the parasitics of a sign-off slack run on the same
+# layout, SCAN_HOPS_SIGNOFF, and the two corners are joined into one table.
+SCAN_HOPS_SIGNOFF ?= build/signoff/scan-slack
+SCAN_HOPS_DIR ?= build/scan_hops/final
+scan-hops:
+	@mkdir -p $(SCAN_HOPS_DIR)
+	@for corner in FF SS; do \
+	  echo "scan-hops: $$corner, log in $(SCAN_HOPS_DIR)/$$corner.log"; \
+	  SCAN_HOPS_DEF=$(LAYOUT_DIR)/final.def SCAN_HOPS_SPEF=$(SCAN_HOPS_SIGNOFF)/parasitics/$$corner.spef \
+	    SCAN_HOPS_CORNER=$$corner SCAN_HOPS_OUT=$(SCAN_HOPS_DIR)/$$corner.tsv \
+	    $(PNR_ANALYSIS) scripts/scan_hops.tcl > $(SCAN_HOPS_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep '^scan_hops' $(SCAN_HOPS_DIR)/$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+	@awk -F'\t' -v OFS='\t' 'FNR == NR { if (FNR > 2) slow[$$1 " " $$2 " " $$4] = $$8; next } \
+	  FNR == 1 { print "# Written by make scan-hops from $(LAYOUT_DIR)/final.def and the parasitics of $(SCAN_HOPS_SIGNOFF)"; next } \
+	  FNR == 2 { print "chain", "index", "from", "to", "kind", "from_tap", "to_tap", "hold_ff_ps", "hold_ss_ps"; next } \
+	  { key = $$1 " " $$2 " " $$4; if (!(key in slow)) { print "scan-hops: no SS slack for " key > "/dev/stderr"; exit 1 } \
+	    print $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, slow[key] }' \
+	  $(SCAN_HOPS_DIR)/SS.tsv $(SCAN_HOPS_DIR)/FF.tsv > $(SCAN_HOPS_DIR)/hops.tsv
+	@echo "scan-hops: wrote $(SCAN_HOPS_DIR)/hops.tsv"
+
 # Show the own layout checks failing on planted faults
 check-gds-broken: $(FLOW_DIR)/final.gds
 	@mkdir -p build/faults
@@ -313,4 +335,4 @@ help:
 	@echo "checks:   placed-checks early routed-checks reset-x scan-shift equiv equiv-layout check-gds check-vt"
 	@echo "all:      ci signoff"
 
-.PHONY: frozen-start drc-seeds drc-windows drc-windows-broken ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
+.PHONY: scan-hops frozen-start drc-seeds drc-windows drc-windows-broken ci-sources ci-layout digests digests-broken sources check-sources check-sources-broken grid-ir check-gds check-vt check-gds-broken check-vt-broken stack function coverage mutants early placed-checks routed-checks ci signoff help
