@@ -238,54 +238,128 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R``, and every output is loaded wit
 Scan
 ====
 
-The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. Chains 0 to 15 are clocked by ``clk_core``, two in each bank slice, and chain 16 by ``clk_reg``. Every flop except the four synchronizer flops that are kept plain is on a chain (39,083 scan flops). In shift both clocks run at 10 ns with ``scan_en`` high, and no chain mixes the clocks. In function mode ``scan_en`` must be held low. The chain numbers follow the order of the ``scan_in`` pins along the west edge, so the pair of each slice is listed below with its south half first.
+The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. Chains 0 to 15 are clocked by ``clk_core`` and chain 16 by ``clk_reg``. Every flop except the four synchronizer flops that are kept plain is on a chain (39,083 scan flops). In shift both clocks run at 10 ns with ``scan_en`` high, and no chain mixes the clocks. In function mode ``scan_en`` must be held low.
+
+The chains are balanced for release 1.3. The placement sorts the 39,036 ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch of the die, and the runs take the chains in the order of their ``scan_in`` pins from south to north along the west edge. Every slice holds more flops than a run, so a run crosses at most one slice border. Once the clock tree stands, each chain is ordered by the tap of its bank slice's tree, then by clock leaf, and along columns within a leaf. This keeps the members and so the lengths of the chains. The figures below are those of the candidate layout of commit fd12ff1; the release figures come later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 12 12 30 16 14 16
 
-   * - Slice
-     - South chain
-     - North chain
+   * - Run
+     - Chain
+     - Placed from x (um)
+     - Slices
      - Flops
-   * - bank 0
+     - Inverts
+   * - 0
      - 9
-     - 8
-     - 2,743 and 2,743
-   * - bank 1
-     - 7
-     - 6
-     - 2,521 and 2,521
-   * - bank 2
-     - 5
-     - 4
-     - 2,860 and 2,860
-   * - bank 3
-     - 3
-     - 2
-     - 1,276 and 1,277
-   * - bank 4
-     - 1
-     - 15
-     - 2,092 and 2,092
-   * - bank 5
-     - 14
-     - 13
-     - 2,374 and 2,375
-   * - bank 6
-     - 12
-     - 11
-     - 2,823 and 2,824
-   * - bank 7
-     - 10
+     - 2.8 to 31.6
      - 0
-     - 2,827 and 2,828
+     - 2,440
+     - no
+   * - 1
+     - 8
+     - 31.7 to 45.3
+     - 0
+     - 2,440
+     - no
+   * - 2
+     - 7
+     - 45.3 to 61.3
+     - 0 and 1
+     - 2,440
+     - no
+   * - 3
+     - 6
+     - 61.3 to 76.6
+     - 1
+     - 2,440
+     - no
+   * - 4
+     - 5
+     - 76.6 to 118.0
+     - 1 and 2
+     - 2,440
+     - no
+   * - 5
+     - 4
+     - 118.0 to 131.7
+     - 2
+     - 2,440
+     - no
+   * - 6
+     - 3
+     - 131.7 to 151.5
+     - 2 and 3
+     - 2,440
+     - no
+   * - 7
+     - 2
+     - 151.5 to 207.0
+     - 3 and 4
+     - 2,440
+     - no
+   * - 8
+     - 1
+     - 207.0 to 225.4
+     - 4
+     - 2,440
+     - no
+   * - 9
+     - 15
+     - 225.4 to 248.6
+     - 4 and 5
+     - 2,440
+     - no
+   * - 10
+     - 14
+     - 248.6 to 268.4
+     - 5
+     - 2,440
+     - no
+   * - 11
+     - 13
+     - 268.4 to 304.1
+     - 5 and 6
+     - 2,440
+     - no
+   * - 12
+     - 12
+     - 304.2 to 317.9
+     - 6
+     - 2,439
+     - yes
+   * - 13
+     - 11
+     - 317.9 to 333.8
+     - 6 and 7
+     - 2,439
+     - yes
+   * - 14
+     - 10
+     - 333.8 to 348.4
+     - 7
+     - 2,439
+     - yes
+   * - 15
+     - 0
+     - 348.4 to 375.2
+     - 7
+     - 2,439
+     - yes
    * - ``clk_reg``
      - 16
-     -
+     - 
+     - 
      - 47
+     - yes
 
-The chain lengths are those of the layout of commit 2d613d6, release 1.2; the chains are stitched by placement, so they differ by a few flops from release 1.1's (2,862 at most). The longest chain has 2,860 flops, so a load or unload takes 28.60 us at the 10 ns shift period. The chains are not balanced. Each pair takes the flops placed in its bank slice of the die, and the slices hold unequal numbers of flops. The pair of bank 3 has 1,276 and 1,277 flops, and that of bank 2 has 2,860 each. The 39,036 flops of the 16 ``clk_core`` chains would give 2,440 flops a chain if balanced, or 24.40 us a load. The imbalance therefore costs 4.20 us, about 17%, on every pattern load, and the same on every unload that does not overlap the next load. Your scan test time must be planned on the 28.60 us. The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 2d613d6 every chain with an odd number of flops inverts, and the chains with an even number (0, 1, 3, 4, 5, 11, 14 and 15) do not, as the scan shift test found. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The x spans are the places of the first and last flop of each run at the stitch, before the later steps of the placement moved them slightly. The longest chain has 2,440 flops, so a load or unload takes 24.40 us at the 10 ns shift period, against 28.60 us on release 1.2, whose longest chain had 2,860 flops. Every ``clk_core`` chain is within 0.03% of the mean of 2,439.75 flops, and the floorplan check holds each to within 2% of the mean and at most 2,489 flops. Plan your scan test time on the load time of the layout that you receive.
+
+A chain that crosses a slice border, and a chain whose flops sit behind clock gates of other slices' trees, hops between clock trees. The flow repairs hold with ``scan_en`` held low. The library gives the ``SI`` pin of each scan flop a hold check without a condition, which is the larger of its checks with ``scan_en`` high and low and stays in force in that mode, so every scan hop is timed and repaired with the functional clock arrivals. Their hold slack at FF and SS, hop by hop, is listed in the run record *Balanced scan chains for release 1.3*.
+
+The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the candidate layout of commit fd12ff1 the four chains of 2,439 flops and the ``clk_reg`` chain of 47 invert, and the twelve chains of 2,440 flops do not, as the scan shift test found. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============
