@@ -74,6 +74,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make grid-straps` | a grid candidate with extra M6 or M7 straps in given boxes, in a folder of its own for `make place` |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
 | `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
+| `make scan-hops` | the hold slack at FF and SS of every scan hop between clock leaves of the final layout, on the parasitics of a sign-off slack run (`SCAN_HOPS_SIGNOFF=`), with scan_en at 0 and free; `make check_floorplan-broken` shows the floorplan check failing on chains of unequal length |
 | `make stale-reads` | every bench run with a monitor that fails on a use of macro read data without an enabled read before it (outside CI; `make stale-reads-broken` shows it failing) |
 
 `.ci/run` installs the system packages that CI uses and calls `make ci`. `build/` holds every generated file and is never committed.
