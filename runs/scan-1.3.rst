@@ -404,21 +404,21 @@ Checks
    * - Run
      - Result
    * - ``make place`` then ``make final``, THREADS=4
-     - final DEF written; synthesis rerun because the kit copy was rewritten, with a netlist byte for byte release 1.2's
+     - final DEF written 24 minutes after the start. Synthesis ran again because the kit copy was rewritten, and its netlist is byte for byte release 1.2's
    * - ``make check_floorplan``
-     - all checks passed; ``chain_balance``: 16 ``clk_core`` chains of 2,439 to 2,440 flops, at most 0.03% from their mean of 2,439.75
+     - all checks passed, with ``chain_balance`` at 16 ``clk_core`` chains of 2,439 to 2,440 flops, at most 0.03% from their mean of 2,439.75
    * - ``make check_floorplan-broken``
      - the check failed on ``chain_balance`` alone (2,340 to 2,540 flops, 4.11% from the mean) on a copy with 100 flops moved from chain 9 to chain 8, as it must
    * - ``make scan-shift``
-     - SCAN-CHAINS PASS and SCAN-SHIFT PASS: 39,083 flops through 17 chains; chains 0 and 10 to 12 (2,439 flops) and 16 (47) invert, the other twelve do not
+     - SCAN-CHAINS PASS and SCAN-SHIFT PASS, 39,083 flops through 17 chains. Chains 0 and 10 to 12 (2,439 flops) and 16 (47) invert, and the other twelve do not
    * - ``make frozen-start``, ``signoff run --only frozen``
      - PASS, 3 of 3 items, 131 s
    * - ``signoff run -j 4 --only slack``
-     - FAIL, 41 of 42 items, 1,412 s: setup -3.6 ps in ``func`` at SS at one endpoint, the enable of a clock gate in bank 4 (from ``g_bank[4].u_bank.u_replay_queue.slot_valid[0]``); hold +7.9 ps at FF (``core6_req_wdata[54]``) and +16.6 ps at SS in both modes
+     - FAIL, 41 of 42 items, 1,412 s. Setup is -3.6 ps in ``func`` at SS at one endpoint, the enable of a clock gate in bank 4 (from ``g_bank[4].u_bank.u_replay_queue.slot_valid[0]``). Hold is +7.9 ps at FF (``core6_req_wdata[54]``) and +16.6 ps at SS, in both modes
    * - ``make scan-hops``, candidate and release 1.2
      - pass at FF and SS on both layouts
 
-The candidate is not closed. By the flow's own extraction after the fourth repair round, setup at SS is -19.5 ps (TNS -80.7 ps), on clock gate enables of banks 4 and 5 and one core output, against -1.1 ps on release 1.2, and six electrical violations are left, five of them 42 to 46 ps of slew over the 320 ps limit at the inputs of leaf copies that the clock split made in bank 4's and 6's slices. Hold at FF is +9.5 ps. The sign-off's slack run reads setup 16 ps better, -3.6 ps at a single clock gate enable, and hold 1.6 ps worse, +7.9 ps at FF, both short of the job's +10 ps goals. The flow's clock report reads a ``clk_core`` skew of 204.1 ps at SS, with a mean insertion of 526.4 ps at SS and 324.1 ps at FF. None of the failing paths is a scan path, but the scan wiring changed the placement from the stitch on, so these figures differ from release 1.2's. The margins and the clock split are the work of other release 1.3 changes, and this layout was not run with them.
+The candidate is not closed. By the flow's own extraction after the fourth repair round, setup at SS is -19.5 ps (TNS -80.7 ps), mostly at clock gate enables in banks 4 and 5, against -1.1 ps on release 1.2. Six electrical violations are left. Five of them, 42 to 46 ps of slew over the 320 ps limit, lie on the output net of one clock gate (``clockgate$_1736``), whose flops spread from x = 230 to 310 um along the north edge and whose leaf buffer the clock split copied three times on that net, and the sixth is 1.8 ps over at a port buffer. Hold at FF is +9.5 ps. The sign-off's slack run reads setup 16 ps better, -3.6 ps at a single clock gate enable, and hold 1.6 ps worse, +7.9 ps at FF, both short of the job's +10 ps goals. The flow's clock report reads a ``clk_core`` skew of 204.1 ps at SS, with a mean insertion of 526.4 ps at SS and 324.1 ps at FF. None of the failing paths is a scan path, but the scan wiring changed the placement from the stitch on, so these figures differ from release 1.2's. The margins and the clock split are the work of other release 1.3 changes, and this layout was not run with them.
 
 Not run
 -------
