@@ -54,6 +54,12 @@ check_floorplan: $(FLOW_DIR)/place.odb
 	  status=$$?; grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
 
+# Write the spare cluster table from the floorplan and the spare settings
+spare-table: $(FLOW_DIR)/floorplan.odb
+	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit scripts/spare_table.tcl > $(FLOW_DIR)/spare_table.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/spare_table.log; exit 1; }
+	@grep '^spare_table' $(FLOW_DIR)/spare_table.log
+
 # Draw the placed layout and its congestion at global route
 place_images: $(FLOW_DIR)/place.odb
 	@IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_PNG=$(FLOW_DIR)/place_layout.png \
@@ -91,4 +97,4 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
 
-.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan place_images FORCE
+.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan spare-table place_images FORCE

@@ -123,3 +123,31 @@ set scan_en_buffer BUFx6f_ASAP7_75t_R
 set report_slack 50
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Placement: spare cells
+# Each cluster holds the gates of spare_kinds, every input tied through the
+# cluster's own TIELO or TIEHI and every output open. The kit has no
+# multiplexer, so an AO22 and a second inverter stand in for one. RVT is the
+# kit's lowest-leakage flavour, and a spare only ever leaks until an ECO
+# wires it up. The clusters stand on a lattice of spare_pitch_x by
+# spare_pitch_y from half a pitch inside the core's lower left corner, and
+# a lattice point is dropped where its cluster would reach a macro's halo.
+# The committed table flow/spares.tsv lists them (make spare-table).
+set spare_table flow/spares.tsv
+set spare_masters {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+}
+set spare_kinds {tielo tiehi nand2 nand2 nor2 nor2 inv inv buf aoi22 oai22 ao22 xor2}
+set spare_pitch_x 18.684
+set spare_pitch_y 15.12
+set spare_half_width 3.0
+set spare_reach 20.0
