@@ -11,6 +11,7 @@ PIN_TABLE = flow/pins.tsv
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(PIN_TABLE) $(SYNTH_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR)/reduced_stack.log
 GRID_INPUTS = flow/grid.tcl flow/pdn.tcl flow/tag_straps.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.odb
 PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/synchronizers.tcl \
+  flow/spares.tcl flow/spare_clusters.tcl flow/spares.tsv \
   $(FLOW_SETTINGS) $(FLOW_DIR)/grid.odb $(FLOW_SDC) design.json $(RTL_FILES)
 
 # Rewrite a stage's stamp only when the content of an input changes

@@ -105,6 +105,9 @@ foreach blockage $pin_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Place the spare clusters, fixed and kept from the repairs
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
