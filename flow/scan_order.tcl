@@ -112,12 +112,14 @@ dict for {chain entries} $members {
 puts "scan_order: $rewired scan inputs rewired, $hops_across hops between leaves"
 
 # Remove the buffers that now drive nothing
+# Fixed and dont-touch buffers stay, since the spare buffers drive nothing
+# by design.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]} {
       continue
     }
     set output [$inst findITerm Y]
