@@ -49,11 +49,29 @@ $(FLOW_DIR)/place.sha256: FORCE | $(FLOW_DIR)/grid.odb
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(call flow_stage,place)
 
-# Hold the placed design to the floorplan and scan targets
-check_floorplan: $(FLOW_DIR)/place.odb
-	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log; \
-	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/check_floorplan.log; exit 1; fi
+# Hold the placed design to the floorplan, scan and spare targets
+# CHECK_LAYOUT=final checks the final layout instead.
+CHECK_LAYOUT ?= place
+CHECK_LAYOUT_FILE = $(if $(filter place,$(CHECK_LAYOUT)),place.odb,$(CHECK_LAYOUT).def)
+CHECK_LOG = $(FLOW_DIR)/check_floorplan$(subst _place,,_$(CHECK_LAYOUT)).log
+check_floorplan: $(FLOW_DIR)/$(CHECK_LAYOUT_FILE)
+	@FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/$(CHECK_LAYOUT).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_LOG) 2>&1; status=$$?; grep '^check_floorplan' $(CHECK_LOG); \
+	  if [ $$status -ne 0 ]; then tail -5 $(CHECK_LOG); exit 1; fi
+
+# Show the check failing on the final layout with one spare buffer removed
+SPARE_FAULT ?= spare_c07_03_buf_1
+SPARE_FAULT_DIR = build/faults/spares
+check_floorplan-broken: $(FLOW_DIR)/final.def
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	grep -q '^ *- $(SPARE_FAULT) ' $(FLOW_DIR)/final.def
+	awk -v name=$(SPARE_FAULT) '/^COMPONENTS [0-9]+ ;$$/ {$$2 = $$2 - 1; print; next} \
+	  $$1 == "-" && $$2 == name {next} {gsub(" [(] " name " [A-Z0-9]+ [)]", ""); print}' \
+	  $(FLOW_DIR)/final.def > $(SPARE_FAULT_DIR)/final.def
+	! FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(SPARE_FAULT_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(SPARE_FAULT_DIR)/check_floorplan.log 2>&1
+	grep '^check_floorplan: FAIL  spare_cells: .* 1 missing' $(SPARE_FAULT_DIR)/check_floorplan.log
+	grep '^check_floorplan: $(SPARE_FAULT) of cluster .* is missing' $(SPARE_FAULT_DIR)/check_floorplan.log
 
 # Write the spare cluster table from the floorplan and the spare settings
 spare-table: $(FLOW_DIR)/floorplan.odb
@@ -98,4 +116,4 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
 
-.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan spare-table place_images FORCE
+.PHONY: pin-table floorplan-broken floorplan grid place check_floorplan check_floorplan-broken spare-table place_images FORCE

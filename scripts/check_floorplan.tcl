@@ -420,6 +420,123 @@ while {[llength $frontier]} {
 verdict scan_en_tree [expr {$worst_fanout <= $scan_en_fanout && $tree_sinks >= $scan_flops}] \
   "scan_en reaches $tree_sinks pins with at most $worst_fanout loads a net (limit $scan_en_fanout)"
 
+# Spare clusters against the committed table
+# Every cell that the table names must be in the layout with its kind's
+# cell, fixed, in the row at its cluster's point and within
+# spare_half_width of it, with its inputs on its cluster's tie nets and its
+# output open. Cells that a metal-only change has used must leave the table
+# in the same change.
+source flow/spare_clusters.tcl
+if {[catch {read_spare_table $spare_table} table]} {
+  verdict spare_table 0 $table
+  set table [dict create]
+} else {
+  set lattice [spare_clusters $block]
+  set differing 0
+  foreach cluster $lattice {
+    lassign $cluster name x y
+    if {![dict exists $table $name] || [dict get $table $name] ne [list $x $y [spare_instances $name]]} {
+      incr differing
+    }
+  }
+  verdict spare_table [expr {$differing == 0 && [dict size $table] == [llength $lattice] && [llength $lattice] > 0}] \
+    "$spare_table lists [dict size $table] clusters, the lattice of this floorplan [llength $lattice], $differing differ"
+}
+set spare_masters_by_kind [dict create {*}$spare_masters]
+set half_width [expr {round($spare_half_width * $units)}]
+set listed 0
+set missing 0
+set wrong_cell 0
+set misplaced 0
+set loose 0
+set wired 0
+set found_kinds [dict create]
+set full_clusters {}
+dict for {name entry} $table {
+  lassign $entry x y pairs
+  set x [expr {round($x * $units)}]
+  set y [expr {round($y * $units)}]
+  set complete 1
+  foreach pair $pairs {
+    lassign $pair kind inst_name
+    incr listed
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      incr missing
+      set complete 0
+      if {$missing <= 3} {
+        puts "check_floorplan: $inst_name of cluster $name is missing"
+      }
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $spare_masters_by_kind $kind]} {
+      incr wrong_cell
+      set complete 0
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > $y || [$box yMax] <= $y || [$box xMin] < $x - $half_width || [$box xMax] > $x + $half_width} {
+      incr misplaced
+      set complete 0
+    }
+    if {![$inst isFixed]} {
+      incr loose
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[string match tie* $kind]} {
+          set want [expr {$kind eq "tielo" ? "spare_${name}_low" : "spare_${name}_high"}]
+          set tied [expr {$tied && $net ne "NULL" && [$net getName] eq $want}]
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set tied 0
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set want [expr {[string match B* [[$iterm getMTerm] getName]] ? "spare_${name}_high" : "spare_${name}_low"}]
+        set tied [expr {$tied && $net ne "NULL" && [$net getName] eq $want}]
+      }
+    }
+    if {!$tied} {
+      incr wired
+      set complete 0
+    }
+    dict incr found_kinds $kind
+  }
+  if {$complete} {
+    lappend full_clusters [list $name [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+}
+set extra 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] && ![regexp {^spare_(c[0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    incr extra
+  } elseif {[string match spare_* [$inst getName]] && ![dict exists $table $cluster]} {
+    incr extra
+  }
+}
+verdict spare_cells [expr {$listed > 0 && $missing == 0 && $wrong_cell == 0 && $misplaced == 0 && $loose == 0 && $extra == 0}] \
+  "[expr {$listed - $missing}] of $listed listed spare cells found, $missing missing, $wrong_cell of another cell, $misplaced out of place, $loose not fixed, $extra not listed"
+verdict spare_kinds [expr {$listed > 0 && $missing == 0 && $wrong_cell == 0}] \
+  [join [lmap kind [lsort -unique $spare_kinds] {format "%s %d" $kind [expr {[dict exists $found_kinds $kind] ? [dict get $found_kinds $kind] : 0}]}] ", "]
+verdict spare_ties [expr {$listed > 0 && $wired == 0}] "$wired spare cells with an input off their cluster's tie nets or a loaded output"
+
+# Reach of the whole clusters from every logic cell
+set points {}
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+}
+lassign [spare_worst_reach $block $full_clusters $points] worst point
+verdict spare_reach [expr {[llength $full_clusters] > 0 && $worst <= $spare_reach}] \
+  [format "%d logic cells within %.2f um (x plus y) of a whole cluster, worst at %s um, limit %.1f um, %d whole clusters" \
+    [llength $points] $worst [join [lmap value $point {format %.1f $value}] " "] $spare_reach [llength $full_clusters]]
+
 # Feed rows per strip and rail
 # Each logic strip needs a feed row of each rail, and no die edge may lie
 # more than 20 um from the nearest row or column of feed points.
