@@ -424,8 +424,8 @@ verdict scan_en_tree [expr {$worst_fanout <= $scan_en_fanout && $tree_sinks >= $
 # Every cell that the table names must be in the layout with its kind's
 # cell, fixed, in the row at its cluster's point and within
 # spare_half_width of it, with its inputs on its cluster's tie nets and its
-# output open. Cells that a metal-only change has used must leave the table
-# in the same change.
+# output open. The table has no mark for a used spare yet, so the first
+# metal-only change that takes one must add it.
 source flow/spare_clusters.tcl
 if {[catch {read_spare_table $spare_table} table]} {
   verdict spare_table 0 $table
