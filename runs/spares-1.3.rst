@@ -107,7 +107,7 @@ Release 1.2's final DEF has 640,797 components: 473,943 fillers, 6,151 taps and 
      - 176.94
      - 1.20%
 
-The set takes 0.88% of the synthesized cell area of 20,168 um2.
+The set takes 0.88% of the synthesized cell area of 20,168 um2, and 0.66% of the 26,900 um2 of cells in this build's final layout by the sign-off's placement check.
 
 Flow
 ----
@@ -173,6 +173,11 @@ The layout was built on branch ``spares`` at commit 63d3cf1 with ``make final TH
    * - ``signoff run ... --only structure,crossings --out build/signoff/spares-structure``
      - PASS, PASS
      - structure 7 of 7 items, crossings 5 of 5 items, verdict SIGNOFF PARTIAL as for any --only run
+   * - ``signoff run ... -j 4 --only placement,electrical --out build/signoff/spares-placement``
+     - PASS, PASS
+     - placement 4 of 4 items, electrical 13 of 13 items, with the note that neither Liberty nor the SDC limits fanout, so the 14 and 11 pins on each tie net meet no fanout bar
+
+A timing session that read the final DEF found the 13 cells of cluster ``c07_03`` with ``get_cells spare_c07_03_*``, 148 spare XOR2 with ``get_cells spare_*_xor2_*`` and 296 spare NAND2 with ``get_cells spare_*_nand2_*``, and ``read_spare_table`` gave the cluster's point as x = 142.290, y = 55.080 um.
 
 The check of the final layout fails on the scan enable tree, which is not part of the spare set. The repairs after placement rebuffer the scan enable, and release 1.2's final DEF reads 62 loads on a net by the same check. So ``make check_floorplan CHECK_LAYOUT=final`` cannot pass until that check allows for the repairs, which this change leaves to the scan work.
 
@@ -219,4 +224,4 @@ The set has no spare flop. A spare flop needs a clock, and each place for one fa
 What was not run
 ----------------
 
-The scan shift test, the reset test, the power and IR checks, the sign-off's timing, electrical, placement and routing checks and the rest of the sign-off were not run on this layout, so its power, drop and sign-off slack are unknown. A run of the placement and electrical checks was started and stopped at once, because less than 14 GB of memory was free at the time. The digests of the final layout were not compared between two builds. No ECO was made with the spares, so the query names and the table were used only by the flow and the check.
+The scan shift test, the reset test, the power and IR checks, the sign-off's slack, clocks, routing and deck checks and the rest of the sign-off were not run on this layout, so its power, drop and sign-off slack are unknown. A first start of the placement and electrical checks was stopped at once, because less than 14 GB of memory was free, and the run above was started again later. The digests of the final layout were not compared between two builds. No ECO was made with the spares, so the names and the table were used only by the flow, the check and the queries above.
