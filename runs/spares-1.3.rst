@@ -127,7 +127,7 @@ Every step after placement that removes, resizes or moves cells was read for wha
    * - repair_design, repair_timing (place, clock tree, routing and repair stages)
      - The spares and their tie nets are dont-touch. The clock tree stage's repair reported the 296 tie nets as held rather than split, and the final layout holds every spare on its own tie nets.
    * - scan ordering clean-up, removal of buffers that drive nothing
-     - It skipped fixed buffers but did not look at dont-touch. It now skips both (one line in ``flow/scan_order.tcl``), and still removed the same 5 buffers as release 1.2.
+     - It skipped fixed buffers but did not look at dont-touch. It now skips both (one line in ``flow/scan_order.tcl``), and still removed 5 buffers, as in release 1.2.
    * - scan stitch, removal of scan_out ties and of freed clock gate ties
      - Runs before the spares exist, and only on the nets it freed.
    * - scan swap, removal of plain flops
@@ -149,7 +149,7 @@ Check
 Results
 -------
 
-The layout was built on branch ``spares`` at commit 63d3cf1 with ``make final THREADS=4`` and ``make gds THREADS=4``, in a build folder seeded from release 1.2's. Synthesis ran again, since the stack script's log names the build folder, and wrote a netlist with the SHA-256 of release 1.2's. The flow then ran from the floorplan. The final DEF's SHA-256 starts ``60f33c01`` and that of the final netlist ``1728a0c8``.
+The layout was built on branch ``spares`` at commit 63d3cf1 with ``make final THREADS=4`` and ``make gds THREADS=4``, in a build folder seeded from release 1.2's. Synthesis ran again, since the stack script's log names the build folder, and wrote a netlist with the SHA-256 of release 1.2's. The flow then ran from the floorplan. A ``make check_floorplan`` given without THREADS=4 ran the floorplan, grid and place stages again at 8 threads, and the placed database came out with the same SHA-256 (``d86cbdd3``) as at 4 threads, which the clock tree stage had read. ``make gds THREADS=4`` ran those three stages once more at 4 threads, again to the same placed database, so the later stages did not rerun. The final DEF's SHA-256 starts ``60f33c01`` and that of the final netlist ``1728a0c8``.
 
 .. list-table:: Checks on the layout of commit 63d3cf1
    :header-rows: 1
@@ -175,7 +175,7 @@ The layout was built on branch ``spares`` at commit 63d3cf1 with ``make final TH
      - structure 7 of 7 items, crossings 5 of 5 items, verdict SIGNOFF PARTIAL as for any --only run
    * - ``signoff run ... -j 4 --only placement,electrical --out build/signoff/spares-placement``
      - PASS, PASS
-     - placement 4 of 4 items, electrical 13 of 13 items, with the note that neither Liberty nor the SDC limits fanout, so the 14 and 11 pins on each tie net meet no fanout bar
+     - placement 4 of 4 items, electrical 13 of 13 items, with the note that neither Liberty nor the SDC limits fanout, so the 14 pins of each TIELO net and the 11 of each TIEHI net meet no fanout bar
 
 A timing session that read the final DEF found the 13 cells of cluster ``c07_03`` with ``get_cells spare_c07_03_*``, 148 spare XOR2 with ``get_cells spare_*_xor2_*`` and 296 spare NAND2 with ``get_cells spare_*_nand2_*``, and ``read_spare_table`` gave the cluster's point as x = 142.290, y = 55.080 um.
 
@@ -183,7 +183,7 @@ The check of the final layout fails on the scan enable tree, which is not part o
 
 The counts in the final layout are the table's: 148 clusters, 296 NAND2, 296 NOR2, 296 inverters, 148 each of buffer, AOI22, OAI22, AO22, XOR2, TIEHI and TIELO. The final DEF holds 640,360 components, 162,756 of them logic cells with the spares. The 1,628 spare gates are 1.00% of these and the 1,924 cells of the set 1.18%.
 
-The spares moved the placement, so the rest of the flow gives other figures than release 1.2's. The flow's own figures of the two builds:
+The spares moved the placement, and the later stages give other figures than release 1.2's. The flow's own figures of the two builds:
 
 .. list-table:: Flow figures, release 1.2 and this build
    :header-rows: 1
@@ -214,7 +214,7 @@ The spares moved the placement, so the rest of the flow gives other figures than
      - 164,435
      - 166,987
 
-Setup on the flow's extraction ends 4.4 ps worse than release 1.2's. Nothing in the spare set is on a timed path, so this is the placement's response to 148 fixed rows of 4.4 um, and the margins of release 1.3 have to absorb it.
+Setup on the flow's extraction ends 4.4 ps worse than release 1.2's. No spare is on a timed path, and the spare set is the only change to what the flow builds, so the difference comes from the placement around the 148 fixed clusters. The margins of release 1.3 have to absorb it.
 
 Spare flops
 -----------
