@@ -422,16 +422,22 @@ proc split_slow_leaves {} {
     set cloned [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
     set keep_first [expr {$cloned && $sinks == [llength $entries]}]
 
-    # Size up a leaf buffer that a clock gate drives
-    # The gates are mostly ICGx1, too weak to drive copies spread round a
-    # macro, and such leaves were only just over the aim (52.7 ps).
+    # Size up the leaf buffer before splitting its leaf
+    # A stronger buffer changes no wire above it. Copies of the buffer,
+    # even fed from the levels above, added wire to the upper nets of the
+    # victim buffer gates and put flops of banks 3 and 4 up to 64 ps later
+    # on a candidate layout, where one step from BUFx8 to BUFx12f took a
+    # leaf of 15 flops round a macro from 52.7 to 42.9 ps. A leaf more
+    # than a tenth over the aim takes two steps at once, each round of the
+    # repair takes a slow leaf further, and a leaf whose buffer is already
+    # the largest is split.
     if {$cloned} {
-      set parent_source [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
       set master_name [[[$driver getInst] getMaster] getName]
-      set next [lsearch -exact $::clock_leaf_sizes [regsub {_ASAP7_75t_\w+$} $master_name {}]]
-      if {$parent_source ne "NULL" && [string match ICG* [[[$parent_source getInst] getMaster] getName]]
-          && $next >= 0 && $next < [llength $::clock_leaf_sizes] - 1} {
-        set stronger [regsub {^[^_]+} $master_name [lindex $::clock_leaf_sizes [expr {$next + 1}]]]
+      set size [lsearch -exact $::clock_leaf_sizes [regsub {_ASAP7_75t_\w+$} $master_name {}]]
+      set top [expr {[llength $::clock_leaf_sizes] - 1}]
+      if {$size >= 0 && $size < $top} {
+        set next [expr {min($top, $size + ($worst > 1.1 * $::clock_slew_aim ? 2 : 1))}]
+        set stronger [regsub {^[^_]+} $master_name [lindex $::clock_leaf_sizes $next]]
         [$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
         note [format "clock split: %s at %.1f ps sized from %s to %s" $net_name $worst $master_name $stronger]
         incr split_count
@@ -486,7 +492,7 @@ proc split_slow_leaves {} {
     incr split_count
   }
   feed_copies $feeds 0
-  note "clock split: $split_count leaves split"
+  note "clock split: $split_count leaves sized up or split"
 }
 
 lassign [clock_pin_slews] clock_worst clock_worst_pin clock_over
