@@ -610,13 +610,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     upsize_slow_drivers $flow_dir/reports/eco_electrical.txt
   }
 
-  # Repair on the extracted routes
-  # The sign-off, which times one corner a session on its own extraction,
-  # read the worst scan path 2.7 ps below this flow (-1.1 against +1.6 ps),
-  # so the hold margin covers that gap with 2 ps to spare. The hold
-  # uncertainty of 8 ps that the sign-off asks for is already in the
-  # constraints.
-  set hold_margin 5.0
+  # Repair on the extracted routes with setup and hold margins set apart
+  # On release 1.2 and its candidates the sign-off, which times one corner
+  # a session on its own extraction, read 6.3 to 9.9 ps more setup slack
+  # than this extraction and 2.2 to 4.1 ps less hold slack, and the
+  # hand-off's timing models err by about 1.3 ps. The setup aim is
+  # 10 - 6.3 = 3.7 ps, rounded up to 4 ps, which also keeps the views as
+  # delivered 1.3 ps clear. The hold aim is 10 + 4.1 = 14.1 ps, rounded up
+  # to 14.5 ps. The hold uncertainty of 8 ps that the sign-off asks for is
+  # already in the constraints.
+  set setup_margin 4.0
+  set hold_margin 14.5
   global_route -start_incremental
 
   unset_case_analysis $scan_enable
@@ -625,7 +629,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_design [placement_record]
   note_step "repair_design" $placed_before $placed_design
 
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 
   # Put repeaters on long wires from macro outputs that still end a failing path
   # The macro's output timing does not grow with its load, so a buffer at the
@@ -664,7 +668,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_setup [placement_record]
   note_step "setup repair" $placed_design $placed_setup
 
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set placed_hold [placement_record]
   note_step "hold repair" $placed_setup $placed_hold
 
