@@ -233,7 +233,7 @@ From S4's slack run::
 
 Against the flow's extraction at the end of the repair stage, the sign-off read +9.3 ps more setup slack on S3 and +9.1 ps more on S4. Its worst hold read 2.0 ps less than the flow's worst on S3 and 10.5 ps less on S4, on the core input path above in both. The 3,726 hold cells that S4's margins add over S3 cost 0.10 mW on the workload. Of the hold cells that drive a flop pin directly, S4 has 1,859 more than S3 on scan inputs, which the functional workload does not toggle, and 540 more on data inputs (counted in each final netlist). The sign-off's hold did not rise with them.
 
-S5_SIGNOFF
+S5's sign-off runs had not ended when this record was written.
 
 What remains
 ------------
