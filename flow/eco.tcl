@@ -299,85 +299,19 @@ proc clock_pin_slews {} {
 set clock_split_most 8
 set clock_split_span 20.0
 set clock_split_index 0
-proc halved_groups {entries {most {}} {span {}}} {
-  if {$most eq {}} {
-    set most $::clock_split_most
-  }
-  if {$span eq {}} {
-    set span $::clock_split_span
-  }
+proc halved_groups {entries} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $entries] < 2 ||
-      ([llength $entries] <= $most && max($x_span, $y_span) <= $span)} {
+      ([llength $entries] <= $::clock_split_most && max($x_span, $y_span) <= $::clock_split_span)} {
     return [list $entries]
   }
   set index [expr {$x_span >= $y_span ? 1 : 2}]
   set sorted [lsort -real -index $index $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [halved_groups [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
-    [halved_groups [lrange $sorted $half end] $most $span]]
-}
-
-# Feed the copies of leaf buffers from the levels above
-# Copies hung on the leaf buffer's own input net made that net slow: on
-# release 1.2, 25 copies on one net under bank 3's victim buffer gate put
-# its flops up to 31 ps later, and copies on the output of an ICGx1 put 31
-# flops 123 to 136 ps later. So the copies of each parent net are grouped
-# by place, and each group gets a copy of the parent's driver, driven from
-# that driver's own input net, so that no flop gains a stage. Where a net
-# above would take more than clock_feed_most such copies (18 on one net
-# under bank 3's victim buffer gate on a candidate, whose flops then came
-# 70 ps late at FF), its driver is copied in turn, up to a clock gate or
-# the trunk, on which the copies hang.
-set clock_feed_most 4
-set clock_feed_span 30.0
-set clock_feed_index 0
-proc feed_copies {feeds level} {
-  set units [$::block getDefUnits]
-  set upper_feeds [dict create]
-  dict for {parent_name copies} $feeds {
-    set parent [$::block findNet $parent_name]
-    set source [$parent getFirstOutput]
-    set upper NULL
-    if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]
-        && [[$source getInst] getPlacementStatus] ne "FIRM"} {
-      set upper [[[$source getInst] findITerm A] getNet]
-    }
-    if {$upper eq "NULL" || ($level > 0 && [llength $copies] <= $::clock_feed_most)} {
-      foreach entry $copies {
-        [[lindex $entry 0] findITerm A] connect $parent
-      }
-      note "clock feed: [llength $copies] copies hung on $parent_name"
-      continue
-    }
-    set groups [halved_groups $copies $::clock_feed_most $::clock_feed_span]
-    foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-      if {[llength [overlapped_macro $x $y $x $y]]} {
-        lassign [lindex $group 0] first x y
-      }
-      set index [incr ::clock_feed_index]
-      set feed [odb::dbInst_create $::block [[$source getInst] getMaster] "clock_split_feed_$index"]
-      set feed_net [odb::dbNet_create $::block "clock_split_feed_net_$index"]
-      $feed_net setSigType CLOCK
-      [$feed findITerm Y] connect $feed_net
-      foreach entry $group {
-        [[lindex $entry 0] findITerm A] connect $feed_net
-      }
-      $feed setLocation [expr {int(round($x * $units))}] [expr {int(round($y * $units))}]
-      $feed setPlacementStatus PLACED
-      dict lappend upper_feeds [$upper getName] [list $feed $x $y]
-    }
-    note [format "clock feed: %d copies on %s fed by %d copies of %s" [llength $copies] $parent_name \
-      [llength $groups] [[$source getInst] getName]]
-  }
-  if {[dict size $upper_feeds]} {
-    feed_copies $upper_feeds [expr {$level + 1}]
-  }
+  return [concat [halved_groups [lrange $sorted 0 [expr {$half - 1}]]] [halved_groups [lrange $sorted $half end]]]
 }
 
 proc split_slow_leaves {} {
@@ -394,7 +328,6 @@ proc split_slow_leaves {} {
     }
   }
   set split_count 0
-  set feeds [dict create]
   dict for {net_name pins} $slow_leaves {
     set worst [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
     if {$worst <= $::clock_slew_aim} {
@@ -430,7 +363,7 @@ proc split_slow_leaves {} {
     # leaf of 15 flops round a macro from 52.7 to 42.9 ps. A leaf more
     # than a tenth over the aim takes two steps at once, each round of the
     # repair takes a slow leaf further, and a leaf whose buffer is already
-    # the largest is split.
+    # the largest is split as below.
     if {$cloned} {
       set master_name [[[$driver getInst] getMaster] getName]
       set size [lsearch -exact $::clock_leaf_sizes [regsub {_ASAP7_75t_\w+$} $master_name {}]]
@@ -469,7 +402,7 @@ proc split_slow_leaves {} {
         set copy [odb::dbInst_create $::block [$leaf_buffer getMaster] "clock_split_copy_$index"]
         set copy_net [odb::dbNet_create $::block "clock_split_copy_net_$index"]
         $copy_net setSigType CLOCK
-        dict lappend feeds [[[$leaf_buffer findITerm A] getNet] getName] [list $copy $x $y]
+        [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
         foreach load $loads {
           set iterm [sta::sta_to_db_pin $load]
@@ -491,7 +424,6 @@ proc split_slow_leaves {} {
     note "clock split: $net_name in [llength $groups] groups"
     incr split_count
   }
-  feed_copies $feeds 0
   note "clock split: $split_count leaves sized up or split"
 }
 
