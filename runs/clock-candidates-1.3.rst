@@ -194,35 +194,42 @@ Each layout was judged with ``signoff run signoff/humenne_l1d.toml --only slack,
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Release 1.2
      - S3
      - S4
+     - S5
    * - setup at SS, ``func`` (target +10 ps)
      - +8.6 ps
      - +6.0 ps (``axi_rdata[176]`` to ``u_axi_manager.r_data_q[1][176]``)
      - +11.1 ps (``axi_rdata[204]`` to ``u_axi_manager.r_data_q[1][204]``)
+     - +6.1 ps (``axi_rdata[208]`` to ``u_axi_manager.r_data_q[1][208]``)
    * - setup at SS, ``shift``
      - not read
      - +157.5 ps
+     - +157.3 ps
      - +157.3 ps
    * - hold at FF, ``func`` and ``shift`` (target +10 ps)
      - +5.9 ps
      - +7.0 ps (``core7_req_wdata[53]``)
      - +6.2 ps (``core7_req_wdata[53]``)
+     - +13.3 ps (``u_core1.entry_wdata[1][30]`` to the scan input of ``u_core1.entry_wdata[0][6]``)
    * - slack and electrical checks
      - pass
+     - pass, 42 and 13 items
      - pass, 42 and 13 items
      - pass, 42 and 13 items
    * - power on the workload (goal 117 mW)
      - 115.91 mW
      - 115.85 mW
      - 115.95 mW, of which the clock network 19.77 mW
+     - 116.02 mW, of which the clock network 19.76 mW
    * - static drop VDD / VSS (target 2.7%)
      - 2.43% / 2.36%
      - not run
+     - 2.43% / 2.36% (17.0 / 16.5 mV, at bank 3's tag macro)
      - 2.43% / 2.36% (17.0 / 16.5 mV, at bank 3's tag macro)
 
 From S4's slack run::
@@ -233,7 +240,11 @@ From S4's slack run::
 
 Against the flow's extraction at the end of the repair stage, the sign-off read +9.3 ps more setup slack on S3 and +9.1 ps more on S4. Its worst hold read 2.0 ps less than the flow's worst on S3 and 10.5 ps less on S4, on the core input path above in both. The 3,726 hold cells that S4's margins add over S3 cost 0.10 mW on the workload. Of the hold cells that drive a flop pin directly, S4 has 1,859 more than S3 on scan inputs, which the functional workload does not toggle, and 540 more on data inputs (counted in each final netlist). The sign-off's hold did not rise with them.
 
-S5's sign-off runs had not ended when this record was written.
+S5's padding of the core inputs lifted the sign-off's hold at FF from +6.2 to +13.3 ps in both modes. Its worst hold path is now a scan hop inside core 1, and the core inputs are no longer among the worst. Its 2,219 hold cells over S4 cost 0.07 mW. S5's setup at sign-off fell to +6.1 ps, on the same AXI input paths that ended its repair stage at -0.9 ps. From S5's slack run::
+
+   slack setup/func/SS | 0.006111 ns (at least 0), axi_rdata[208] to u_axi_manager.r_data_q[1][208]$_DFFE_PP_/D
+   slack hold/func/FF | 0.01334 ns (at least 0), u_core1.entry_wdata[1][30]$_DFFE_PP_/QN to u_core1.entry_wdata[0][6]$_DFFE_PP_/SI
+   figures: period_ns=0.909 setup_slack_ns=0.006111 hold_slack_ns=0.01334
 
 What remains
 ------------
