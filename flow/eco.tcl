@@ -600,18 +600,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_setup [placement_record]
   note_step "setup repair" $placed_design $placed_setup
 
-  # Pad the core input ports beyond the hold margin
-  # The sign-off's worst hold paths are core inputs, such as
-  # core7_req_wdata[53], which read +36.7 ps here and +6.2 ps at sign-off on
-  # a candidate layout: this extraction gives their long wires about 1.6
-  # times the sign-off's capacitance at FF, so their cells come out slower.
-  # Their minimum input delay is lowered by port_hold_extra for this repair
-  # only, and the constraints are read again after it.
-  set port_hold_extra 30.0
-  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_extra}] \
-    [get_ports -filter "direction == input" core*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  read_sdc $func_sdc
   set placed_hold [placement_record]
   note_step "hold repair" $placed_setup $placed_hold
 
