@@ -220,6 +220,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout 
 # in series put two port registers 56.7 ps from the mean at SS.
 set clock_slew_aim 52.0
 set clock_split_from 40.0
+set clock_leaf_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -353,6 +354,29 @@ proc split_slow_leaves {} {
     }
     set cloned [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
     set keep_first [expr {$cloned && $sinks == [llength $entries]}]
+
+    # Size up the leaf buffer before splitting its leaf
+    # A stronger buffer changes no wire above it. Copies of the buffer,
+    # even fed from the levels above, added wire to the upper nets of the
+    # victim buffer gates and put flops of banks 3 and 4 up to 64 ps later
+    # on a candidate layout, where one step from BUFx8 to BUFx12f took a
+    # leaf of 15 flops round a macro from 52.7 to 42.9 ps. A leaf more
+    # than a tenth over the aim takes two steps at once, each round of the
+    # repair takes a slow leaf further, and a leaf whose buffer is already
+    # the largest is split as below.
+    if {$cloned} {
+      set master_name [[[$driver getInst] getMaster] getName]
+      set size [lsearch -exact $::clock_leaf_sizes [regsub {_ASAP7_75t_\w+$} $master_name {}]]
+      set top [expr {[llength $::clock_leaf_sizes] - 1}]
+      if {$size >= 0 && $size < $top} {
+        set next [expr {min($top, $size + ($worst > 1.1 * $::clock_slew_aim ? 2 : 1))}]
+        set stronger [regsub {^[^_]+} $master_name [lindex $::clock_leaf_sizes $next]]
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
+        note [format "clock split: %s at %.1f ps sized from %s to %s" $net_name $worst $master_name $stronger]
+        incr split_count
+        continue
+      }
+    }
     foreach group $groups {
       set loads [lmap entry $group {lindex $entry 0}]
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
@@ -400,7 +424,7 @@ proc split_slow_leaves {} {
     note "clock split: $net_name in [llength $groups] groups"
     incr split_count
   }
-  note "clock split: $split_count leaves split"
+  note "clock split: $split_count leaves sized up or split"
 }
 
 lassign [clock_pin_slews] clock_worst clock_worst_pin clock_over
@@ -518,13 +542,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     upsize_slow_drivers $flow_dir/reports/eco_electrical.txt
   }
 
-  # Repair on the extracted routes
-  # The sign-off, which times one corner a session on its own extraction,
-  # read the worst scan path 2.7 ps below this flow (-1.1 against +1.6 ps),
-  # so the hold margin covers that gap with 2 ps to spare. The hold
-  # uncertainty of 8 ps that the sign-off asks for is already in the
-  # constraints.
-  set hold_margin 5.0
+  # Repair on the extracted routes with setup and hold margins set apart
+  # On release 1.2 and its candidates the sign-off, which times one corner
+  # a session on its own extraction, read 6.3 to 9.9 ps more setup slack
+  # than this extraction and 2.2 to 4.1 ps less hold slack, and the
+  # hand-off's timing models err by about 1.3 ps. The setup aim is
+  # 10 - 6.3 = 3.7 ps, rounded up to 4 ps, which also keeps the views as
+  # delivered 1.3 ps clear. The hold aim is 10 + 4.1 = 14.1 ps, rounded up
+  # to 14.5 ps. The hold uncertainty of 8 ps that the sign-off asks for is
+  # already in the constraints.
+  set setup_margin 4.0
+  set hold_margin 14.5
   global_route -start_incremental
 
   unset_case_analysis $scan_enable
@@ -533,7 +561,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_design [placement_record]
   note_step "repair_design" $placed_before $placed_design
 
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 
   # Put repeaters on long wires from macro outputs that still end a failing path
   # The macro's output timing does not grow with its load, so a buffer at the
@@ -572,7 +600,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_setup [placement_record]
   note_step "setup repair" $placed_design $placed_setup
 
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set placed_hold [placement_record]
   note_step "hold repair" $placed_setup $placed_hold
 
