@@ -2,7 +2,7 @@
 Humenne-L1D Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes, rows S1 to S10 from a review of the first routed layout and its whole sign-off, and rows T1 to T4 from a review of the power-recovery plan that follows release 1.1. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Every fault that could be shown with a failing case is listed here with its severity, the fix that the design now carries, and the test or layout run that covers it. Rows C1 to C4 come from a second review after the first fixes, rows S1 to S10 from a review of the first routed layout and its whole sign-off, rows T1 to T4 from a review of the power-recovery plan that follows release 1.1, and rows U1 to U4 from a review of the plan for release 1.3. Model checking of the bank later found four more rules, P1 to P4, which are listed in *Humenne-L1D Specification*, section *Rules from model checking*, and the covers below name them where they apply. The design itself is described in *Humenne-L1D Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,26 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - The drop at the tag macros is first split into its macro and cell parts with two placed-design IR runs. The levers are chosen by the current that they remove near the centre channels, and the grid at the tag macros is changed as well where the cells' part is too small, without moving a feed point and within the track budget.
      - the split in *Humenne-L1D Specification*, section *IR budget*, and the sign-off's ir check on each routed candidate
+   * - U1
+     - The sign-off read 6.3 to 9.9 ps more setup slack than the flow's own extraction on release 1.2 and its candidates, and 2.2 to 4.1 ps less hold slack (release 1.2: flow -1.1 and +8.1 ps, sign-off +8.6 and +5.9 ps). A flow closed at +10 ps of hold on its own extraction comes out at +5.9 to +7.8 ps at sign-off and misses the goal, and closing setup at +10 ps there costs about 6 ps more than needed, in power.
+     - high
+     - The repair stage sets its setup and hold margins apart (4 ps and 14.5 ps), and lowers the minimum input delay of the core inputs by a further 30 ps during its hold repair, because the sign-off reads up to 30.45 ps less hold slack on those port paths than the flow. The hold cells are counted against the power goal.
+     - the gap per check and per path in runs/diagnosis-1.3.rst, and the sign-off's slack and power checks on each candidate with the hand-off's timing of the delivered views (runs/release-1.3-candidates.rst)
+   * - U2
+     - The flow's clock report gave 543.6 and 336.3 ps on release 1.2 and the sign-off 540.8 and 338.2 ps, so by the sign-off's figure FF was already 1.9 ps over a cap of 1 ps, and candidates that differed only in leaf splits read 0.2 to 0.6 ps over it.
+     - medium
+     - The measure is the flow's clock report of the final repair stage, which the timing models and the integration notes carry, with 1 ps of tolerance, and ``make clock-check`` applies it. The sign-off's mean is given beside it in the release list.
+     - ``make clock-check`` and ``make clock-check-broken`` on each candidate (runs/handoff-1.3.rst, runs/release-1.3-candidates.rst)
+   * - U3
+     - In ``shift`` the test enable of every flop clock gate is held at 1, and a timer that passes no rising edge through such a gate leaves the flops behind the 1,882 gates unclocked. The flow repaired ``func`` only. Balanced chains cross slice borders, where chains meet leaves up to 64 ps after the mean at FF.
+     - medium
+     - The ``SI`` hold check of every scan flop of the kit holds in ``func`` too, so the functional hold repair covers every scan hop with the functional clock arrivals, and ``make scan-hops`` shows that lifting the scan enable's case changes no hop. The hand-off's ``shift`` constraints hold the scan enable at the pins that its buffers drive and leave the gates' test enables free, and ``make handoff`` counts the unclocked registers of each mode and fails on any.
+     - ``make scan-hops`` on release 1.2's layout and on the candidates, with the table of every hop between leaves (runs/scan-1.3.rst); ``make handoff`` on release 1.2's layout (runs/handoff-1.3.rst), where OpenROAD with the kit's libraries read 36,304 unclocked registers in ``shift`` on the old constraints and none on the new
+   * - U4
+     - The kit has no multiplexer cell. The scan ordering stage's clean-up destroys every buffer that drives no pin unless it is fixed, and does not look at dont-touch, so a spare buffer with its output open would be removed from every cluster after the table was written.
+     - medium
+     - An ``AO22`` with a spare inverter replaces the multiplexer, the spares are fixed and dont-touch and skipped by every clean-up, and the floorplan check counts the layout's spares by kind and position against the committed table ``flow/spares.tsv``.
+     - ``make check_floorplan CHECK_LAYOUT=final`` and ``make check_floorplan-broken`` (one spare removed) on the candidate layouts (runs/spares-1.3.rst)
 
 Testbench runs
 ==============

@@ -1190,3 +1190,85 @@ The crossing nets of the die run east to west, so the critical cut is a vertical
 The AXI count holds only if the victim rows and the AR and AW lines of banks 0 to 3 are merged west of the cut, so that one victim bus and one request bus cross it. Without that merge about 1,050 AXI nets cross, and the total reaches 92%.
 
 The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M6 straps every 5 um covers 1.184 um in 5, about 24% of the M6 tracks over the macro row, which leaves about 1,000 of the 1,312 there. The first layout had the pairs 10 um apart over the macro row. The IR budget needs the 5 um pitch (see `IR budget`_), and global routing of the placed design on the 378 x 151.2 um die shows M6 at 46% and no overflow on any layer with it. A 2.5 um pitch would take 47% of the M6 tracks over the macro row, which the crossing nets cannot spare. Release 1.2 halves the pitch only inside the tag channels between y = 90 and 110 um, 5 um clear of the data macros, so the cut through a data macro keeps its tracks; at global route the windows with overflow between y = 90 and 110 um rose from 202 to 371 and the total overflow from 22,798 to 24,032, and detailed routing ended clean without a second round. Every floorplan and grid is judged at global route.
+
+Release 1.3
+===========
+
+Release 1.2 met its power targets but left the top level little margin. The sign-off read +8.6 ps of setup at SS and +5.9 ps of hold at FF, the hand-off views, which carry the flow's own extraction, read -1.08 ps of setup, ``clk_core`` had 162.6 ps of skew at SS, the 16 core scan chains ran from 1,276 to 2,860 flops, the layout had no spare cells and the GDS changed with every write. Release 1.3 is a new layout of the same frozen RTL against the targets below. They are the release's own and tighter than the limits, which stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - Measure
+   * - setup at SS and hold at FF, both modes
+     - at least +10 ps each
+     - the sign-off's slack check, held as goals in the sign-off configuration
+   * - hand-off views timed as delivered, SS and FF, both modes
+     - no negative slack and no unclocked register
+     - ``make handoff``
+   * - skew of ``clk_core`` at SS
+     - at most 80 ps
+     - ``make clock-check`` on the repair stage's clock report
+   * - flop clock-pin slew at SS, port registers from the mean at FF
+     - at most 52 ps, at most 40 ps
+     - the same
+   * - mean insertion of ``clk_core``
+     - at most 1 ps above 543.6 ps at SS and 336.3 ps at FF
+     - the same; a change of it is an interface change
+   * - 16 ``clk_core`` scan chains
+     - each within 2% of their mean, at most 2,489 flops
+     - ``make check_floorplan``
+   * - spare cells
+     - about 1% of the instances, a spare of each kind within about 20 um of any logic cell
+     - ``make check_floorplan``
+   * - power on the workload, static drop a rail
+     - at most 117 mW, at most 2.7%
+     - the sign-off's goals, as in release 1.2
+   * - GDS
+     - the same file digest on every build of the same sources
+     - ``make gds-repeat``
+
+Spare cells
+-----------
+
+A later functional change must be possible in metal alone, so the layout carries clusters of spare gates. Each cluster is one row of 13 RVT cells: two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one ``BUFx2`` (the kit's smallest buffer), ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, with a ``TIELOx1`` and a ``TIEHIx1`` that tie every input. The kit has no multiplexer, so an ``AO22`` with the second inverter on its select stands in for one. RVT leaks least, and a spare leaks from tape-out until an ECO uses it. Outputs are open, so the equivalence check sees the spares as cells that drive nothing.
+
+A spare is reached by a wire in x and then in y, so on a lattice of pitch *px* by *py* the farthest point from every cluster lies *px*/2 + *py*/2 away. The lattice has *px* = 18.684 um, a twentieth of the core width and a fifth of the 93.42 um pitch of the bank pairs, so that it repeats with the banks and each channel between data macros holds three columns, and *py* = 15.12 um, 56 rows, so that each logic strip holds two cluster rows. A point whose cluster would reach a macro's halo is dropped, which leaves 148 of the 200 points. The worst reach is then 9.34 + 9.96 = 19.3 um, at the south edge of the north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Cells
+     - Area (um²)
+     - Share of the logic cells
+   * - spare gates
+     - 1,628
+     - 164.00
+     - 1.0%
+   * - tie cells
+     - 296
+     - 12.95
+     - 0.2%
+   * - whole set
+     - 1,924
+     - 176.94
+     - 1.2%
+
+The place stage puts the clusters down after the global placement that follows the scan stitch, FIRM and dont-touch with their tie nets, so the repairs and the scan ordering's clean-up of unloaded buffers leave them in place. Spare flops are not added, because a flop off the chains fails the chain cover, one on a chain changes the balanced lengths, and one with a tied clock is an unclocked register. ``flow/spares.tsv`` lists the clusters with their points and instance names (``spare_c<column>_<row>_<kind>_<n>``), and ``make check_floorplan`` finds every one of them in the layout by kind, place, status and ties.
+
+Scan chains
+-----------
+
+A pattern load takes as many shift cycles as the longest chain. Release 1.2 gave each bank slice two chains, and the slices hold from 2,552 to 5,720 flops, so the longest chain had 2,860 flops. The place stage now sorts the 39,036 ``clk_core`` flops from west to east and cuts them into 16 runs of 2,439 or 2,440 flops, two to each slice pitch, which the chains take in the order of their ``scan_in`` ports. Every slice holds more flops than a run, so a chain crosses at most one slice border. The longest chain takes 24.40 us to load at the 10 ns shift period, against 28.60 us before.
+
+A chain now meets flops of several bank slices' clock trees. The ``SI`` pin of each scan flop of the kit has a hold check without a condition, whose table is the larger of its two checks with ``SE`` high, so the functional hold repair times every scan hop with the functional clock arrivals, and ``make scan-hops`` confirms on the sign-off's parasitics that lifting the scan enable's case analysis changes no hop.
+
+GDS
+---
+
+The GDS merge writes every time stamp of the stream as zero, so two merges of the same DEF give the same file, and ``make gds-repeat`` shows it. Releases up to 1.2 carry their write times and are compared by the digest with the times cleared, which ``make digests`` still prints.

@@ -431,6 +431,81 @@ lassign [clock_pin_slews] clock_worst clock_worst_pin clock_over
 note [format "clock slew: before, worst %.1f ps at %s, %d flop clock pins over %.0f ps at SS" \
   $clock_worst $clock_worst_pin $clock_over $clock_slew_aim]
 
+# Delay the early clock leaves
+# The routed tree's earliest flops, ungated leaves of tap 7 at the east
+# edge and the single leaves of a few bank 6 and 7 gates, arrive about
+# 30 ps before the mean, which sets the skew and takes setup from the AXI
+# input paths that they capture. Each leaf whose earliest flop lies more
+# than clock_early_limit before the latest flop of the block gets a delay
+# buffer ahead of its leaf buffer, about 15 ps at SS, so that its flops
+# move toward the mean. A leaf that a clock gate drives gets the buffer on
+# the gate's output instead.
+set clock_early_limit 76.0
+set clock_delay_cell BUFx4_ASAP7_75t_L
+proc leaf_latency {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  set head "(clk_core ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc delay_early_leaves {} {
+  set units [$::block getDefUnits]
+  set earliest [dict create]
+  set latest {}
+  foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set latency [leaf_latency $pin]
+    if {$latency eq {}} {
+      give_up "no propagated clock at [get_full_name $pin]"
+    }
+    if {$latest eq {} || $latency > $latest} {
+      set latest $latency
+    }
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $earliest $net_name] || $latency < [dict get $earliest $net_name]} {
+      dict set earliest $net_name $latency
+    }
+  }
+  set floor [expr {$latest - $::clock_early_limit}]
+  set delayed 0
+  dict for {net_name latency} $earliest {
+    if {$latency >= $floor} {
+      continue
+    }
+    set net [$::block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set driver_name [$driver getName]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set loads [sta::db_to_sta_pin [$driver findITerm A]]
+    } else {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::db_to_sta_pin $iterm]
+        }
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins $loads -location [list [expr {$x - 1.0}] $y] \
+      -buffer_name clock_delay -net_name clock_delay_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr delayed
+    note [format "clock delay: %s at %.1f ps, %.1f ps before the latest flop, delayed at %s" \
+      $net_name $latency [expr {$latest - $latency}] $driver_name]
+  }
+  note [format "clock delay: %d leaves delayed, latest flop at %.1f ps, floor %.1f ps at SS" $delayed $latest $floor]
+}
+
 # Tie the test enables of the macros' clock gates low
 # The scan stitch joins the test enable of every clock gate to scan_en,
 # but the macros are on no chain and the RTL ties their gates' enables low,
@@ -536,6 +611,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   note "before: [dict size $placed_before] instances, [dict size $connections_before] signal nets"
   split_slow_leaves
   if {$round == 1} {
+    delay_early_leaves
     tie_macro_gate_enables
   }
   if {$round > 1} {
@@ -545,12 +621,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Repair on the extracted routes with setup and hold margins set apart
   # On release 1.2 and its candidates the sign-off, which times one corner
   # a session on its own extraction, read 6.3 to 9.9 ps more setup slack
-  # than this extraction and 2.2 to 4.1 ps less hold slack, and the
-  # hand-off's timing models err by about 1.3 ps. The setup aim is
-  # 10 - 6.3 = 3.7 ps, rounded up to 4 ps, which also keeps the views as
-  # delivered 1.3 ps clear. The hold aim is 10 + 4.1 = 14.1 ps, rounded up
-  # to 14.5 ps. The hold uncertainty of 8 ps that the sign-off asks for is
-  # already in the constraints.
+  # than this extraction on the worst path and 2.2 to 4.1 ps less hold
+  # slack on register paths, and the hand-off's timing models err by about
+  # 1.3 ps. The setup aim is 10 - 6.3 = 3.7 ps, rounded up to 4 ps, which
+  # also keeps the views as delivered 1.3 ps clear. A setup aim of 7.5 ps,
+  # from the smallest gap of a port path near the worst slack (2.76 ps),
+  # resized about 6,000 cells in the first round and left router
+  # violations. The hold aim is 10 + 4.1 = 14.1 ps, rounded up to 14.5 ps.
+  # The hold uncertainty of 8 ps that the sign-off asks for is already in
+  # the constraints.
   set setup_margin 4.0
   set hold_margin 14.5
   global_route -start_incremental
@@ -600,7 +679,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_setup [placement_record]
   note_step "setup repair" $placed_design $placed_setup
 
+  # Pad the core inputs beyond the hold margin
+  # The sign-off's worst hold paths run from the core request ports through
+  # short, weakly driven nets, which this extraction reads with up to 1.6
+  # times the sign-off's capacitance at FF: on release 1.2 the sign-off
+  # read up to 30.45 ps less hold slack there. Their minimum input delay
+  # is lowered by port_hold_extra for this repair only.
+  set port_hold_extra 30.0
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_extra}] \
+    [get_ports -filter "direction == input" core*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  read_sdc $func_sdc
   set placed_hold [placement_record]
   note_step "hold repair" $placed_setup $placed_hold
 

@@ -134,6 +134,17 @@ The model reads 4.5 ps more setup at ``axi_rvalid`` than the netlist, because th
 
 In ``shift`` the delivered constraints hold the scan enable at its loads, not at its port. The hand-off takes the case analysis off the port and puts it on the 39,083 pins that the enable's buffers and inverters drive, and leaves the test enables of 1,866 clock gates free, with no path ending at them. The sign-off's ``shift`` mode still reads ``constraints/shift.sdc``. A timer that passes no rising edge through a gate whose test enable is held at 1 would leave the flops behind the gates unclocked. This timer did not do so here: the count of unclocked registers was 0 in both modes with the source constraints, and stayed 0 on the hand-off's. Without the false paths, the freed test enables added paths from ``scan_en`` under the clock crossing bound, at -3,925 ps.
 
+The router's timer clocks the flops behind a gate either way, so the change was also read with OpenROAD and the kit's own libraries, as an integrator with the open tools would time the views. On release 1.2's delivered ``shift`` SS views with the old constraints, that timer left 36,304 register clock pins unclocked, all behind ``ICGx1`` gates (*Diagnosis of release 1.2 before release 1.3*, section on the views as delivered). ``make timing-gap GAP_TIMER=openroad`` on the delivered netlist, SS SPEF and ``shift`` constraints written by this hand-off (build of the branch's last commit, 95e38fd) counted none of 39,113 clock pins unclocked, with a worst setup slack of +132.28 ps and a worst hold slack of +22.58 ps:
+
+::
+
+   timing_gap: shift slow setup worst 132.28 ps, 3318 endpoints in build/diagnosis/openroad_shift_ss_new/setup.tsv
+   timing_gap: shift slow hold worst 22.58 ps, 3132 endpoints in build/diagnosis/openroad_shift_ss_new/hold.tsv
+   timing_gap: 39113 clock pins in build/diagnosis/openroad_shift_ss_new/sinks.tsv
+   timing_gap: shift slow 0 unclocked register clock pins
+
+The FF corner was not read in that timer.
+
 ``make handoff-broken`` passed. Besides the earlier faults, a model held to 400 ps of clock uncertainty failed its setup and hold slack, the ``func`` constraints with 40 ps of setup and hold uncertainty failed both slacks at SS (-16.08 and -9.43 ps), and ``shift`` constraints that hold ``clk_reg`` at 0 failed with 53 unclocked registers.
 
 Not run
