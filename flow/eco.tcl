@@ -506,6 +506,45 @@ proc delay_early_leaves {} {
   note [format "clock delay: %d leaves delayed, latest flop at %.1f ps, floor %.1f ps at SS" $delayed $latest $floor]
 }
 
+# Delay the clock of input registers that still miss setup
+# A register that captures an input port far from the port, such as a
+# B channel valid flag of a west bank about 300 um from the east edge, can
+# miss the port budget after every repair. Its clock pin gets a delay
+# buffer of its own, about 15 ps at SS, where the paths that it launches
+# keep clock_skew_room of slack, and the hold repair that follows sees the
+# later capture.
+set clock_skew_room 40.0
+proc delay_port_captures {aim} {
+  set units [$::block getDefUnits]
+  set delayed 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $aim -group_path_count 50 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+    set master [[$inst getMaster] getName]
+    set clock [$inst findITerm CLK]
+    if {![string match *DFF* $master] && ![string match SDF* $master] || $clock eq "NULL"} {
+      continue
+    }
+    set launched [find_timing_paths -path_delay max -scenes slow -from [sta::db_to_sta_pin $clock] -group_path_count 1]
+    if {[llength $launched] && [get_property [lindex $launched 0] slack] < $::clock_skew_room} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [sta::db_to_sta_pin $clock] \
+      -location [list [expr {$x - 1.0}] $y] -buffer_name clock_skew -net_name clock_skew_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr delayed
+    note [format "clock skew: %s captures %s at %.1f ps, its clock delayed" [$inst getName] [get_full_name $start] \
+      [get_property $path slack]]
+  }
+  note "clock skew: $delayed input registers delayed"
+}
+
 # Tie the test enables of the macros' clock gates low
 # The scan stitch joins the test enable of every clock gate to scan_en,
 # but the macros are on no chain and the RTL ties their gates' enables low,
@@ -676,6 +715,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   note "setup repair: $repeaters repeaters on long macro output wires"
+  delay_port_captures $setup_margin
   set placed_setup [placement_record]
   note_step "setup repair" $placed_design $placed_setup
 
@@ -838,9 +878,33 @@ for {set round 1} {$round <= $rounds} {incr round} {
     close $drc_file
     return $count
   }
+  # Take the wires off the nets of each violation before routing again
+  # A router stuck on the same few shapes beside a macro's corner can leave
+  # the same count in every further call, and a net routed afresh from its
+  # guide can take another track.
+  proc violation_nets {file_name} {
+    set drc_file [open $file_name]
+    set text [read $drc_file]
+    close $drc_file
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$::block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    return [lsort -unique $nets]
+  }
   set violations [eco_violations $drc_file_name]
   for {set again 1} {$violations && $again <= 3} {incr again} {
-    note "$violations routing violations left, detailed routing again ($again)"
+    set ripped 0
+    foreach net [violation_nets $drc_file_name] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    note "$violations routing violations left, $ripped of their nets taken off, detailed routing again ($again)"
     detailed_route -output_drc $drc_file_name -bottom_routing_layer M2 -top_routing_layer M7 \
       -droute_end_iter 64 -droute_time_limit $route_seconds -verbose 1
     set violations [eco_violations $drc_file_name]
