@@ -1231,6 +1231,40 @@ Release 1.2 met its power targets but left the top level little margin. The sign
      - the same file digest on every build of the same sources
      - ``make gds-repeat``
 
+Timing margins
+--------------
+
+The repair stage closes timing on its own extraction, which the hand-off SPEF and timing models also carry, and the sign-off extracts again. *Diagnosis of release 1.2 before release 1.3* compares the two on release 1.2's layout path by path. The sign-off's extraction holds 12 to 20% less capacitance on nets of every size, so it reads setup better and hold worse than the flow, and its timer takes another register as the reference of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check and paths
+     - Sign-off minus flow, near the worst slack
+     - Flow margin
+   * - setup at SS, register paths
+     - +11.18 ps at least
+     - 4 ps
+   * - setup at SS, port paths
+     - +2.76 ps at least, +10.73 ps on the worst
+     - 4 ps
+   * - hold at FF, register paths
+     - -1.79 ps at the 5th percentile, -14.10 ps at worst
+     - 14.5 ps
+   * - hold at FF, paths from the core inputs
+     - down to -30.45 ps
+     - 14.5 ps, with the minimum input delay lowered by a further 30 ps
+
+The setup margin is 10 - 6.3 = 3.7 ps, rounded up to 4 ps, where 6.3 ps is the smallest gap of the worst path over release 1.2 and its candidates. A margin of 7.5 ps, from the smallest gap of a port path, resized about 6,000 cells in the first repair round and left router violations, so input registers that still miss the aim get a clock delay of their own instead (see `Clock skew`_). The hold margin is 10 + 4.1 = 14.1 ps, rounded up to 14.5 ps, which covers the register paths. The core input paths lose up to 30.45 ps at sign-off, mostly on short nets driven by small inverters, so their minimum input delay is lowered by 30 ps during the hold repair alone. The timing models err by about 1.3 ps against the block, which the margins cover. The hold cells that the margins add count against the power goal.
+
+Clock skew
+----------
+
+On release 1.2 the repair stage hung copies of slow leaves' buffers on the nets above them, which took the latest flop from 590.8 to 679.7 ps. The repair stage now sizes a slow leaf's buffer up, two steps where the leaf is more than a tenth over the 52 ps aim and one step otherwise, and splits only a leaf whose buffer is already ``BUFx16f``. Feeding the copies from the level above was tried and lengthened the upper nets (runs/clock-candidates-1.3.rst).
+
+The routed tree itself spreads over more than 80 ps at SS, because the ungated leaves of tap 7 at the east edge and the single leaves of a few bank 6 and 7 gates arrive about 30 ps before the mean. The repair stage therefore delays every leaf whose earliest flop lies more than 76 ps before the latest flop of the block with one ``BUFx4`` ahead of its leaf buffer, about 15 ps at SS. The east-edge leaves capture the AXI inputs, so this also returns setup to the port paths. An input register that still misses the setup aim after a repair round gets a delay buffer on its own clock pin, where the paths that it launches keep 40 ps of slack.
+
 Spare cells
 -----------
 
