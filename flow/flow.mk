@@ -55,7 +55,7 @@ CHECK_LAYOUT ?= place
 CHECK_LAYOUT_FILE = $(if $(filter place,$(CHECK_LAYOUT)),place.odb,$(CHECK_LAYOUT).def)
 CHECK_LOG = $(FLOW_DIR)/check_floorplan$(subst _place,,_$(CHECK_LAYOUT)).log
 check_floorplan: $(FLOW_DIR)/$(CHECK_LAYOUT_FILE)
-	@FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/$(CHECK_LAYOUT).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	@FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/$(CHECK_LAYOUT).def CHECK_STAGE=$(CHECK_LAYOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(CHECK_LOG) 2>&1; status=$$?; grep '^check_floorplan' $(CHECK_LOG); \
 	  if [ $$status -ne 0 ]; then tail -5 $(CHECK_LOG); exit 1; fi
 
@@ -71,7 +71,7 @@ check_floorplan-broken-spares: $(FLOW_DIR)/final.def
 	awk -v name=$(SPARE_FAULT) '/^COMPONENTS [0-9]+ ;$$/ {$$2 = $$2 - 1; print; next} \
 	  $$1 == "-" && $$2 == name {next} {gsub(" [(] " name " [A-Z0-9]+ [)]", ""); print}' \
 	  $(FLOW_DIR)/final.def > $(SPARE_FAULT_DIR)/final.def
-	! FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(SPARE_FAULT_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	! FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(SPARE_FAULT_DIR)/final.def CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(SPARE_FAULT_DIR)/check_floorplan.log 2>&1
 	grep '^check_floorplan: FAIL  spare_cells: .* 1 missing' $(SPARE_FAULT_DIR)/check_floorplan.log
 	grep '^check_floorplan: $(SPARE_FAULT) of cluster .* is missing' $(SPARE_FAULT_DIR)/check_floorplan.log
