@@ -331,6 +331,60 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 
      - 
+   * - diagnosis of release 1.2 (diagnosis-1.3.rst)
+     - cab8ecb (layout of 2d613d6)
+     - timing sessions on both extractions and the hand-off's views; no layout stage
+     - -1.08 (SS, flow), +8.64 (SS, sign-off)
+     - 
+     - +8.05 (FF, flow), +5.92 (FF, sign-off)
+     - 
+     - 
+     - 
+   * - clock tree and margin candidate S4 on release 1.2's routing (clock-candidates-1.3.rst)
+     - d0fdbc8
+     - repair stage; sign-off slack, electrical, power (115.95 mW) and ir
+     - +2.0 (SS), +11.1 (SS, sign-off)
+     - 0
+     - +16.7 (FF), +6.2 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - balanced scan chains (scan-1.3.rst)
+     - fd12ff1
+     - GDS at THREADS=4; sign-off slack fails at -3.6 ps
+     - -19.5 (SS)
+     - -80.7
+     - +9.5 (FF)
+     - 
+     - 0
+     - 
+   * - spare cells (spares-1.3.rst)
+     - 63d3cf1
+     - GDS at THREADS=4; structure, crossings, placement, electrical pass
+     - -5.5 (SS)
+     - -11.1
+     - +9.7 (FF)
+     - 
+     - 0
+     - 
+   * - release 1.3 candidate I3 (release-1.3-candidates.rst)
+     - 322cc8d
+     - GDS; sign-off slack fails at -0.7 ps, power 116.95 mW
+     - -9.5 (SS), -0.7 (SS, sign-off)
+     - -9.5
+     - +15.1 (FF), +13.2 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - release 1.3 candidate I5 (release-1.3-candidates.rst)
+     - 7d461d9
+     - GDS; sign-off slack, electrical, power (116.85 mW), ir and frozen pass; own checks pass
+     - +4.4 (SS), +10.5 (SS, sign-off)
+     - 0
+     - +15.3 (FF), +13.8 (FF, sign-off)
+     - 
+     - 0
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst).
 

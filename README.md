@@ -8,11 +8,39 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
+The sources now build the **release 1.3 candidate**, a new layout of the frozen RTL with wider timing margins, a tighter clock tree, balanced scan chains, spare cells and a GDS that comes out as the same file on every build. It meets every release 1.3 target by the flow, by `signoff run --only` checks (slack, electrical, power, ir, frozen) and by the own checks, but it has **not had a whole sign-off or a release run yet**, so it is not signed off, and **release 1.2 (tag `v1.2`) stays the signed-off layout**. The figures below are of the layout of commit 7d461d9, built at `THREADS=8` (runs/release-1.3-candidates.rst). `signoff/pending` lists the one check that is known to be open: the record, whose figures are release 1.2's.
+
+| Release 1.3 target | Target | Candidate, commit 7d461d9 | Release 1.2 |
+|---|---|---|---|
+| Setup at SS, both modes, sign-off | at least +10 ps | +10.5 ps (`func`), +134.5 ps (`shift`) | +8.6 ps |
+| Hold at FF, both modes, sign-off | at least +10 ps | +13.8 ps | +5.9 ps |
+| Hand-off views timed as delivered, SS and FF, both modes | no negative slack, no unclocked register | worst setup +4.42 ps, worst hold +15.30 ps, 0 of 39,113 clock pins unclocked; models +4.93 / +21.28 ps (`make handoff`) | -1.08 ps setup |
+| Skew of `clk_core` at SS | at most 80 ps | 78.2 ps (`make clock-check`) | 162.6 ps |
+| Flop clock-pin slew at SS; port registers from the mean at FF | at most 52 ps; at most 40 ps | 51.0 ps; 22.9 ps | 51.2 ps; 27.9 ps |
+| Mean insertion of `clk_core`, flow's clock report | at most 544.6 ps SS and 337.3 ps FF | 507.0 / 315.4 ps, 36.6 / 20.9 ps lower: an interface change (integration notes, *Clocks*) | 543.6 / 336.3 ps |
+| 16 `clk_core` scan chains | within 2% of their mean, at most 2,489 flops | 2,439 to 2,440 flops, 24.40 us a load (`make check_floorplan`, `make scan-shift`) | 1,276 to 2,860, 28.60 us |
+| Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters, 1,628 gates and 296 tie cells (1.0% and 1.2% of the logic cells, 176.9 um2), every logic cell within 18.93 um | none |
+| Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | 116.85 mW; 2.43% / 2.36% (17.0 / 16.5 mV) | 115.91 mW; 2.43% / 2.36% |
+| Pins, pin order, outline | release 1.1's | frozen 3 of 3 | held |
+| GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`) | differs by write time |
+
+The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*, and the diagnosis of release 1.2 that they come from is runs/diagnosis-1.3.rst. Still open or weak on the candidate:
+
+- No whole sign-off and no release run have judged it: the clocks, routing, deck DRC, LVS, equivalence, structure, crossings, constraint audit and goals checks have not run on its layout, and the record check will fail until runs/signoff.csv is renewed.
+- The power goal is met by 0.15 mW. The repair stage adds 7,062 hold cells against release 1.2's 2,065, mostly for the 14.5 ps hold margin and the 30 ps padding of the core inputs, and the rise of 0.94 mW was not split by cause.
+- The mean insertion fell by 36.6 ps at SS, because the scan stitch and the spare cells moved the placement and the tree built on it. A top balanced to release 1.2 must take the new figures.
+- The repair stage needed four further router calls, with the wires of the violating nets taken off, to clear violations at the south-west corner of bank 3's data macro.
+- Two input registers of the AXI B channel (`u_axi_manager.b_valid_q[0]` and `[2]`) stand about 300 um from their ports beside their banks and meet setup only with a clock delay of their own.
+- The flow's extraction still reads about 20% more capacitance than the sign-off's, so the hand-off's views read +4.4 ps of setup where the sign-off reads +10.5 ps, and the flow reads two slews of 323.9 and 322.0 ps that the sign-off reads at 302.1 ps.
+- The hand-off's `shift` constraints hold the scan enable at its loads and leave the clock gates' test enables free with a false path, which stands for the mode's constant scan enable rather than a proof or a testbench assertion.
+
+### Release 1.2
+
 Release 1.2 is **signed off at the release bars** with both power-recovery targets met. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in a fresh clone of commit 49fae32 beside the locked limits and testbench, rebuilt the layout of commit 2d613d6 from the RTL and gave **SIGNOFF PASS** (12,314 s in all) with 31 checks passed (lock, frozen and record compared, record 25 of 25, the planted moved pin caught, goals 4 of 4) and antenna, rebuilt and levels not applicable. Every own check that `make signoff` runs after it passed, and `make handoff` on the CI build of the same layout wrote and checked every view. `signoff/pending` is empty. The record of the run is runs/release-1.2.rst, and the release list is *Humenne-L1D Releases* (doc/releases.rst).
 
 Release 1.2 recovers power below the clock trunk and widens the IR margin. The workload draws 115.91 mW against release 1.1's 130.45 mW and the target of 117 mW, and the static drop is 17.0 mV (2.43%) on VDD and 16.5 mV (2.36%) on VSS against the target of 18.9 mV (2.7%), both targets held as goals in the sign-off configuration and by the own IR report. The clock gates and the buffers behind them keep the sizes of their own tree call (RVT `ICGx1`, LVT BUFx4 to BUFx8), the repair stage splits slow clock leaves by the side of a macro, and the grid adds an M6 pair between the standing pairs in each tag channel. Pins, pin order and outline are release 1.1's, held by the frozen check. The mean clock insertion of `clk_core` rose from 474.0 to 543.6 ps at SS and from 305.3 to 336.3 ps at FF, an interface change that the integration notes and the timing models give. runs/power-candidates-1.2.rst records the candidates that decided the flow.
 
-Every figure below is of the release 1.2 run and its layout unless its row names another run. The final DEF and netlist of the release build have the SHA-256 digests `ed0829d0...` and `61ba3a86...` given in full in the release list, and the GDS, compared with its write times cleared, `738c5cda...`.
+Every figure of this section and the table below is of the release 1.2 run and its layout unless its row names another run. The sources of tag `v1.2` rebuild it. The final DEF and netlist of the release build have the SHA-256 digests `ed0829d0...` and `61ba3a86...` given in full in the release list, and the GDS, compared with its write times cleared, `738c5cda...`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -98,17 +126,17 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 ## Known weaknesses
 
 - Static IR drop is 17.0 mV on VDD and 16.5 mV on VSS against the 21 mV limit, so a package or top-level drop of about 4 mV up to the feed points takes the block to the limit. Bank 3's tag macro is the worst instance, and two thirds of the drop there is the macros' own current, whose models are typical only (*Humenne-L1D Specification*, section *IR budget*).
-- Hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each.
+- On release 1.2, hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each. The release 1.3 candidate reads +10.5 and +13.8 ps at sign-off and +4.4 and +15.3 ps on the flow's extraction.
 - The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. On release 1.1's layout the release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%); on release 1.2's only the release run's draw was checked, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire.
 - On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
 - The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst).
-- The scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The chains are stitched by placement and were not balanced for release 1.2.
-- The hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off.
+- On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The release 1.3 candidate balances them at 2,439 to 2,440 flops.
+- On release 1.2 the hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off. On the release 1.3 candidate they read +4.42 ps.
 - In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
-- A GDS stream carries its write time, so a rebuilt GDS differs from an earlier one in its file digest. Builds are compared by the digest with the write times cleared (`make digests`).
-- The clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, but spreading the copies over several nets would keep the tree tighter (runs/power-candidates-1.2.rst).
+- The GDS of release 1.2 and earlier carries its write time, so a rebuild of those sources differs in its file digest, and they are compared by the digest with the write times cleared (`make digests`). The merge now writes every time stamp as zero.
+- On release 1.2 the clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, The release 1.3 candidate sizes the leaf buffers up instead and delays the early leaves, for 78.2 ps (runs/clock-candidates-1.3.rst).
 - The branches behind the clock gates near the macro row are LVT BUFx4 to BUFx8, not the SLVT BUFx12f to BUFx24 of release 1.1, so the review's margin on cell sizes near the macro row (*Humenne-L1D Design Review*, row T3) is not kept as written; the leaf slew that it protected is held at 52 ps at SS by the repair stage's split. The sign-off's clocks check ran on the release layout only, not on each candidate.
 - The mean clock insertion of `clk_core` rose by 69.6 ps at SS and 31.0 ps at FF from release 1.1, so a top level built against release 1.1 must take release 1.2's timing models and figures (*Humenne-L1D Integration Notes*, section *Clocks*).
 - Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
