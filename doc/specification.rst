@@ -537,7 +537,7 @@ The cell count is above the plan for two reasons. First, the design has about 40
 
 Of the inverters, 13,799 sit right behind a flop's QN, and 17,400 of the pins that they drive are D pins of flops. These are the hold multiplexers of enabled registers that have no clock gate, which need the stored value itself at D. Synthesis builds them from AO32 and AO221 cells on the true value. Two synthesis trials tried to absorb the inversions. Letting registers hold their complement gave 120,439 cells, and clock gates from 4 bits upwards in place of 16 gave 122,259 cells with 4,875 gates. Neither took inverters out, so the netlist of the freeze stands, and its 118,024 cells are the corrected planned size of the level. Inverting multiplexers (AOI22 on the complement of the data) would absorb the hold inversion, and they remain open as a mapping change.
 
-The outline was fixed at RTL freeze and is a floorplan setting. The netlist's 20,038 um² of cells and 11,781 um² of macros at 58% give a core of 54,886 um² and, with the core 2.16 um inside the die and each side rounded to the row and track steps, a die of 378.000 x 151.200 um (57,153.6 um², 2.5:1). The floorplan script takes this outline as it stands and reports the utilization of the netlist that it is given. The feed grid follows the die (see `IR budget`_), and the sign-off holds the die area as a goal.
+The outline was fixed at RTL freeze and is a floorplan setting. The netlist's 20,038 um² of cells and 11,781 um² of macros at 58% give a core of 54,886 um² and, with the core 2.16 um inside the die and each side rounded to the row and track steps, a die of 378.000 x 151.200 um (57,153.6 um², 2.5:1). The floorplan script takes this outline as it stands and reports the utilization of the netlist that it is given. The feed grid follows the die (see `IR budget`_), and the sign-off holds the die area as a goal. From release 1.3 the placement also holds 148 clusters of spare cells, 1,628 gates and 296 tie cells of 176.94 um² in all (0.9% of the netlist's cell area), which the outline takes without change (see `Spare cells`_).
 
 Timing budgets
 --------------
