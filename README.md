@@ -102,7 +102,11 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make grid-straps` | a grid candidate with extra M6 or M7 straps in given boxes, in a folder of its own for `make place` |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
 | `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
-| `make scan-hops` | the hold slack at FF and SS of every scan hop between clock leaves of the final layout, on the parasitics of a sign-off slack run (`SCAN_HOPS_SIGNOFF=`), with scan_en at 0 and free; `make check_floorplan-broken` shows the floorplan check failing on chains of unequal length |
+| `make scan-hops` | the hold slack at FF and SS of every scan hop between clock leaves of the final layout, on the parasitics of a sign-off slack run (`SCAN_HOPS_SIGNOFF=`), with scan_en at 0 and free; `make check_floorplan-broken` shows the floorplan check failing on chains of unequal length and on a final layout with one spare cell removed |
+| `make clock-check` | holds the clock report of the final repair stage to the release 1.3 bounds: skew at most 80 ps at SS, mean insertion at most 1 ps above release 1.2's, port registers within 40 ps of the mean at FF, flop clock-pin slew at most 52 ps (`make clock-check-broken` shows it failing) |
+| `make gds-repeat` | merges the final DEF again in a folder of its own and compares the two GDS files byte for byte (`make gds-repeat-broken` shows it failing) |
+| `make check_floorplan CHECK_LAYOUT=final` | the floorplan, scan and spare checks on the final layout; `make spare-table` writes the committed spare cluster table flow/spares.tsv from the floorplan and the settings |
+| `make timing-gap` | times one corner and mode on the flow's extraction, the sign-off's SPEF or the hand-off's views, for comparing them path by path (runs/diagnosis-1.3.rst) |
 | `make stale-reads` | every bench run with a monitor that fails on a use of macro read data without an enabled read before it (outside CI; `make stale-reads-broken` shows it failing) |
 
 `.ci/run` installs the system packages that CI uses and calls `make ci`. `build/` holds every generated file and is never committed.
