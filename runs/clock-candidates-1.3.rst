@@ -3,7 +3,7 @@ Clock tree and margins, candidates for release 1.3
 
 Release 1.2's layout holds ``clk_core`` to 162.6 ps of skew at SS by the flow's clock report of the repair stage (mean 543.6, min 517.2, max 679.7 ps) and 82.8 ps at FF. The repair stage closes hold with a margin of 5 ps and setup with none, and the sign-off then reads +8.6 ps of setup at SS and +5.9 ps of hold at FF while the flow's own extraction reads -1.1 ps of setup. The targets of this work are those of the specification's section on release 1.3: at most 80 ps of skew at SS, at most 52 ps of slew at every flop clock pin at SS, port registers within 40 ps of the mean at FF, a mean insertion at most 1 ps above 543.6 ps at SS and 336.3 ps at FF, at least +10 ps of setup at SS and of hold at FF at sign-off in both modes, no negative slack on the flow's extraction, and at most 117 mW on the workload.
 
-Every candidate reruns only the repair stage on release 1.2's routed layout. Your build folder is seeded from release 1.2's build and run at ``THREADS=8``, the thread count of that build, so that the floorplan, grid, placement, tree and routing stages are reused unchanged. ``make final THREADS=8`` on the seeded folder, before any change, redid the platform copy (its script is newer in a fresh worktree), synthesis and the floorplan, whose netlist and floorplan database have release 1.2's SHA-256, and the finish stage, and wrote a final DEF with release 1.2's SHA-256 (``ed0829d09e88...``). The grid, placement, tree, routing and repair stages did not run.
+Every candidate reruns only the repair stage on release 1.2's routed layout. The build folder was seeded from release 1.2's build and run at ``THREADS=8``, the thread count of that build, so that the floorplan, grid, placement, tree and routing stages are reused unchanged. ``make final THREADS=8`` on the seeded folder, before any change, redid the platform copy (its script is newer in a fresh checkout), synthesis and the floorplan, whose netlist and floorplan database have release 1.2's SHA-256, and the finish stage, and wrote a final DEF with release 1.2's SHA-256 (``ed0829d09e88...``). The grid, placement, tree, routing and repair stages did not run.
 
 Where the late sinks come from
 ------------------------------
@@ -190,7 +190,7 @@ The gaps above compare the worst path of each view, and these are not the same p
 Sign-off judgement
 ------------------
 
-Each layout was judged with ``signoff run signoff/humenne_l1d.toml --only slack,electrical`` and ``--only power,ir`` (S3: power alone), each with its own ``--out`` under ``build/signoff/`` (sign-off 1.6d), after ``make final THREADS=8`` or the same finish script on the candidate's folder. The first slack run on S4 (``K4-timing``) ended in an error: its timing session was killed while three sign-off runs and the other tasks' jobs shared the machine, so it gave no verdict, and ``S4-timing`` is its rerun. Release 1.2's figures are those of its release run. The slacks are the worst of each check in the run's report.
+Each layout was judged with ``signoff run signoff/humenne_l1d.toml --only slack,electrical`` and ``--only power,ir`` (S3: power alone), each with its own ``--out`` under ``build/signoff/`` (sign-off 1.6d), after ``make final THREADS=8`` or the same finish script on the candidate's folder. The first slack run on S4 (``K4-timing``) ended in an error: its timing session was killed while three sign-off runs and other layout jobs shared the machine, so it gave no verdict, and ``S4-timing`` is its rerun. Release 1.2's figures are those of its release run. The slacks are the worst of each check in the run's report.
 
 .. list-table::
    :header-rows: 1
@@ -255,4 +255,4 @@ S4 is the best candidate that the sign-off has judged in full. It meets the cloc
 - The setup repair stops 2 ps short of its 4 ps aim, on AXI input paths, so the flow's setup margin over the hand-off views' 1.3 ps model error is 0.7 ps on S4 and none on S5.
 - The skew of 73 ps is the routed tree's own. Its ends are the 14 flops behind ``clockgate$_1341`` (591 ps) and those behind ``clockgate$_1760`` (518 ps), which the repair stage does not touch, so 7 ps is left to the target.
 - The sign-off's clocks check, which takes about two hours, was not run on any candidate. The hand-off views were not timed as delivered, and the flow does not time ``shift`` with the gated flops clocked, so neither the hand-off target nor the unclocked-register count is judged here.
-- The margins' derivation stands on the gaps of release 1.2 as the specification gives them. The record of the gap per check, which another task is measuring, was not yet at hand.
+- The margins' derivation stands on the gaps of release 1.2 as the specification gives them. The gap per check of runs/diagnosis-1.3.rst was not yet written when they were chosen.
