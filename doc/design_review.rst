@@ -177,17 +177,17 @@ The plan was reviewed against the requirements before design work, by working co
      - The flow's clock report gave 543.6 and 336.3 ps on release 1.2 and the sign-off 540.8 and 338.2 ps, so by the sign-off's figure FF was already 1.9 ps over a cap of 1 ps, and candidates that differed only in leaf splits read 0.2 to 0.6 ps over it.
      - medium
      - The measure is the flow's clock report of the final repair stage, which the timing models and the integration notes carry, with 1 ps of tolerance, and ``make clock-check`` applies it. The sign-off's mean is given beside it in the release list.
-     - ``make clock-check`` and ``make clock-check-broken`` on each candidate (runs/handoff-1.3.rst, runs/release-1.3-candidates.rst)
+     - ``make clock-check`` and ``make clock-check-broken`` on release 1.2's layout (runs/handoff-1.3.rst), and ``make clock-check`` on candidate I5 (runs/release-1.3-candidates.rst); the sign-off's mean was not read on I5, since its clocks check has not run there
    * - U3
      - In ``shift`` the test enable of every flop clock gate is held at 1, and a timer that passes no rising edge through such a gate leaves the flops behind the 1,882 gates unclocked. The flow repaired ``func`` only. Balanced chains cross slice borders, where chains meet leaves up to 64 ps after the mean at FF.
      - medium
      - The ``SI`` hold check of every scan flop of the kit holds in ``func`` too, so the functional hold repair covers every scan hop with the functional clock arrivals, and ``make scan-hops`` shows that lifting the scan enable's case changes no hop. The hand-off's ``shift`` constraints hold the scan enable at the pins that its buffers drive and leave the gates' test enables free, and ``make handoff`` counts the unclocked registers of each mode and fails on any.
-     - ``make scan-hops`` on release 1.2's layout and on the candidates, with the table of every hop between leaves (runs/scan-1.3.rst); ``make handoff`` on release 1.2's layout (runs/handoff-1.3.rst), where OpenROAD with the kit's libraries read 36,304 unclocked registers in ``shift`` on the old constraints and none on the new
+     - ``make scan-hops`` on release 1.2's layout and on the balanced chains' own layout of commit fd12ff1, with the table of every hop between leaves (runs/scan-1.3.rst); ``make handoff`` on release 1.2's layout, where OpenROAD with the kit's libraries read 36,304 unclocked registers in ``shift`` on the old constraints and none on the new (runs/handoff-1.3.rst), and on candidate I5, with every register clocked in both modes (runs/release-1.3-candidates.rst); the sign-off's hold in ``shift`` on I5 is +13.8 ps
    * - U4
      - The kit has no multiplexer cell. The scan ordering stage's clean-up destroys every buffer that drives no pin unless it is fixed, and does not look at dont-touch, so a spare buffer with its output open would be removed from every cluster after the table was written.
      - medium
      - An ``AO22`` with a spare inverter replaces the multiplexer, the spares are fixed and dont-touch and skipped by every clean-up, and the floorplan check counts the layout's spares by kind and position against the committed table ``flow/spares.tsv``.
-     - ``make check_floorplan CHECK_LAYOUT=final`` and ``make check_floorplan-broken`` (one spare removed) on the candidate layouts (runs/spares-1.3.rst)
+     - ``make check_floorplan CHECK_LAYOUT=final`` and ``make check_floorplan-broken`` (one spare removed) on the spare cells' own layout of commit 63d3cf1 (runs/spares-1.3.rst) and on candidate I5 (runs/release-1.3-candidates.rst)
 
 Testbench runs
 ==============
