@@ -385,6 +385,15 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - CI on the release 1.3 candidate, fresh clone (ci-sixth.rst)
+     - 857abed (layout of 7d461d9)
+     - CI passed in 4,823 s; final DEF, netlist and GDS equal the candidate's
+     - +10.5 (SS, sign-off)
+     - 0
+     - +13.8 (FF, sign-off)
+     - 
+     - 0
+     - 
 
 Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build).
 

@@ -202,7 +202,7 @@ Own checks on I5
      - the check fails on the final DEF with ``spare_c07_03_buf_1`` removed, as it must
    * - ``make gds-repeat``
      - pass
-     - two merges of the final DEF, 37 minutes apart, gave the same file (SHA-256 ``aec19f9c...``)
+     - two merges of the final DEF, 37 minutes apart, gave the same file (SHA-256 ``aec19f9c...``); the CI trial of runs/ci-sixth.rst, a fresh clone built from nothing, wrote the same final DEF (``800aa9eb...``), netlist (``9920e506...``) and GDS file
 
 The figures of the flow's extraction (the hand-off's views) and of the sign-off's differ as release 1.2's did: setup +4.4 against +10.5 ps, hold +15.3 against +13.8 ps.
 

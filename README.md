@@ -22,7 +22,8 @@ The sources now build the **release 1.3 candidate**, a new layout of the frozen 
 | Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters, 1,628 gates and 296 tie cells (1.0% and 1.2% of the logic cells, 176.9 um2), every logic cell within 18.93 um | none |
 | Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | 116.85 mW; 2.43% / 2.36% (17.0 / 16.5 mV) | 115.91 mW; 2.43% / 2.36% |
 | Pins, pin order, outline | release 1.1's | frozen 3 of 3 | held |
-| GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`) | differs by write time |
+| CI on a fresh clone | within 180 minutes | passed in 80 minutes (4,823 s), partly beside the candidate's sign-off checks (runs/ci-sixth.rst) | 58 minutes |
+| GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`), and a fresh-clone CI build wrote the same DEF, netlist and GDS (`aec19f9c...`, runs/ci-sixth.rst) | differs by write time |
 
 The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*, and the diagnosis of release 1.2 that they come from is runs/diagnosis-1.3.rst. Still open or weak on the candidate:
 
