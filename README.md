@@ -136,7 +136,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire.
 - On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst).
+- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst).
 - On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The release 1.3 candidate balances them at 2,439 to 2,440 flops.
 - On release 1.2 the hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off. On the release 1.3 candidate they read +4.42 ps.
 - In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
