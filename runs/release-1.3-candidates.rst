@@ -134,7 +134,7 @@ The router violations of I2, I4 and I5 lay at the south-west corner of bank 3's 
 Sign-off checks
 ---------------
 
-The sign-off's checks ran on copies of I3's and I5's final layouts, each group with an ``--out`` of its own: ``--only slack,electrical`` (``-j 4``) and ``--only power,ir`` (``-j 2``), and on I5 also ``--only frozen`` and ``--only structure,crossings,equiv``. On I5 the structure check passed 7 of 7 items, the crossings check 5 of 5 and the equivalence check 6 of 6 (compared with ``scan_en`` at 0, the scan outputs left out), with the spare cells in the netlist. I1, I2 and I4 were not judged by the sign-off.
+The sign-off's checks ran on copies of I3's and I5's final layouts, each group with an ``--out`` of its own: ``--only slack,electrical`` (``-j 4``) and ``--only power,ir`` (``-j 2``), and on I5 also ``--only frozen``, ``--only structure,crossings,equiv`` and ``--only drc,lvs`` (``-j 6``). On I5 the structure check passed 7 of 7 items, the crossings check 5 of 5 and the equivalence check 6 of 6 (compared with ``scan_en`` at 0, the scan outputs left out), with the spare cells in the netlist. The deck DRC passed 3 of 3 items on its draw of 122 of the die's 608 windows (886 s; 142,444 markers in the 15 rules that stock blocks break too were not judged), and LVS 7 of 7 (287 s), tracing the GDS's metal and vias to the cells' pins. I1, I2 and I4 were not judged by the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -209,4 +209,4 @@ The figures of the flow's extraction (the hand-off's views) and of the sign-off'
 What was not run
 ----------------
 
-No whole sign-off and no release run were made on any candidate, so the clocks, drc, lvs, rtl, gatesim, antenna, constraint audit (sdc, constrained and exceptions on the routed layout) and record checks have not judged I5's layout (the CI trial of runs/ci-sixth.rst ran routing, slack and the constraint checks of the placed design on the same layout), and the goals were read from the slack, power and ir checks rather than by the goals check. The sign-off's clocks check, which gives its own mean insertion, was run on no candidate. ``make reset-x`` and ``make equiv-layout`` were not run on I5 in this build; the CI trial of runs/ci-sixth.rst builds the same layout and runs the equivalence check.
+No whole sign-off and no release run were made on any candidate, so the clocks, rtl, gatesim, antenna, constraint audit (sdc, constrained and exceptions on the routed layout) and record checks have not judged I5's layout (the CI trial of runs/ci-sixth.rst ran routing, slack and the constraint checks of the placed design on the same layout), and the goals were read from the slack, power and ir checks rather than by the goals check. The sign-off's clocks check, which gives its own mean insertion, was run on no candidate. ``make reset-x`` and ``make equiv-layout`` were not run on I5 in this build; the CI trial of runs/ci-sixth.rst builds the same layout and runs the equivalence check.

@@ -8,7 +8,7 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
-The sources now build the **release 1.3 candidate**, a new layout of the frozen RTL with wider timing margins, a tighter clock tree, balanced scan chains, spare cells and a GDS that comes out as the same file on every build. It meets every release 1.3 target by the flow, by `signoff run --only` checks (slack, electrical, power, ir, frozen, structure, crossings, equiv, and routing in CI) and by the own checks, but it has **not had a whole sign-off or a release run yet**, so it is not signed off, and **release 1.2 (tag `v1.2`) stays the signed-off layout**. The figures below are of the layout of commit 7d461d9, built at `THREADS=8` (runs/release-1.3-candidates.rst). `signoff/pending` lists the one check that is known to be open: the record, whose figures are release 1.2's.
+The sources now build the **release 1.3 candidate**, a new layout of the frozen RTL with wider timing margins, a tighter clock tree, balanced scan chains, spare cells and a GDS that comes out as the same file on every build. It meets every release 1.3 target by the flow, by `signoff run --only` checks (slack, electrical, power, ir, frozen, structure, crossings, equiv, drc on one draw of windows, lvs, and routing in CI) and by the own checks, but it has **not had a whole sign-off or a release run yet**, so it is not signed off, and **release 1.2 (tag `v1.2`) stays the signed-off layout**. The figures below are of the layout of commit 7d461d9, built at `THREADS=8` (runs/release-1.3-candidates.rst). `signoff/pending` lists the one check that is known to be open: the record, whose figures are release 1.2's.
 
 | Release 1.3 target | Target | Candidate, commit 7d461d9 | Release 1.2 |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The sources now build the **release 1.3 candidate**, a new layout of the frozen 
 
 The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*, and the diagnosis of release 1.2 that they come from is runs/diagnosis-1.3.rst. Still open or weak on the candidate:
 
-- No whole sign-off and no release run have judged it: the clocks, deck DRC, LVS, rtl, gate-level simulation, constraint audit of the routed layout and goals checks have not run on its layout, and the record check will fail until runs/signoff.csv is renewed.
+- No whole sign-off and no release run have judged it: the clocks, rtl, gate-level simulation, constraint audit of the routed layout and goals checks have not run on its layout, the deck DRC ran on one draw of 122 windows only, and the record check will fail until runs/signoff.csv is renewed.
 - The power goal is met by 0.15 mW. The repair stage adds 7,062 hold cells against release 1.2's 2,065, mostly for the 14.5 ps hold margin and the 30 ps padding of the core inputs, and the rise of 0.94 mW was not split by cause.
 - The mean insertion fell by 36.6 ps at SS, because the scan stitch and the spare cells moved the placement and the tree built on it. A top balanced to release 1.2 must take the new figures.
 - The repair stage needed four further router calls, with the wires of the violating nets taken off, to clear violations at the south-west corner of bank 3's data macro.
