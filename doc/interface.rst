@@ -107,7 +107,7 @@ Request format
    * - ``addr[33:14]``
      - tag
 
-Every operation works on the aligned 64-bit word at ``addr[33:3]``, and the layout is little endian. For a store, ``be[i]`` enables byte *i* of the word, which is ``wdata[8i+7:8i]``. A store with no enabled byte changes no memory and is answered like any store. The byte enables are ignored for every other opcode.
+Every operation works on the aligned 64-bit word at ``addr[33:3]``, and the layout is little endian. For a store, ``be[i]`` enables byte *i* of the word, which is ``wdata[8i+7:8i]``. A store with no enabled byte changes no memory and is answered like any store. Every store and atomic answered without an error marks its line dirty, even one that changes no byte (no byte enabled, a failed compare-swap, a minimum or maximum that keeps the word). The byte enables are ignored for every other opcode.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ A load returns its word, a store returns 0, and an atomic returns the old value 
    * - reserved opcode
      - no memory change
    * - the refill of its line returned an AXI error
-     - no memory change, the line stays invalid, every request queued on that line gets the same response, ``AXI_READ_ERRORS`` counts the refill once
+     - no memory change, the line stays invalid, every request to the line that reaches the bank while the line waits for its refill gets the same response, ``AXI_READ_ERRORS`` counts the refill once. Of the requests to the line transferred around the end of the refill, which of them get that response is free, and the others miss again and fetch the line.
    * - its tag word failed parity
      - both ways of the set are invalidated without write-back, ``PARITY_ERRORS`` counts it, ``PARITY_INFO`` records it
 
@@ -218,7 +218,7 @@ Latency is counted in ``clk_core`` cycles, from the cycle in which a request is 
 
 These hold when the line is present, the skid buffer is empty, no other core wins the bank in that cycle, no hazard holds the bank, and the core's response arbiter is free. A miss takes as long as the refill and any write-back before it, and no bound is given.
 
-Each bank takes one request a cycle. A store or an unchained atomic holds its bank for two cycles, and the atomics of a chain to one word run at one a cycle. An all-hit load stream in which the eight cores address eight different banks in every cycle is taken at eight requests a cycle, with ready never falling.
+Each bank takes one request a cycle. A store or an unchained atomic holds its bank for two cycles, and the atomics of a chain to one word run at one a cycle. An operation that reads the row of the store or unchained atomic ahead of it waits one cycle more, so stores to one row run at one every three cycles. An all-hit load stream in which the eight cores address eight different banks in every cycle is taken at eight requests a cycle, with ready never falling.
 
 Ordering
 --------
@@ -244,7 +244,7 @@ Operations of one core to one 64-bit word complete in the order that core issued
    * - write-back and refill of one line
      - A line is not read over AR until the B response of an earlier write-back of that line has arrived.
    * - flush against traffic
-     - While a flush runs, ``coreN_req_ready`` is low at every core. Requests that reached a bank before the flush started complete normally. Requests still in a skid buffer wait and are served after it. Every store and atomic whose response came before the ``FLUSH`` write was acknowledged is in L2 memory when ``FLUSH.BUSY`` reads 0. With no request waiting at a core port, every line is invalid then. A flush written before the reset sweep has finished starts when it has finished.
+     - While a flush runs, ``coreN_req_ready`` is low at every core. Requests that reached a bank before the flush started complete normally. Requests still in a skid buffer wait until their bank has finished its part of the flush, which can be before ``FLUSH.BUSY`` falls. Every store and atomic whose response came before the ``FLUSH`` write was acknowledged is in L2 memory when ``FLUSH.BUSY`` reads 0. With no request waiting in a skid buffer when the flush starts, every line is invalid then. A flush written before the reset sweep has finished starts when it has finished.
    * - an error and a counter clear
      - Errors that reach the counter in the cycle in which the clear takes effect are kept. Which errors close to a clear are kept is free.
    * - a register access during a core reset
@@ -382,7 +382,7 @@ AXI4 manager
 
 Every transaction moves one 64-byte line in two beats. Beat 0 carries bytes 0 to 31 of the line (rows 0 and 1) and beat 1 bytes 32 to 63 (rows 2 and 3). Within a beat, the even row is ``data[127:0]`` and the odd row ``data[255:128]``.
 
-No two outstanding reads share an ID, and no two outstanding writes share an ID, so up to 32 of each can be outstanding. A read and a write with the same ID can be outstanding together, because a miss reads its line while the write-back of its victim still waits for B. The write-back of a miss carries the miss entry's ID. A flush gives each bank's write-backs the IDs ``{bank, 0}`` to ``{bank, 3}`` in turn, and an ID is used again only after its B response.
+No two outstanding reads share an ID, and no two outstanding writes share an ID, so up to 32 of each can be outstanding. A read and a write with the same ID can be outstanding together, because a miss reads its line while the write-back of its victim still waits for B. The write-back of a miss carries the miss entry's ID. A flush gives each bank's write-backs the IDs ``{bank, 0}`` to ``{bank, 3}`` in turn, starting from any of them, and an ID is used again only after its B response.
 
 The manager sends at most one AR and one AW every two cycles, and at most one W beat every two cycles. At most eight writes can have had their AW handshake without all their W beats. The W beats of a write never precede its AW handshake and follow the order of the AW handshakes.
 
@@ -427,7 +427,7 @@ Register port
 Protocol
 --------
 
-Cycles here are ``clk_reg`` cycles. You raise ``reg_req`` and hold it, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, until you see ``reg_ack``. ``reg_ack`` is high for exactly one cycle, and for a read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` is 0 in every other cycle and in the acknowledge cycle of a write. The block ignores ``reg_req`` in the acknowledge cycle, and a ``reg_req`` seen high in the cycle after it starts a new access.
+Cycles here are ``clk_reg`` cycles. You raise ``reg_req`` and hold it, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, until you see ``reg_ack``. ``reg_ack`` is high for exactly one cycle, and for a read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` is 0 in every other cycle and in the acknowledge cycle of a write, except that it is free while the register domain is in reset and in the first cycle after it leaves reset. The block ignores ``reg_req`` in the acknowledge cycle, and a ``reg_req`` seen high in the cycle after it starts a new access.
 
 The table gives the cycle of ``reg_ack`` when ``reg_req`` is first high in cycle 0. These counts hold at the target clock periods, whatever their phase.
 
@@ -441,12 +441,14 @@ The table gives the cycle of ``reg_ack`` when ``reg_req`` is first high in cycle
      - 1
    * - register kept in ``clk_core``, handshake idle
      - 4
-   * - register kept in ``clk_core``, requested in the cycle after the previous acknowledge
+   * - register kept in ``clk_core``, requested in the cycle after the acknowledge of an access to a register kept in ``clk_core``
      - 5
+   * - register kept in ``clk_core``, requested in the cycle after the acknowledge of a ``CONFIG`` write made with no configuration send under way
+     - 9
    * - register kept in ``clk_core`` while the core domain is in reset
      - 1
 
-After a write to ``CONFIG`` and after either reset ends, the configuration is sent to the core domain ahead of any waiting access, which delays an access to a register kept in ``clk_core`` by one handshake.
+After a write to ``CONFIG`` and after either reset ends, the configuration is sent to the core domain ahead of any waiting access, which delays an access to a register kept in ``clk_core`` by one handshake. One requested later during the send that follows a ``CONFIG`` write is acknowledged before cycle 9, never before cycle 4. The handshake is idle from the second cycle after the acknowledge of an access to a register kept in ``clk_core`` and from the cycle after the acknowledge of any other access, once a configuration send has finished.
 
 While the core domain is in reset, a register kept in ``clk_core`` is answered like one kept in ``clk_reg``, with ``reg_rdata`` = 0. A write to it is dropped, and ``STATUS.ACCESS_DROPPED`` is set. An access that is crossing to ``clk_core`` when the core reset starts is answered the same way, and any effect it had is undone by that reset. Registers kept in ``clk_reg`` work normally. While the register domain is in reset, ``reg_ack`` stays low and no access is taken. A request still held when that reset ends is taken as a new access.
 
@@ -560,7 +562,7 @@ Clocks and resets
      - in
      - register domain reset, active low, asserted asynchronously
 
-Both clocks must run while a reset is asserted. The minimum length of each reset is given and derived in *Humenne-L1D Specification*, section *Minimum reset length*.
+Either clock may run slower than its target in *Humenne-L1D Specification*, section *Targets*, but never faster, and the acknowledge counts of `Protocol`_ hold at the target periods only. Both clocks must run while a reset is asserted. The minimum length of each reset, at the target periods and with slower clocks, is given and derived in *Humenne-L1D Specification*, section *Minimum reset length*.
 
 Resets
 ------

@@ -447,6 +447,8 @@ Each reset input also reaches the other domain through a ``reset_sync`` in that 
 
 The release that follows takes two more edges of each clock, and the bank reset sweep starts after it, so neither is part of the minimum length.
 
+With either clock slower than its target, each reset must be held for at least 20 ns and for at least three periods of each clock plus 1.8 ns, which is the sum of the edges and crossings above.
+
 Floorplan and clocking
 ======================
 
