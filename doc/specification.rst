@@ -338,7 +338,7 @@ Each bank's arbiter grants one of the eight skid buffer heads a cycle, round-rob
 
 Both crossbars close a grant loop in one cycle, from a queue head to its arbiter and back to pop the head. The longest runs from core 0 to bank 7, across most of the die width and back. These loops decide where the arbiters are placed, and SLVT cells may be used on them. If a loop cannot close at placement, the seventh cycle of load latency that the requirements allow goes to a registered grant.
 
-The AXI manager arbitrates AR and AW round-robin over the banks into output registers. Each output register loads only when it is empty, which keeps ``axi_arready`` and ``axi_awready`` off the arbiters. An AW is taken only while the eight-entry W order queue has room. The manager pushes the bank number into that queue at each AW handshake, takes the four victim rows of the bank at the queue's head, one a cycle, and assembles them into two beats. R enters a two-entry input buffer, which gives the full beat rate with ``axi_rready`` from a register, and a beat's number within its line is taken from ``axi_rlast``. R is steered to its bank by ID. B is registered once before it reaches the banks.
+The AXI manager arbitrates AR and AW round-robin over the banks into output registers. Each output register loads only when it is empty, which keeps ``axi_arready`` and ``axi_awready`` off the arbiters. An AW is taken only while fewer than eight writes wait for W beats, counting the writes in the eight-entry W order queue and a write whose last beat waits in the W output register. The manager pushes the bank number into that queue at each AW handshake, takes the four victim rows of the bank at the queue's head, one a cycle, and assembles them into two beats. R enters a two-entry input buffer, which gives the full beat rate with ``axi_rready`` from a register, and a beat's number within its line is taken from ``axi_rlast``. R is steered to its bank by ID. B is registered once before it reaches the banks.
 
 Crossings and resets
 ====================

@@ -154,13 +154,19 @@ module axi_manager
   assign axi_araddr = {ar_line_q, 6'b0};
 
   // AW channel
-  // A new AW is taken only while the W order queue has room for it.
+  // A new AW is taken only while fewer than eight writes wait for W beats. A write
+  // leaves the W order queue with its fourth row, so the write whose last beat is
+  // still held in the W output register is counted as well.
   logic                       aw_valid_q;
   logic [NUM_BANKS-1:0]       aw_accept_q;
   logic [LINE_ADDR_WIDTH-1:0] aw_line_q;
   logic [AXI_ID_WIDTH-1:0]    aw_id_q;
   logic [NUM_BANKS-1:0]       aw_grant;
   logic [ORDER_BITS:0]        order_count;
+  logic                       w_last_held;
+  logic [ORDER_BITS:0]        writes_open;
+
+  assign writes_open = order_count + (ORDER_BITS + 1)'(w_last_held);
 
   round_robin_arbiter #(
     .WIDTH (NUM_BANKS)
@@ -168,7 +174,7 @@ module axi_manager
     .clk     (clk),
     .rst_n   (rst_n),
     .request (aw_valid & ~aw_accept_q),
-    .enable  (!aw_valid_q && (order_count < (ORDER_BITS + 1)'(ORDER_DEPTH))),
+    .enable  (!aw_valid_q && (writes_open < (ORDER_BITS + 1)'(ORDER_DEPTH))),
     .grant   (aw_grant)
   );
 
@@ -319,6 +325,7 @@ module axi_manager
     end
   end
 
+  assign w_last_held = w_valid_q && w_last_q;
   assign axi_wvalid = w_valid_q && port_rst_n;
   assign axi_wlast = w_last_q;
   assign axi_wdata = w_data_q;
@@ -418,6 +425,7 @@ module axi_manager
 
   // Check the queues and the grants
   assert property (@(posedge clk) disable iff (!rst_n) order_push |-> (order_count < (ORDER_BITS + 1)'(ORDER_DEPTH)) || order_pop);
+  assert property (@(posedge clk) disable iff (!rst_n) writes_open <= (ORDER_BITS + 1)'(ORDER_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) order_pop |-> order_count != '0);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(r_valid));
   assert property (@(posedge clk) disable iff (!rst_n) head_onehot == ((order_count != '0) ? NUM_BANKS'(1) << order_bank[order_read] : '0));
