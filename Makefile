@@ -386,7 +386,7 @@ ci:
 	$(MAKE) $(CI_PARALLEL) -j 2 ci-sources ci-layout
 
 ci-sources:
-	$(MAKE) function
+	$(MAKE) function reg-block
 	$(MAKE) coverage
 	$(MAKE) mutants mutant-survivors
 
@@ -408,7 +408,7 @@ frozen-start: $(FROZEN_START)
 # Whole sign-off from a clean checkout, with the own checks
 signoff: stack gds $(FROZEN_START)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/humenne_l1d
-	$(MAKE) reset-x scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report clock-check
+	$(MAKE) reset-x reg-block scan-shift equiv-layout check-gds check-vt check_floorplan check-sources ir-report clock-check
 
 help:
 	@echo "sources:  function coverage mutants mutant-survivors model model-faults reset-x-rtl"

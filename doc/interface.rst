@@ -450,7 +450,7 @@ The table gives the cycle of ``reg_ack`` when ``reg_req`` is first high in cycle
 
 After a write to ``CONFIG`` and after either reset ends, the configuration is sent to the core domain ahead of any waiting access, which delays an access to a register kept in ``clk_core`` by one handshake. One requested later during the send that follows a ``CONFIG`` write is acknowledged before cycle 9, never before cycle 4. The handshake is idle from the second cycle after the acknowledge of an access to a register kept in ``clk_core`` and from the cycle after the acknowledge of any other access, once a configuration send has finished.
 
-While the core domain is in reset, a register kept in ``clk_core`` is answered like one kept in ``clk_reg``, with ``reg_rdata`` = 0. A write to it is dropped, and ``STATUS.ACCESS_DROPPED`` is set. An access that is crossing to ``clk_core`` when the core reset starts is answered the same way, and any effect it had is undone by that reset. Registers kept in ``clk_reg`` work normally. While the register domain is in reset, ``reg_ack`` stays low and no access is taken. A request still held when that reset ends is taken as a new access.
+While the core domain is in reset, a register kept in ``clk_core`` is answered like one kept in ``clk_reg``, with ``reg_rdata`` = 0. A write to it is dropped, and ``STATUS.ACCESS_DROPPED`` is set. An access that is crossing to ``clk_core`` when the core reset starts is answered the same way, and any effect it had is undone by that reset. The register domain sees the core reset one or two cycles after ``rst_core_n`` falls and four cycles after it rises, so an access requested in the first cycles of a core reset is acknowledged by cycle 3. Registers kept in ``clk_reg`` work normally. While the register domain is in reset, ``reg_ack`` stays low and no access is taken. A request still held when that reset ends is taken as a new access.
 
 Register map
 ------------

@@ -399,17 +399,19 @@ Each reset input has a ``reset_sync`` in both clocks, and ``rst_core_n`` has a f
    * - ``core_rst_in_reg_n``
      - ``rst_core_n``
      - ``clk_reg``
-     - the ``clk_reg`` side of the handshake, and drives ``STATUS.CORE_IN_RESET``
+     - the ``clk_reg`` side of the handshake, and through a ``sync_cell`` drives ``STATUS.CORE_IN_RESET``
    * - ``reg_rst_in_core_n``
      - ``rst_reg_n``
      - ``clk_core``
-     - the ``clk_core`` side of the handshake
+     - the ``clk_core`` side of the handshake, through a ``sync_cell``
    * - ``port_rst_n``
      - ``rst_core_n``
      - ``clk_core``
      - gates ``coreN_req_ready``, ``coreN_rsp_valid``, the AXI valids, ``axi_rready`` and ``axi_bready``
 
 A ``reset_sync`` asserts its output asynchronously and releases it after two edges of its own clock. Every other flop is reset synchronously by one of these outputs, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset (valid bits, pointers, counters and state machines), and datapath registers have none.
+
+A ``reset_sync`` output can fall at any point of a cycle, so the register block takes ``core_rst_in_reg_n`` and ``reg_rst_in_core_n`` through a ``sync_cell`` in the same clock wherever they are used as data. In ``clk_reg`` the synchronized copy drives ``STATUS.CORE_IN_RESET``, the answer to accesses during a core reset and the resend of the configuration, and only the ``clk_reg`` handshake flops are cleared by ``core_rst_in_reg_n`` itself. In ``clk_core`` the synchronized copy clears the acknowledge and the request synchronizer, so that both are cleared at the same edge. A synchronized copy follows its reset one or two edges after the assertion and two edges after the release.
 
 The port gates have a synchronizer of their own with few loads, so the gated outputs fall as soon as ``rst_core_n`` falls and their paths do not run through the reset tree that reaches every register. ``reg_ack`` is gated in the same way by ``reg_rst_n``.
 
@@ -445,7 +447,7 @@ Each reset input also reaches the other domain through a ``reset_sync`` in that 
      -
      - 19.5 ns
 
-The release that follows takes two more edges of each clock, and the bank reset sweep starts after it, so neither is part of the minimum length.
+The release that follows takes two more edges of each clock, and two more for the synchronized copies in the register block, and the bank reset sweep starts after it, so none of these is part of the minimum length. A synchronized copy is asserted for at least one cycle after a pulse of any length, because its first stage samples the ``reset_sync`` output low at the edge that releases it, so it adds nothing to the length.
 
 With either clock slower than its target, each reset must be held for at least 20 ns and for at least three periods of each clock plus 1.8 ns, which is the sum of the edges and crossings above.
 

@@ -53,11 +53,36 @@ module reg_block
   logic [REG_DATA_WIDTH-1:0]  hs_rdata_q;
   logic                       hs_ack_sync;
   logic                       hs_req_sync;
+  logic                       core_reset_sync_n;
+  logic                       reg_reset_sync_n;
   logic                       reg_hs_rst_n;
   logic                       core_hs_rst_n;
 
+  // Synchronize the other domain's reset for use as data
+  // A reset synchronizer asserts its output at any point of the cycle, so flops
+  // that it does not clear, and flops that must clear at one edge, take it
+  // through these. They have no reset, so that they go on following the other
+  // domain while this one is in reset.
+  sync_cell #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (core_rst_in_reg_n),
+    .q     (core_reset_sync_n)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_reg_reset_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (reg_rst_in_core_n),
+    .q     (reg_reset_sync_n)
+  );
+
   assign reg_hs_rst_n = reg_rst_n && core_rst_in_reg_n;
-  assign core_hs_rst_n = core_rst_n && reg_rst_in_core_n;
+  assign core_hs_rst_n = core_rst_n && reg_reset_sync_n;
 
   sync_cell #(
     .WIDTH (1)
@@ -87,7 +112,7 @@ module reg_block
   logic                      dropped_q;
   logic                      core_in_reset;
 
-  assign core_in_reset = !core_rst_in_reg_n;
+  assign core_in_reset = !core_reset_sync_n;
 
   // Decode the access
   logic [WORD_ADDR_WIDTH-1:0] word;
@@ -182,7 +207,7 @@ module reg_block
   always_ff @(posedge clk_reg) begin
     if (local_done && !reg_write) begin
       rdata_q <= local_value;
-    end else if (user_done && !drop) begin
+    end else if (user_done && !hs_write_q && !drop) begin
       rdata_q <= hs_rdata_q;
     end else begin
       rdata_q <= '0;
@@ -225,8 +250,10 @@ module reg_block
   // Take one access for each request
   logic take;
   logic take_write;
+  logic take_read;
   assign take = hs_req_sync && !hs_ack_q;
   assign take_write = take && hs_write_q;
+  assign take_read = take && !hs_write_q;
 
   always_ff @(posedge clk_core) begin
     if (!core_hs_rst_n) begin
@@ -414,7 +441,7 @@ module reg_block
 
   // Read the core registers
   always_ff @(posedge clk_core) begin
-    if (take) begin
+    if (take_read) begin
       case (hs_addr_q)
         WORD_FLUSH:            hs_rdata_q <= REG_DATA_WIDTH'({flush_done_q, flush_active_q});
         WORD_PARITY_ERRORS:    hs_rdata_q <= parity_count_q;

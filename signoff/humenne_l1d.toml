@@ -66,9 +66,18 @@ reason = "addr[1:0] of a request selects below the 32-bit half that is the small
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop reset synchronizer in every clock that it clears"
+from = ["rst_core_n"]
+to = [
+  "u_core_reset.meta", "u_core_reset.rst_sync_n", "u_core_reset_in_reg.meta", "u_core_reset_in_reg.rst_sync_n",
+  "u_port_reset.meta", "u_port_reset.rst_sync_n",
+]
+reason = "the core reset clears only its reset synchronizers in clk_core, in clk_reg and for the port gates, which assert at once and release after two edges of their clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.meta", "u_reg_reset.rst_sync_n", "u_reg_reset_in_core.meta", "u_reg_reset_in_core.rst_sync_n"]
+reason = "the register reset clears only its reset synchronizers in clk_reg and in clk_core, which assert at once and release after two edges of their clock"
 
 [[crossing]]
 scheme = "synchroniser"

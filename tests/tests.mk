@@ -284,3 +284,38 @@ stale-reads-broken:
 .NOTPARALLEL: stale-reads stale-reads-broken
 
 .PHONY: stale-reads stale-reads-broken
+
+# Register block alone
+# Writes acknowledged with zero data, and core and register resets that start
+# inside an access, with the flops that the reset reaches late held at their
+# old value for one edge, as a clock edge inside the skew window would leave
+# them. A zero-delay run of the whole block cannot place an edge there.
+REG_BLOCK_FILES = rtl/humenne_l1d_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv
+REG_BLOCK_DIR = $(VERIF_DIR)/reg_block
+
+define reg_block_run
+	@mkdir -p $(REG_BLOCK_DIR)/$(1)
+	@echo "reg-block: $(2), log in $(REG_BLOCK_DIR)/$(1)/sim.log"
+	@$(call simulate,reg_block_tb,$(REG_BLOCK_FILES) $(2) tests/reg_block_tb.sv,$(REG_BLOCK_DIR)/$(1)/sim.log); \
+	  echo $$? > $(REG_BLOCK_DIR)/$(1)/status
+	@grep -E '^(FAIL|REG BLOCK|[0-9]+ failures)' $(REG_BLOCK_DIR)/$(1)/sim.log | tail -8 || true
+endef
+
+reg-block:
+	$(call reg_block_run,rtl,rtl/reg_block.sv)
+	@test $$(cat $(REG_BLOCK_DIR)/rtl/status) -eq 0 && grep -qx 'REG BLOCK PASS' $(REG_BLOCK_DIR)/rtl/sim.log \
+	  || { echo "reg-block: failed, log in $(REG_BLOCK_DIR)/rtl/sim.log"; exit 1; }
+
+# Show the check failing on the register block before its reset and
+# read-data mends
+reg-block-broken:
+	@mkdir -p $(REG_BLOCK_DIR)/broken
+	@cp rtl/reg_block.sv $(REG_BLOCK_DIR)/broken/reg_block.sv
+	@patch -s -d $(REG_BLOCK_DIR)/broken -p0 < tests/cases/reg_reset_data.patch \
+	  || { echo "reg-block-broken: the patch does not apply"; exit 1; }
+	$(call reg_block_run,broken,$(REG_BLOCK_DIR)/broken/reg_block.sv)
+	@grep -qx 'REG BLOCK FAIL' $(REG_BLOCK_DIR)/broken/sim.log \
+	  || { echo "reg-block-broken: the check did not fail"; exit 1; }
+	@echo "reg-block-broken: the check failed as it should"
+
+.PHONY: reg-block reg-block-broken
