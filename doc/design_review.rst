@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R3
      - Response queue space was reserved only up to the miss decision, which leaves out the operations in the row and execute stages. Four pushes meet three free entries while the core's arbiter serves another bank, and one response is lost.
      - high
-     - Admission reserves a response slot for every operation admitted and not yet pushed. Replay queue room is reserved only for new arrivals, because a replay keeps its own entry and the primary never waits (P1).
+     - The tag stage takes an operation only while the response queue has a slot for it beside the responses held and those still to come from the later stages. A new request that could wait is held while the replay queue could be full, and a replay keeps its own entry and the primary never waits (P1).
      - ``+test=review_queues`` (all eight banks answer one core at once, one response checked per request), pipeline model and ``+test=review_pipeline`` (P1)
    * - R4
      - Atomics A1 and A2 to word W are followed by a load of W. The chain's row was written in the next free macro cycle while the hold register still held only A1's result, so A2's add was lost, and the late write met the load's read.

@@ -218,7 +218,7 @@ Latency is counted in ``clk_core`` cycles, from the cycle in which a request is 
 
 These hold when the line is present, the skid buffer is empty, no other core wins the bank in that cycle, no hazard holds the bank, and the core's response arbiter is free. A miss takes as long as the refill and any write-back before it, and no bound is given.
 
-Each bank takes one request a cycle. A store or an unchained atomic holds its bank for two cycles, and the atomics of a chain to one word run at one a cycle. An operation that reads the row of the store or unchained atomic ahead of it waits one cycle more, so stores to one row run at one every three cycles. An all-hit load stream in which the eight cores address eight different banks in every cycle is taken at eight requests a cycle, with ready never falling.
+Each bank takes one request a cycle. A store or an unchained atomic holds its bank for two cycles, and the atomics of a chain to one word run at one a cycle. An operation that reads the row of the store or unchained atomic ahead of it waits one cycle more, so stores to one row run at one every three cycles. An all-hit load stream in which the eight cores address eight different banks in every cycle is taken at eight requests a cycle, with ready never falling. Misses that wait for their refill, and up to two requests queued behind them, do not lower a bank's rate. With three or four requests queued in a bank, a request that could wait, as defined in *Ordering* (hits under a miss), can be taken one cycle late, so that back-to-back such requests go at one every second cycle (atomics at one every third), and with four queued it is not taken at all if it could wait for a reason of its own, until a queued request replays.
 
 Ordering
 --------
@@ -238,7 +238,7 @@ Operations of one core to one 64-bit word complete in the order that core issued
    * - atomic chains from several cores
      - Consecutive atomics to one word form one chain, whichever core sent them. Each sees the result of the one before it, so the final value is the operations applied in the order served, and the returned old values are the partial results of that order. The interleaving of cores is free.
    * - hits under a miss
-     - Requests to other lines, the set's other way included, are served while the miss waits and may respond before it, even from the same core. Requests to the missing line or to the line it evicts wait and complete after the refill, in the order they arrived. A second miss in the same set waits until the first refill has finished. A bank has at most four misses outstanding, and further misses wait. A miss that wrote back a dirty line counts among the four until that write's B response has arrived.
+     - Requests to other lines, the set's other way included, are served while the miss waits and may respond before it, even from the same core. They are taken at one a cycle while at most two requests are queued in the bank's four-entry replay queue. With three or four queued, a request that could wait is held in the bank, with the requests behind it, until it is sure of a queue entry. A request could wait for a reason of its own when its set has a miss or a queued request or no miss entry is free, and because of the request just ahead of it in the bank when that one is to the same set, could take the last free miss entry, or is an atomic and it is one too. With four queued, a request that could wait for a reason of its own is held until a queued request replays, and one that could wait only because of the request ahead is taken one cycle late. With three queued, a request that could wait is taken one cycle late when the request ahead of it could wait for a reason of its own or follows an atomic that waits. Back-to-back requests that are taken late go at one every second cycle, and atomics at one every third, because they no longer chain. Requests to the missing line or to the line it evicts wait and complete after the refill, in the order they arrived. A second miss in the same set waits until the first refill has finished. A bank has at most four misses outstanding, and further misses wait. A miss that wrote back a dirty line counts among the four until that write's B response has arrived.
    * - refill against requests
      - When a refill completes, the bank takes no new request until the missing request and every request waiting on that line have been served. A request that arrives meanwhile sees all their stores.
    * - write-back and refill of one line

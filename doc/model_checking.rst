@@ -8,7 +8,7 @@ Data is not kept as values. Every copy of a word (data macro row, row register, 
 Message model
 -------------
 
-``model/messages.m`` has one bank with two sets of one way, four lines of two beats, two miss entries and a replay queue of two. A lookup is atomic. A hit performs at once, and a miss takes an entry, or joins the replay queue when a lock, the set's miss or the lack of a free entry stops it. Each entry reads its dirty victim into the single victim buffer, sends AW and then the two W beats in AW order, and issues AR once its victim is clean or read out and no write-back of its line waits for B. The subordinate returns the R beats of open reads in any interleaving, commits a write only after its last W beat and then sends B, and takes W data only once the manager has taken every R beat that it owes. The manager's R register passes a beat to the bank only while the refill buffer has a free beat slot. A beat is written into the victim's rows once the victim is read out, and the refill's tag write and the replays follow the last beat.
+``model/messages.m`` has one bank with two sets of one way, four lines of two beats, two miss entries and a replay queue of two. A lookup is atomic, and a request that could wait is taken only while the queue has a free entry. A hit performs at once, and a miss takes an entry, or joins the replay queue when a lock, the set's miss or the lack of a free entry stops it. Each entry reads its dirty victim into the single victim buffer, sends AW and then the two W beats in AW order, and issues AR once its victim is clean or read out and no write-back of its line waits for B. The subordinate returns the R beats of open reads in any interleaving, commits a write only after its last W beat and then sends B, and takes W data only once the manager has taken every R beat that it owes. The manager's R register passes a beat to the bank only while the refill buffer has a free beat slot. A beat is written into the victim's rows once the victim is read out, and the refill's tag write and the replays follow the last beat.
 
 A message that the receiving state does not expect is an error: an R beat for an entry without an AR or out of beat order, a W beat without its AW or out of order, and a B for an ID without a write-back.
 
@@ -36,7 +36,7 @@ The tag stage holds its operation for these reasons, and no others:
    * - Replay start
      - A refill has completed and the pipeline is not yet empty, or another line is replaying.
    * - Replay queue room
-     - The queue would have no free entry for every operation that can still join it.
+     - A new request that could wait (its set has a miss or a queued operation, or no miss entry is free) finds the queue full after the data stage's operation.
    * - Must word drain
      - The tag write buffer holds a ``must`` word, and the data stage holds an operation or refill tag write of another set.
 
@@ -114,7 +114,7 @@ Each counterexample below led to a rule of this specification. The switch named 
      - AR is issued only once the victim is clean or read out.
    * - ``RESERVE_ALL_REPLAYS``
      - A load misses, and a store and a load of its line fill the replay queue behind it. After the refill the primary waits for queue room that only the replays behind it can free. Nothing moves.
-     - The primary and the replays of a filled line need no replay queue room, because they always hit. New requests and replays for other causes still reserve it.
+     - The primary and the replays of a filled line need no replay queue room, because they always hit. Only a new request that could wait is held for it, since a replay takes back its own entry.
    * - ``REPLAY_BY_LINE``
      - A store to line X misses. Loads Ya and Yb of line Y in the same set are queued behind it for the set. After X's replay, Ya replays and misses, taking the entry for Y, while Yb stays queued with its old cause. A new operation Yc to Y is queued for Y's line, and Y's replay runs Yc before the older Yb. With Yc a store, Yb returns Yc's data.
      - A line's replay takes every queued operation of that line in arrival order, whatever it was queued for.
@@ -139,7 +139,7 @@ Some points were left open by the rules and were fixed in the models as follows.
 * A miss entry is free once its line's last replay has entered. Its write-back stays recorded under its AXI ID until B arrives, and the entry reads out a new dirty victim only after that B, so an ID never has two writes open.
 * A parity error on the tag word read by a refill's tag write is not modeled. The rule for it is open.
 
-The RTL differs from these choices in three places, each on the safe side of the checked rule. A queued operation that must wait again keeps its slot and its age instead of going to the end of the queue. A miss entry stays busy until its write-back's B response, not only until its line's last replay. A parity error on the refill's tag word read is settled in the specification (section *Errors*): the error is counted, the other way is dropped and the refilled way is installed. None of the three is checked by the models, and the testbench's ``review_pipeline`` and ``errors`` runs cover them.
+The RTL differs from these choices in four places, each on the safe side of the checked rule. A queued operation that must wait again keeps its slot and its age instead of going to the end of the queue. A miss entry stays busy until its write-back's B response, not only until its line's last replay. A parity error on the refill's tag word read is settled in the specification (section *Errors*): the error is counted, the other way is dropped and the refilled way is installed. The replay queue room hold is decided from the queue before the data stage's outcome, with that operation counted whenever it could wait, so the RTL holds a request in every cycle in which the model does and in some more. The first three are not checked by the models, and the testbench's ``review_pipeline`` and ``errors`` runs cover them.
 
 What the models leave out
 -------------------------
@@ -151,5 +151,6 @@ The sizes are the smallest at which requests collide, and each cut leaves someth
 * The message model has one way per set, so victim choice and hits to the other way during a miss are checked only in the pipeline model. It has one bank, so the manager's arbitration between banks and the W order across banks are not checked.
 * The pipeline model takes AXI as one refill event per miss, with the write-back to memory at read-out. Refill errors, the response queue, the crossbars, flush and the bus widths are not modeled.
 * The input buffer takes a request only when its head leaves in that cycle, so it never holds two. The stream can still issue one operation a cycle.
+* With three operations in flight the replay queue of two does not overflow even without the queue room hold, so that hold is exercised only from four operations, which run past five minutes.
 * Three operations in flight are checked without parity errors and without the second word, and parity errors with the second word only with two operations in flight, because the full size runs past five minutes.
 * Stores write a whole word, and atomics are one read-modify-write kind. Byte enables and the atomic arithmetic are left to the testbench.

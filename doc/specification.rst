@@ -176,14 +176,10 @@ Admission
      - The reset sweep is done, and no flush is started or active, no victim is being read out, no finished refill waits for its replay, and no line is replaying.
    * - input buffer
      - The input buffer will hold at most one request.
-   * - response queue
-     - responses held + responses reserved + ``in_ready`` + 1 <= 5, or <= 6 when the queue pops in this cycle
-   * - replay queue
-     - operations queued + queue entries reserved + ``in_ready`` + 1 <= 4
 
-A request reserves a response slot from its arrival until its response is pushed, because every operation pushes exactly one response. It reserves a replay queue entry only until it leaves the data stage, because only a new arrival can join the queue. A replay that waits again keeps its own entry, and the primary never waits, so neither the primary nor the replays of a filled line need a free entry (rule P1).
+Room in the response queue and the replay queue is checked in the tag stage (see `Holds`_), so a request that waits on a miss holds neither a response slot nor a spare queue entry.
 
-The response queue holds five responses, a head register and a four-slot ring. Five is the least depth at which a conflict-free load stream is taken at one request a cycle.
+The response queue holds five responses, a head register and a four-slot ring. Five is the least depth at which a chain of atomics, whose responses are pushed in the execute stage, runs at one a cycle.
 
 Holds
 -----
@@ -204,8 +200,12 @@ The tag stage holds its operation for the reasons below and no others. A held op
      - An operation that reads the data macro waits while the data stage holds a store or atomic to the same row.
    * - Must word drain
      - An operation that reads the tag waits while the tag write buffer holds a ``must`` word and the data stage holds an operation, a refill tag write or a flush step of another set. The tag port then drains the buffer (rule P3).
+   * - Response slot
+     - A request, replay or primary waits while the room flag is low. The flag is a register. It is set for the next cycle when responses held + requests in the data stage + responses still to come from the row and execute stages + flag + 1 <= 5, or <= 6 when the queue pops in this cycle.
+   * - Replay queue entry
+     - A new request that could wait waits while the queue holds four operations, or three and the data stage holds a new request that could wait. In the tag stage a request could wait when its set has a locking miss entry or a queued operation, the data stage holds an operation of its set, no miss entry is free or one is and the data stage holds an operation, or it is an atomic behind an atomic. In the data stage it could wait when its registered compares found a lock, a queued operation of its line or a busy set, when it is a follower whose leader does not execute, or when no miss entry is free.
 
-A follower reads no row, so only the must word drain holds it.
+An operation leaves the response count when it pushes its response, waits or takes a miss entry, and its replay counts again from the tag stage. A replay that waits again keeps its own queue entry, and the primary never waits, so neither the primary nor any replay waits for a queue entry (rule P1). Both room tests start at registers and compare by set, so they stay off the tag macro address. A follower reads no row, so only the must word drain and the two room holds hold it.
 
 Data stage outcome
 ------------------
@@ -269,7 +269,7 @@ The refill's tag write is a read-modify-write that passes through the pipeline l
 Replay
 ------
 
-When a refill completes or fails, the bank stops admitting new requests and lets its pipeline drain. At the end of the drain it marks every queued operation of that line, compared by line whatever it was queued for (rule P2). It then runs the refill's tag write, the primary, and the marked operations oldest first. One queued replay is in flight at a time, so they issue one every second cycle. A replay is unmarked when it issues. A replay that must wait again keeps its entry and its age. A marked replay that misses during its own line's replay therefore stays queued and replays later as a new miss (rule P4). Once no marked operation is left and the last one has reached the data stage, the line's lock is released and admission resumes.
+When a refill completes or fails, the bank stops admitting new requests and lets its pipeline drain. Requests already in the input buffer stay there until the line's replay has ended. At the end of the drain it marks every queued operation of that line, compared by line whatever it was queued for (rule P2). It then runs the refill's tag write, the primary, and the marked operations oldest first. One queued replay is in flight at a time, so they issue one every second cycle. A replay is unmarked when it issues. A replay that must wait again keeps its entry and its age. A marked replay that misses during its own line's replay therefore stays queued and replays later as a new miss (rule P4). Once no marked operation is left and the last one has reached the data stage, the line's lock is released and admission resumes.
 
 An unmarked queued operation replays when it is the oldest queued operation of its line, its set has no miss and a miss entry is free. These replays go ahead of new requests.
 
@@ -317,7 +317,7 @@ Four of the rules above were found by the model checking in `Model checking`_, a
      - Stated in
      - Model switch
    * - P1
-     - `Admission`_
+     - `Holds`_
      - ``RESERVE_ALL_REPLAYS``
    * - P2
      - `Replay`_

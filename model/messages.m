@@ -147,6 +147,30 @@ begin
   return n;
 end;
 
+-- A request to the line could wait: its set has a miss or a queued operation, or no entry is free
+function MayWait(l: line_t): boolean;
+var free_found: boolean;
+begin
+  free_found := false;
+  for k: entry_t do
+    if Active(k) then
+      if SetOf(entries[k].line) = SetOf(l) then
+        return true;
+      endif;
+    else
+      free_found := true;
+    endif;
+  endfor;
+  for i: queue_t do
+    if queue[i].valid then
+      if SetOf(queue[i].op.line) = SetOf(l) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return !free_found;
+end;
+
 function Cached(l: line_t): boolean;
 begin
   return tag_valid[SetOf(l)] & tag_line[SetOf(l)] = l;
@@ -390,7 +414,7 @@ end;
 -- Core request admitted at the bank
 ruleset kind: kind_t; l: line_t; b: beat_t do
 rule "request"
-  inflight < MAXOPS & !replaying & QueueCount() < QUEUE &
+  inflight < MAXOPS & !replaying & (QueueCount() < QUEUE | !MayWait(l)) &
   !(exists k: entry_t do entries[k].state = REPLAY endexists)
 ==>
 var o: op_t;

@@ -237,6 +237,30 @@ begin
   return n;
 end;
 
+-- A new request could wait: its set has a miss or a queued operation, or no entry is free
+function MayWait(o: op_t): boolean;
+var free_found: boolean;
+begin
+  free_found := false;
+  for k: entry_t do
+    if Active(k) then
+      if SetOf(entries[k].line) = SetOf(o.line) then
+        return true;
+      endif;
+    else
+      free_found := true;
+    endif;
+  endfor;
+  for i: queue_t do
+    if queue[i].valid then
+      if SetOf(queue[i].op.line) = SetOf(o.line) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return !free_found;
+end;
+
 function InputCount(): 0..INPUT;
 var n: 0..INPUT;
 begin
@@ -804,10 +828,14 @@ begin
   -- Input hold rules
   held := false;
   if source = PRIMARY_OP | source = QUEUE_OP | source = INPUT_OP then
-    -- Reserve replay queue room only for operations that can still join it. The
-    -- primary and the replays of the filled line always hit, and counting them
-    -- deadlocks a full queue.
-    if RESERVE_ALL_REPLAYS | !phase_active then
+    -- Hold a new request that could wait while the queue is full. A replay takes
+    -- back the entry that it leaves, and the primary and the replays of the filled
+    -- line always hit, so counting them deadlocks a full queue.
+    if source = INPUT_OP then
+      if QueueCount() = QUEUE & MayWait(c) then
+        held := true;
+      endif;
+    elsif RESERVE_ALL_REPLAYS then
       others := QueueCount();
       if source = QUEUE_OP then
         others := others - 1;

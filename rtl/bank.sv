@@ -455,7 +455,7 @@ module bank
       tag_stage_operation.kind = KIND_REPLAY;
       tag_stage_operation.request = slot_request[queue_pick];
       tag_stage_operation.refill_error = 1'b0;
-    end else if ((main_state == MAIN_RUN || main_state == MAIN_DRAIN) && buffer_count != 2'd0) begin
+    end else if (main_state == MAIN_RUN && buffer_count != 2'd0) begin
       tag_stage_valid = 1'b1;
       tag_stage_from_buffer = 1'b1;
       tag_stage_operation.refill_error = 1'b0;
@@ -500,6 +500,9 @@ module bank
   logic                hold_port;
   logic                hold_row;
   logic                hold_tag;
+  logic                hold_response;
+  logic                hold_queue;
+  logic                response_room_q;
 
   // A store or atomic in the row stage writes the macro in the next cycle, and refill rows go first.
   assign hold_port = tag_stage_needs_data && (row_stage_execute || refill_pending);
@@ -514,7 +517,10 @@ module bank
   assign hold_tag = tag_stage_needs_tag && tag_buffer_valid && tag_buffer_must
                     && data_stage_needs_tag && (data_stage_set != tag_buffer_set);
 
-  assign tag_stage_fire = tag_stage_valid && !hold_port && !hold_row && !hold_tag;
+  // An operation that will push a response needs a free response slot.
+  assign hold_response = tag_stage_request_kind && !response_room_q;
+
+  assign tag_stage_fire = tag_stage_valid && !hold_port && !hold_row && !hold_tag && !hold_response && !hold_queue;
   assign buffer_pop = tag_stage_fire && tag_stage_from_buffer;
 
   // Tag macro and tag write buffer
@@ -649,6 +655,48 @@ module bank
   assign data_stage_execute = data_stage_hit && data_stage_writer;
   assign data_stage_load = data_stage_hit && !data_stage_writer;
   assign data_stage_error_response = data_stage_refill_failed || data_stage_parity_fail;
+
+  // Hold a new request while the replay queue may have no entry left for it
+  // The request ahead can still join the queue in this cycle. Both tests start at flops and compare by
+  // set, which covers every reason to wait, so they stay off the tag macro address and the data stage.
+  request_t            head_request;
+  logic [SET_BITS-1:0] head_set;
+  logic [2:0]          free_count;
+  logic                head_may_wait;
+  logic                data_stage_may_wait;
+  logic                queue_short;
+
+  assign head_request = buffer_request[0];
+  assign head_set = head_request.addr[ADDR_TAG_LSB-1:ADDR_SET_LSB];
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < NUM_MISS_ENTRIES; entry++) begin
+      free_count = free_count + 3'(entry_free[entry]);
+    end
+  end
+
+  always_comb begin
+    head_may_wait = free_count == 3'd0 || (free_count == 3'd1 && data_stage_request_kind)
+                    || (data_stage_request_kind && data_stage_set == head_set)
+                    || (op_is_atomic(head_request.op) && data_stage_request_kind
+                        && op_is_atomic(data_stage_operation.request.op));
+    for (int entry = 0; entry < NUM_MISS_ENTRIES; entry++) begin
+      if (entry_locking[entry] && entry_set[entry] == head_set) begin
+        head_may_wait = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < REPLAY_DEPTH; slot++) begin
+      if (slot_valid[slot] && slot_set[slot] == head_set) begin
+        head_may_wait = 1'b1;
+      end
+    end
+  end
+
+  assign data_stage_may_wait = data_stage_new_request && (data_stage_locked || data_stage_queue_match
+                               || data_stage_set_busy || (data_stage_follower && !row_stage_execute) || !free_any);
+  assign queue_short = queue_count == 3'(REPLAY_DEPTH) || (queue_count == 3'(REPLAY_DEPTH - 1) && data_stage_may_wait);
+  assign hold_queue = tag_stage_from_buffer && head_may_wait && queue_short;
 
   // Choose the victim way of a miss
   logic                 victim_way;
@@ -1207,8 +1255,8 @@ module bank
 
   assign pipeline_empty = !data_stage_valid && !row_stage_push && !row_stage_execute && !row_stage_capture
                           && !execute_stage_valid;
-  assign drained = !in_ready_q && buffer_count == 2'd0 && pipeline_empty && !readout_active && !replay_inflight;
-  assign flush_idle = drained && (entry_free == {NUM_MISS_ENTRIES{1'b1}}) && queue_count == 3'd0
+  assign drained = !in_ready_q && pipeline_empty && !readout_active && !replay_inflight;
+  assign flush_idle = drained && buffer_count == 2'd0 && (entry_free == {NUM_MISS_ENTRIES{1'b1}}) && queue_count == 3'd0
                       && victim_free && refill_empty;
   assign replay_done = main_state == MAIN_QUEUED && !marked_any && !replay_inflight;
 
@@ -1496,47 +1544,42 @@ module bank
 
   // Admission
 
-  // Keep a response slot and a replay slot for every operation admitted and not yet pushed into them.
-  // Every admitted operation pushes exactly one response, and can join the replay queue only until it
-  // leaves the data stage, so two counters track both reservations.
+  // Take a request whenever the input buffer will have room for it
   // An arrival is assumed whenever in_ready is high, so the request crossbar does not reach this logic.
-  // The pop of this cycle selects between two finished sums, to keep the response grant loop short.
-  logic [3:0] response_reserved;
-  logic [2:0] replay_reserved;
-  logic [4:0] response_need;
-  logic [3:0] replay_need;
   logic [1:0] buffer_next_bound;
-  logic       admit_base;
   logic       in_ready_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_reserved <= 4'd0;
-      replay_reserved <= 3'd0;
-    end else begin
-      response_reserved <= response_reserved + 4'(arrival) - 4'(execute_stage_valid) - 4'(row_stage_push);
-      replay_reserved <= replay_reserved + 3'(arrival) - 3'(data_stage_new_request);
-    end
-  end
-
-  always_comb begin
-    response_need = 5'(response_count) + 5'(response_reserved) + 5'(in_ready_q) + 5'd1;
-    replay_need = 4'(queue_count) + 4'(replay_reserved) + 4'(in_ready_q) + 4'd1;
-    buffer_next_bound = buffer_after_pop + 2'(in_ready_q);
-    admit_base = init_done_q && main_state == MAIN_RUN && !flush_pending && !flush_start && !readout_active
-                 && !data_done_any && replay_need <= 4'(REPLAY_DEPTH) && buffer_next_bound <= 2'd1;
-    if (rsp_pop) begin
-      in_ready_next = admit_base && response_need <= 5'(RESPONSE_DEPTH + 1);
-    end else begin
-      in_ready_next = admit_base && response_need <= 5'(RESPONSE_DEPTH);
-    end
-  end
+  assign buffer_next_bound = buffer_after_pop + 2'(in_ready_q);
+  assign in_ready_next = init_done_q && main_state == MAIN_RUN && !flush_pending && !flush_start && !readout_active
+                         && !data_done_any && buffer_next_bound <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
       in_ready_q <= in_ready_next;
+    end
+  end
+
+  // Count a response slot for every operation past the tag stage that has not pushed yet
+  // An operation that waits or takes a miss entry leaves the pipeline without a response, so its
+  // slot is free again, and its replay takes one again in the tag stage. The room flop assumes that
+  // the tag stage takes an operation whenever it is high, and the pop of this cycle selects between
+  // two finished sums, to keep the response grant loop short.
+  logic [3:0] response_pending;
+  logic [3:0] response_need;
+
+  assign response_pending = 4'(response_count) + 4'(data_stage_request_kind) + 4'(row_stage_push)
+                            + 4'(row_stage_execute) + 4'(execute_stage_valid);
+  assign response_need = response_pending + 4'(response_room_q) + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_room_q <= 1'b0;
+    end else if (rsp_pop) begin
+      response_room_q <= response_need <= 4'(RESPONSE_DEPTH + 1);
+    end else begin
+      response_room_q <= response_need <= 4'(RESPONSE_DEPTH);
     end
   end
 
@@ -1570,12 +1613,12 @@ module bank
     sram_read && row_stage_execute && (data_stage_hit || data_stage_operation.kind == KIND_VICTIM_READ)
     |-> sram_addr != row_stage_row);
 
-  // Reservations never run out
-  response_reservation_holds: assert property (@(posedge clk) disable iff (!rst_n)
-    32'(response_count) + 32'(response_reserved) <= RESPONSE_DEPTH);
+  // Every response has a slot, and a request that waits has a replay queue entry
+  response_slots_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(response_pending) <= RESPONSE_DEPTH);
 
-  replay_reservation_holds: assert property (@(posedge clk) disable iff (!rst_n)
-    32'(queue_count) + 32'(replay_reserved) <= REPLAY_DEPTH);
+  replay_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_push |-> 32'(queue_count) < REPLAY_DEPTH);
 
   // Input buffer never overflows
   input_buffer_has_room: assert property (@(posedge clk) disable iff (!rst_n)
