@@ -71,7 +71,7 @@
       "+test=errors",
       "+test=review_refill",
       "+test=review_pipeline",
-      "+test=review_queues"
+      "+test=review_queues,write_ack_data,atomic_chain,w_order,hits_under_misses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,8 @@ module axi_memory (
 );
   import humenne_l1d_ref_pkg::*;
 
+  localparam int W_ORDER_DEPTH = 8;
+
   // Outstanding transactions
   typedef struct {
     bit [4:0] id;
@@ -78,6 +80,8 @@ module axi_memory (
   bit stall_w = 0;
   int hold_reads = 0;
   int hold_limit = 200;
+  bit withhold_reads = 0;
+  int w_beat_budget = -1;
   bit checks_armed = 0;
 
   // Lines that answer with errors (1: both beats, 2: first beat, 3: second beat)
@@ -96,6 +100,8 @@ module axi_memory (
   int write_ids_busy [bit [4:0]];
   longint address_writes = 0;
   longint data_beats = 0;
+  longint writes_awaiting_w = 0;
+  longint most_writes_awaiting_w = 0;
   int line_writes [bit [27:0]];
   int failures = 0;
   longint cycle = 0;
@@ -171,6 +177,7 @@ module axi_memory (
     write_ids_busy.delete();
     address_writes = 0;
     data_beats = 0;
+    writes_awaiting_w = 0;
     held_cycles = 0;
     current_read = -1;
   endfunction
@@ -211,6 +218,7 @@ module axi_memory (
   function automatic int pick_read();
     int candidates [$];
     bit release_all;
+    if (withhold_reads) return -1;
     foreach (read_queue[i]) begin
       bit older_same_id = 0;
       for (int j = 0; j < i; j++) if (read_queue[j].id == read_queue[i].id) older_same_id = 1;
@@ -323,6 +331,7 @@ module axi_memory (
         address_writes++;
       end
       if (wvalid && wready) begin
+        if (w_beat_budget > 0) w_beat_budget--;
         if (wstrb !== '1) fail($sformatf("WSTRB %h is not all ones", wstrb));
         if (data_beats >= 2 * address_writes) fail_rule("W order", "W beat before its AW handshake");
         data_beats++;
@@ -331,6 +340,21 @@ module axi_memory (
         write_beat_last.push_back(wlast);
       end
       collect_writes();
+
+      // Writes whose AW is done and whose W beats are not
+      writes_awaiting_w = address_writes - data_beats / 2;
+      if (writes_awaiting_w > most_writes_awaiting_w) most_writes_awaiting_w = writes_awaiting_w;
+      if (checks_armed && writes_awaiting_w > W_ORDER_DEPTH)
+        fail_rule("W order limit", $sformatf("%0d writes have had their AW handshake without all their W beats, the limit is %0d",
+                                             writes_awaiting_w, W_ORDER_DEPTH));
+
+      // At most one AR, one AW and one W beat every two cycles
+      if (checks_armed && arvalid && arready && previous_arvalid && previous_arready)
+        fail_rule("AR rate", "AR handshakes in two cycles in a row");
+      if (checks_armed && awvalid && awready && previous_awvalid && previous_awready)
+        fail_rule("AW rate", "AW handshakes in two cycles in a row");
+      if (checks_armed && wvalid && wready && previous_wvalid && previous_wready)
+        fail_rule("W rate", "W beats in two cycles in a row");
 
       // B handshake
       if (bvalid && bready) begin
@@ -352,7 +376,7 @@ module axi_memory (
       // Ready outputs
       arready <= random.chance(address_ready_percent);
       awready <= random.chance(address_ready_percent);
-      wready <= random.chance(data_ready_percent) && !(stall_w && reads_outstanding());
+      wready <= random.chance(data_ready_percent) && !(stall_w && reads_outstanding()) && w_beat_budget != 0;
 
       // Next R beat
       if (!(rvalid && !rready)) begin

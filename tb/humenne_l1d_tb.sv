@@ -13,6 +13,15 @@ module humenne_l1d_tb;
   localparam int REG_FIRST_ACCESS_CYCLES = 2;
   localparam int MISS_ENTRIES = 4;
   localparam real MIN_RESET_NS = 20.0;
+  localparam int W_ORDER_DEPTH = 8;
+
+  // Least rates taken as one a cycle
+  // With four requests queued behind misses and no miss entry free, every
+  // request could wait, and the interface lets the bank hold them all until
+  // a queued request replays.
+  localparam real CHAIN_RATE = 0.99;
+  localparam real HIT_RATE = 0.99;
+  localparam real FULL_REPLAY_QUEUE_HIT_RATE = 0.0;
 
   // Clocks and resets
   real core_period_ns = 0.909;
@@ -255,9 +264,27 @@ module humenne_l1d_tb;
   bit reg_checks_armed = 0;
   bit reg_reset_at_previous_edge = 1;
   bit core_reset_at_previous_edge = 1;
+  bit reg_ack_at_previous_edge = 0;
+
+  // reg_rdata is free in the register reset and in the first cycle after the
+  // register domain leaves it, two edges after rst_reg_n rises
+  localparam int REG_RESET_RELEASE_EDGES = 2;
+  int reg_edges_out_of_reset = 0;
 
   function void fail(string message);
     model.fail(message);
+  endfunction
+
+  // A broken port rule is reported once, so that one design fault does not end the run
+  int rule_failures [string];
+
+  function automatic void fail_rule(string rule, string message);
+    if (rule_failures.exists(rule)) begin
+      rule_failures[rule]++;
+    end else begin
+      rule_failures[rule] = 1;
+      fail(message);
+    end
   endfunction
 
   function void note(string message);
@@ -532,8 +559,17 @@ module humenne_l1d_tb;
       if (rst_reg_n && !reg_reset_at_previous_edge && reg_ack === 1 && reg_req !== 1)
         fail("reg_ack without a register request");
       if (reg_ack === 1 && $isunknown(reg_rdata)) fail("reg_rdata is unknown at reg_ack");
+
+      // Data only in a read's acknowledge, and one acknowledge cycle
+      if (reg_ack === 1 && reg_write === 1 && reg_rdata !== 0)
+        fail_rule("write data", $sformatf("reg_rdata is %h in the acknowledge of a write to %h, expected 0", reg_rdata, reg_addr));
+      if (reg_ack !== 1 && reg_rdata !== 0 && reg_edges_out_of_reset > REG_RESET_RELEASE_EDGES + 1)
+        fail_rule("idle data", $sformatf("reg_rdata is %h outside an acknowledge", reg_rdata));
+      if (reg_ack === 1 && reg_ack_at_previous_edge) fail_rule("one ack", "reg_ack high in two cycles in a row");
     end
     reg_reset_at_previous_edge <= !rst_reg_n;
+    reg_ack_at_previous_edge <= reg_ack === 1;
+    reg_edges_out_of_reset <= rst_reg_n ? reg_edges_out_of_reset + 1 : 0;
   end
 
   // Register master; tasks hand it one access at a time
@@ -2010,6 +2046,308 @@ module humenne_l1d_tb;
     end
   endtask
 
+  // Register writes acknowledged with zero data
+  task automatic write_ack(bit [7:0] address, bit [31:0] data, string what);
+    bit [31:0] rdata;
+    bit acked;
+    int cycles;
+    reg_access(1, address, data, rdata, acked, cycles);
+    if (!acked) fail($sformatf("write ack data: the write to %s was not acknowledged", what));
+    else if (rdata !== 0) fail($sformatf("write ack data: the write to %s (%h) was acknowledged with reg_rdata %h, expected 0",
+                                         what, address, rdata));
+    else note($sformatf("write ack data: %s written, ack after %0d cycles with reg_rdata 0", what, cycles));
+  endtask
+
+  task automatic test_write_ack_data();
+    bit [31:0] data;
+    bit [27:0] lost [3];
+
+    // Three write-backs answered with an error
+    note("write ack data: three write errors");
+    for (int i = 0; i < 3; i++) begin
+      lost[i] = line_at(20'h01700 + 20'(i), 5'(4 + i), 3'(2 + i));
+      axi.write_error_lines[lost[i]] = 1;
+      issue(i, operation(OP_STORE, word_address(lost[i], owned_word(lost[i], i)), 64'hACE0 + 64'(i)));
+    end
+    wait_idle("write ack data");
+    flush("write ack data");
+    foreach (lost[i]) model.image.copy_line(axi.image, lost[i]);
+    axi.write_error_lines.delete();
+    reg_expect(REG_AXI_WRITE_ERRORS, 3, "write ack data: AXI_WRITE_ERRORS after three errors");
+    write_ack(REG_AXI_WRITE_ERRORS, 0, "AXI_WRITE_ERRORS at 3");
+    reg_expect(REG_AXI_WRITE_ERRORS, 0, "write ack data: AXI_WRITE_ERRORS cleared");
+    axi.failed_writes = 0;
+
+    // FLUSH with DONE set, written with 0 and then with 1
+    reg_expect(REG_FLUSH, 2, "write ack data: FLUSH after the flush");
+    write_ack(REG_FLUSH, 0, "FLUSH with DONE set");
+    write_ack(REG_FLUSH, 1, "FLUSH with DONE set, starting a flush");
+    do reg_read(REG_FLUSH, data); while (data[0] === 1);
+    if (data[1:0] !== 2'b10) fail($sformatf("write ack data: FLUSH reads %h after the flush", data));
+    wait_idle("write ack data");
+
+    // One parity error
+    note("write ack data: one parity error");
+    parity_case(0, line_at(20'h01710, 12, 4), line_at(20'h01711, 12, 4), line_at(20'h01711, 12, 4), 0, 1);
+    write_ack(REG_PARITY_ERRORS, 0, "PARITY_ERRORS at 1");
+    reg_expect(REG_PARITY_ERRORS, 0, "write ack data: PARITY_ERRORS cleared");
+    write_ack(REG_PARITY_INFO, 0, "PARITY_INFO with VALID set");
+    reg_expect(REG_PARITY_INFO, 0, "write ack data: PARITY_INFO cleared");
+
+    // One failed refill
+    note("write ack data: one failed refill");
+    begin
+      bit [27:0] line = line_at(20'h01720, 13, 5);
+      axi.read_error_lines[line] = 1;
+      model.read_error_lines[line] = 1;
+      issue(5, operation(OP_LOAD, word_address(line, 0)));
+      wait_idle("write ack data");
+      axi.read_error_lines.delete();
+      model.read_error_lines.delete();
+    end
+    reg_expect(REG_AXI_READ_ERRORS, 1, "write ack data: AXI_READ_ERRORS after one failed refill");
+    write_ack(REG_AXI_READ_ERRORS, 0, "AXI_READ_ERRORS at 1");
+    reg_expect(REG_AXI_READ_ERRORS, 0, "write ack data: AXI_READ_ERRORS cleared");
+    axi.failed_reads = 0;
+
+    // Registers kept in clk_reg and unmapped addresses
+    note("write ack data: registers kept in clk_reg and unmapped addresses");
+    write_ack(REG_ID, 32'hFFFF_FFFF, "ID");
+    write_ack(REG_CONFIG, 1, "CONFIG at 0");
+    reg_expect(REG_CONFIG, 1, "write ack data: CONFIG written");
+    write_ack(REG_CONFIG, 0, "CONFIG at 1");
+    write_ack(REG_STATUS, 32'hFFFF_FFFF, "STATUS");
+    for (int address = 32; address < 256; address += 60) write_ack(8'(address), 32'hFFFF_FFFF, "an unmapped address");
+    repeat (12) @(posedge clk_reg);
+
+    // Writes answered during a core reset
+    note("write ack data: writes during a core reset");
+    fork
+      core_reset(200.7);
+      begin
+        #40;
+        write_ack(REG_PARITY_ERRORS, 0, "PARITY_ERRORS during a core reset");
+        write_ack(REG_FLUSH, 0, "FLUSH during a core reset");
+      end
+    join
+    wait_ready("write ack data");
+    reg_expect(REG_STATUS, 2, "write ack data: ACCESS_DROPPED after the core reset");
+    reg_expect(REG_STATUS, 0, "write ack data: STATUS read clears ACCESS_DROPPED");
+    check_counters("write ack data", 0);
+  endtask
+
+  // Atomic chains on resident words; every response is checked against the model
+  localparam int CHAIN_LENGTH = 400;
+
+  // Responses a cycle over the span of the recorded responses
+  function automatic real response_rate();
+    longint first = -1;
+    longint last = -1;
+    foreach (model.observed[i]) begin
+      if (first < 0 || model.observed[i].response_cycle < first) first = model.observed[i].response_cycle;
+      if (model.observed[i].response_cycle > last) last = model.observed[i].response_cycle;
+    end
+    if (model.observed.size() < 2) return 0.0;
+    return real'(model.observed.size()) / real'(last - first + 1);
+  endfunction
+
+  // Atomic on one word, with a compare value that matches about half the time
+  function automatic request_t chain_operation(bit [3:0] op, bit [30:0] word, bit half, inout bit [63:0] value);
+    request_t request;
+    bit [63:0] result;
+    bit error;
+    request = operation(op, {word, half, 2'b00}, random.next() & 64'h0000_FFFF_0000_FFFF, 8'hFF, random.next());
+    if (random.chance(50)) request.cmpdata = half ? {32'h0, value[63:32]} : value;
+    request.record = 1;
+    execute(op, half, 8'hFF, value, request.wdata, request.cmpdata, value, result, error);
+    return request;
+  endfunction
+
+  task automatic chain_single(string what, bit [27:0] line, int word, bit [3:0] ops [$], int halves);
+    bit [30:0] address = {line, 3'(word)};
+    bit [63:0] value;
+    real rate;
+    preload('{line});
+    value = model.image.read(address);
+    model.observed.delete();
+    for (int i = 0; i < CHAIN_LENGTH; i++) begin
+      bit half = halves == 2 ? 1'(random.next()) : 1'(halves);
+      issue(0, chain_operation(ops[random.below(ops.size())], address, half, value));
+    end
+    wait_idle(what);
+    rate = response_rate();
+    note($sformatf("atomic chain: %s, %0d atomics at %.3f a cycle", what, model.observed.size(), rate));
+    if (rate < CHAIN_RATE) fail($sformatf("atomic chain: %s runs at %.3f atomics a cycle, the requirement is one a cycle (at least %.2f)",
+                                          what, rate, CHAIN_RATE));
+    model.observed.delete();
+  endtask
+
+  task automatic test_atomic_chain();
+    bit [3:0] every_atomic [$];
+    bit [27:0] line = line_at(20'h01800, 9, 1);
+    real rate;
+    for (int op = OP_ADD32; op <= OP_CAS64; op++) every_atomic.push_back(4'(op));
+
+    // One core, one word
+    note("atomic chain: core 0 on one word");
+    chain_single("ADD64", line, 3, '{OP_ADD64}, 0);
+    chain_single("CAS64", line, 4, '{OP_CAS64}, 0);
+    chain_single("UMAX64", line, 5, '{OP_UMAX64}, 0);
+    chain_single("ADD32 on the low half", line, 6, '{OP_ADD32}, 0);
+    chain_single("SMIN32 on the high half", line, 7, '{OP_SMIN32}, 1);
+    chain_single("every opcode and both widths", line, 2, every_atomic, 2);
+
+    // Eight cores on one word; the old values are the partial sums in the order served
+    note("atomic chain: eight cores on one word");
+    begin
+      bit [30:0] word = {line, 3'd1};
+      bit [63:0] total = model.image.read(word);
+      observation_t adds [$];
+      model.observed.delete();
+      for (int i = 0; i < CHAIN_LENGTH / NUM_CORES; i++) begin
+        for (int core = 0; core < NUM_CORES; core++) begin
+          request_t add = operation(OP_ADD64, {word, 3'b0}, 64'(1 + core * 16 + i * 256));
+          add.exact = 0;
+          add.record = 1;
+          issue(core, add);
+        end
+      end
+      wait_idle("eight cores on one word");
+      rate = response_rate();
+      note($sformatf("atomic chain: eight cores on one word, %0d atomics at %.3f a cycle", model.observed.size(), rate));
+      if (rate < CHAIN_RATE)
+        fail($sformatf("atomic chain: eight cores on one word run at %.3f atomics a cycle, the requirement is one a cycle (at least %.2f)",
+                       rate, CHAIN_RATE));
+      adds = model.observed;
+      model.observed.delete();
+      for (int i = 1; i < adds.size(); i++) begin
+        for (int j = i; j > 0 && adds[j].data < adds[j - 1].data; j--) begin
+          observation_t swap = adds[j];
+          adds[j] = adds[j - 1];
+          adds[j - 1] = swap;
+        end
+      end
+      if (adds.size() != CHAIN_LENGTH) fail($sformatf("atomic chain: %0d of %0d responses recorded", adds.size(), CHAIN_LENGTH));
+      foreach (adds[i]) begin
+        if (adds[i].error || adds[i].data !== total) begin
+          fail($sformatf("atomic chain: old values on one word are not partial sums (%0d: %h, expected %h)", i, adds[i].data, total));
+          break;
+        end
+        total = total + adds[i].request.wdata;
+      end
+      model.image.write(word, total);
+      issue(0, operation(OP_LOAD, {word, 3'b0}));
+      wait_idle("eight cores on one word");
+    end
+
+    // Each core on a word of its own bank
+    note("atomic chain: eight cores, each on its own bank");
+    begin
+      bit [27:0] lines [$];
+      bit [63:0] values [NUM_CORES];
+      for (int bank = 0; bank < NUM_BANKS; bank++) lines.push_back(line_at(20'h01801, 10, 3'(bank)));
+      preload(lines);
+      model.observed.delete();
+      for (int core = 0; core < NUM_CORES; core++) values[core] = model.image.read({lines[core], 3'd5});
+      for (int i = 0; i < CHAIN_LENGTH; i++) begin
+        for (int core = 0; core < NUM_CORES; core++)
+          issue(core, chain_operation(OP_ADD64, {lines[core], 3'd5}, 0, values[core]));
+      end
+      wait_idle("eight banks");
+      rate = response_rate();
+      note($sformatf("atomic chain: eight banks, %0d atomics at %.3f a cycle", model.observed.size(), rate));
+      if (rate < CHAIN_RATE * NUM_BANKS)
+        fail($sformatf("atomic chain: eight banks run at %.3f atomics a cycle, the requirement is eight a cycle (at least %.2f)",
+                       rate, CHAIN_RATE * NUM_BANKS));
+      model.observed.delete();
+    end
+  endtask
+
+  // Writes that wait for W: dirty victims in every bank, and W held after a few beats
+  task automatic test_w_order();
+    axi.address_ready_percent = 100;
+    for (int beats = 0; beats < 4; beats++) begin
+      bit [19:0] base = 20'h01900 + 20'(beats * 4);
+      note($sformatf("W order: 32 dirty victims, W held after %0d beats", beats));
+      flush("W order");
+
+      // Two dirty lines in each of four sets of every bank
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int set = 8; set < 12; set++) begin
+          for (int way = 0; way < 2; way++) begin
+            bit [27:0] line = line_at(base + 20'(way), 5'(set), 3'(bank));
+            issue(bank, operation(OP_STORE, word_address(line, owned_word(line, bank)), 64'hD0D0_0000 + 64'(set * 4 + way)));
+          end
+        end
+      end
+      wait_idle("W order");
+
+      // A third line in each set evicts one of them
+      axi.most_writes_awaiting_w = axi.writes_awaiting_w;
+      axi.w_beat_budget = beats;
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int set = 8; set < 12; set++)
+          issue(bank, operation(OP_LOAD, word_address(line_at(base + 20'd2, 5'(set), 3'(bank)), set & 7)));
+      wait_cycles(400);
+      note($sformatf("W order: at most %0d writes had their AW handshake without all their W beats",
+                     axi.most_writes_awaiting_w));
+      if (axi.most_writes_awaiting_w > W_ORDER_DEPTH)
+        fail($sformatf("W order: %0d writes had their AW handshake without all their W beats (W held after %0d beats), the limit is %0d",
+                       axi.most_writes_awaiting_w, beats, W_ORDER_DEPTH));
+      axi.w_beat_budget = -1;
+      wait_idle("W order");
+    end
+    axi.address_ready_percent = 70;
+  endtask
+
+  // Hits to resident lines while misses of the same bank wait for R
+  localparam int HIT_STREAM_CYCLES = 500;
+  localparam int HIT_BANK = 5;
+
+  task automatic hits_case(string what, int misses, int waiting, int followers, real required, bit [19:0] base);
+    bit [27:0] resident [$];
+    int start;
+    int taken;
+    real rate;
+    for (int set = 20; set < 24; set++) resident.push_back(line_at(20'h01A00, 5'(set), 3'(HIT_BANK)));
+    preload(resident);
+    axi.address_ready_percent = 100;
+    axi.withhold_reads = 1;
+
+    // Misses to other sets, misses that wait for an entry, and loads to the first missing line
+    for (int i = 0; i < misses; i++) issue(1 + i, operation(OP_LOAD, word_address(line_at(base, 5'(i), 3'(HIT_BANK)), i)));
+    for (int i = 0; i < waiting; i++) issue(5 + i % 3, operation(OP_LOAD, word_address(line_at(base, 5'(4 + i), 3'(HIT_BANK)), i)));
+    for (int i = 0; i < followers; i++) issue(2 + i, operation(OP_LOAD, word_address(line_at(base, 0, 3'(HIT_BANK)), 1 + i)));
+    wait_cycles(60);
+
+    // Core 0 streams loads to the resident lines
+    start = accepted[0];
+    for (int i = 0; i < HIT_STREAM_CYCLES + 20; i++) issue(0, operation(OP_LOAD, word_address(resident[i % 4], i % 8)));
+    wait_cycles(HIT_STREAM_CYCLES);
+    taken = accepted[0] - start;
+    rate = real'(taken) / real'(HIT_STREAM_CYCLES);
+    note($sformatf("hits under misses: %s, %0d hits taken in %0d cycles, %.3f a cycle", what, taken, HIT_STREAM_CYCLES, rate));
+    if (rate < required)
+      fail($sformatf("hits under misses: %s, hits taken at %.3f a cycle, the requirement is %.2f", what, rate, required));
+    if (!axi.reads_outstanding() || model.pending(1) == 0)
+      fail($sformatf("hits under misses: %s, the misses did not wait through the stream", what));
+
+    // R again
+    axi.withhold_reads = 0;
+    wait_idle("hits under misses");
+    axi.address_ready_percent = 70;
+  endtask
+
+  task automatic test_hits_under_misses();
+    for (int k = 1; k <= 4; k++) hits_case($sformatf("%0d misses", k), k, 0, 0, HIT_RATE, 20'h01A10 + 20'(k));
+    hits_case("four misses and a fifth waiting", 4, 1, 0, HIT_RATE, 20'h01A20);
+    for (int k = 2; k <= 4; k++)
+      hits_case($sformatf("one miss and %0d loads to its line", k - 1), 1, 0, k - 1, HIT_RATE, 20'h01A20 + 20'(k));
+    hits_case("one miss and four loads to its line", 1, 0, 4, HIT_RATE, 20'h01A30);
+    note($sformatf("hits under misses: four queued and no miss entry free, required rate %.2f", FULL_REPLAY_QUEUE_HIT_RATE));
+    hits_case("four misses and four waiting", 4, 4, 0, FULL_REPLAY_QUEUE_HIT_RATE, 20'h01A31);
+  endtask
+
   // Run
 
   task automatic finish_run();
@@ -2018,6 +2356,8 @@ module humenne_l1d_tb;
     finished = 1;
     total = model.failures + axi.failures;
     axi.report_rules();
+    foreach (rule_failures[rule])
+      if (rule_failures[rule] > 1) $display("register port: %s rule broken %0d times in all", rule, rule_failures[rule]);
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("%0d requests, %0d responses, %0d error responses, %0d refills, %0d write-backs",
                    model.requests, model.responses, model.error_responses, axi.reads, axi.writes));
@@ -2029,6 +2369,27 @@ module humenne_l1d_tb;
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed in test %s", total, test_name);
     $finish;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_min": test_reset_min();
+      "flush": test_flush();
+      "errors": test_errors();
+      "review_refill": test_review_refill();
+      "review_pipeline": test_review_pipeline();
+      "review_queues": test_review_queues();
+      "write_ack_data": test_write_ack_data();
+      "atomic_chain": test_atomic_chain();
+      "w_order": test_w_order();
+      "hits_under_misses": test_hits_under_misses();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   initial begin
@@ -2053,20 +2414,17 @@ module humenne_l1d_tb;
     reg_checks_armed = 1;
     note("reset done");
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "latency": test_latency();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "reset_min": test_reset_min();
-      "flush": test_flush();
-      "errors": test_errors();
-      "review_refill": test_review_refill();
-      "review_pipeline": test_review_pipeline();
-      "review_queues": test_review_queues();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests named in +test, separated by commas, run one after another
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (start != 0 || i != test_name.len()) note($sformatf("test %s", test_name.substr(start, i - 1)));
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
 
     // Memory agrees at the end
     note("final flush");
