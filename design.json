@@ -69,7 +69,7 @@
       "+test=reset_min",
       "+test=flush",
       "+test=errors",
-      "+test=review_refill",
+      "+test=review_refill,response_backlog",
       "+test=review_pipeline",
       "+test=review_queues,write_ack_data,atomic_chain,w_order,hits_under_misses"
     ]

@@ -201,7 +201,7 @@ The covers above name these runs of the top-level testbench.
    * - Run
      - Contents
    * - ``+test=review_refill``
-     - refill beats back to back and interleaved under store traffic, and W held behind R
+     - refill beats back to back and interleaved under store traffic, W held behind R, and (``response_backlog``) one bank's hits answered while the other seven banks replay to the same core, so that its responses back up
    * - ``+test=review_pipeline``
      - a miss followed by a store to its victim line and by a second miss in its set, atomic chains of every length, cases C1 to C3, and the directed cases of rules P1 to P4
    * - ``+test=review_queues``
@@ -216,38 +216,48 @@ The covers above name these runs of the top-level testbench.
 Mutant survivors
 ================
 
-The sign-off's mutant check leaves four mutants of its draw that no run catches. None of the four changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The numbers are those of the check's ``mutants.csv`` on the RTL of commit d3c0c41. On the RTL with the macros' clock gates (commit a3b9df8) the same draw numbers the replay-queue mutant 9 and the clock-gate mutant 10 instead of 10 and 8, with the same places and changes, and still leaves these four (sign-off mutants check of that RTL).
+The sign-off's mutant check leaves five mutants of its draw on the RTL of commit 2c5a7ed that no run catches. None of them changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free, so the bench has no run that fails on them, and a run that did would be testing the implementation's own cycle timing. The patches of four of them keep their numbers from the draw on the RTL of commit d3c0c41, and the table gives both numbers, with the same places and changes. Mutant 21 of the current draw, bit 2 of bank 1's count of pending responses stuck at 0, let the bank's response queue overflow when its responses backed up. The ``response_backlog`` test in the ``review_refill`` run now catches it.
 
-Run ``make mutant-survivors`` to show this again. It applies each mutant as a patch to its own copy of the RTL and repeats every run of the bench on the copy and on the frozen RTL, in the project's four-state simulator. These are the twelve runs that the sign-off makes, each at the length that the bench sets: ``workload``, ``random`` with seed 1, ``random`` with seed 2 and interleaved R beats and W held behind R, ``latency``, ``core_reset``, ``reg_reset``, ``reset_min``, ``flush``, ``errors``, ``review_refill``, ``review_pipeline`` and ``review_queues``. Monitors bound into the banks count the state that each mutant changes and fail on the event that its reason below rules out. Every output of the top is recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. The target fails if a monitor counts a forbidden event, if a run fails the bench, or if the outputs differ in a run where the table says they match, and it ends with a verdict table. ``make mutant-survivors-broken`` shows the comparison failing on mutant 6, a caught mutant of the same draw, and each monitor failing on a fault planted for it.
+Run ``make mutant-survivors`` to show this again. It applies each mutant as a patch to its own copy of the RTL and repeats every run of the bench on the copy and on the frozen RTL, in the project's four-state simulator. These are the twelve runs that the sign-off makes, each at the length that the bench sets: ``workload``, ``random`` with seed 1, ``random`` with seed 2 and interleaved R beats and W held behind R, ``latency``, ``core_reset``, ``reg_reset``, ``reset_min``, ``flush``, ``errors``, ``review_refill`` with ``response_backlog``, ``review_pipeline``, and ``review_queues`` with ``write_ack_data``, ``atomic_chain``, ``w_order`` and ``hits_under_misses``. Monitors bound into the banks count the state that each mutant changes and fail on the event that its reason below rules out. Every output of the top is recorded in every cycle, valid or not, and compared with the same run on the frozen RTL. The target fails if a monitor counts a forbidden event, if a run fails the bench, or if the outputs differ in a run where the table says they match, and it ends with a verdict table. ``make mutant-survivors-broken`` shows the comparison failing on mutant 6, a caught mutant that has this number in both draws, and each monitor failing on a fault planted for it.
 
-The figures below come from a run of the target on commit ``ee0417f``, whose RTL is the frozen RTL. It took 90 s, of which the frozen RTL took 16 s and each copy 15 to 18 s.
+The figures below come from a run of the target on the RTL of commit 2c5a7ed, with the bench that adds ``response_backlog``. It took 208 s, of which the frozen RTL took 32 s and each copy 28 to 35 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 40 30
+   :widths: 7 7 20 36 30
 
-   * - Mutant
+   * - Patch
+     - Now
      - Change
      - Why the ports do not show it
      - How it was shown
    * - 8
+     - 10
      - Bank 5: the clock pin of the clock gate of refill slot 0 is inverted, so the slot's beat registers load at the falling edge inside the arrival cycle instead of at the rising edge that ends it.
      - The beat, its entry, number and error, and the gate's enable all come from rising-edge registers (the AXI manager's R buffer and the refill buffer's own control), so both edges load the same value. A slot that receives a beat is never written to the data macro in that cycle, so the half cycle of early data reaches only the macro's address pins, while the macro is not enabled. On silicon the change halves the time of the path into the slot, which is a matter for static timing, not for simulation.
-     - Over the twelve runs on the copy, 2,428 beats entered the slot. No beat input or gate enable changed between the falling edge and the next rising edge, and the slot was never written to the macro in its arrival cycle. The outputs match the frozen RTL's in every cycle of every run.
+     - Over the twelve runs on the copy, 2,744 beats entered the slot. No beat input or gate enable changed between the falling edge and the next rising edge, and the slot was never written to the macro in its arrival cycle. The outputs match the frozen RTL's in every cycle of every run.
    * - 10
+     - 9
      - Bank 2: ``slot_valid[0]`` is inverted where a push into replay slot 1 sets ``slot_older[0][1]``. A push takes the lowest free slot, so slot 0 is always valid then, and slot 0 is never recorded as older than slot 1.
-     - Two queued operations of one line share their set, their marking and every other term of eligibility, and both picks take the lowest slot, so slot 0 still issues first. Slot 1's registered eligibility is ready one cycle sooner once slot 0 has left, so its replay can issue a cycle earlier, or once more into a set that has just become busy, where it waits again. At the ports a response of bank 2 moves by a cycle, and one core's responses to different words can swap, which *Humenne-L1D Interface*, section *Ordering*, leaves free.
-     - Slot 1 was eligible beside an older slot 0 of its line in 191 cycles of the twelve runs, against none on the frozen RTL, and it never issued or left the queue while slot 0 waited. The outputs match the frozen RTL's in eight runs, and the table below gives the other four. Every response and the final memory image pass the reference model in all twelve runs, which is the bench's own pass.
+     - Two queued operations of one line share their set, their marking and every other term of eligibility, and both picks take the lowest slot, so slot 0 still issues first. Slot 1's registered eligibility is ready one cycle sooner once slot 0 has left, so its replay can issue a cycle earlier, or once more into a set that has just become busy, where it waits again. A replay goes to the tag stage ahead of the input buffer, and the bank holds requests by the replay queue's occupancy, so the cycles in which bank 2 takes requests move too. At the ports a core's ``req_ready`` falls or rises a cycle or two earlier or later while its request waits for bank 2, a response of bank 2 moves by a cycle, and one core's responses to different words can swap. *Humenne-L1D Interface*, section *Ordering*, leaves the order free, and section *Latency and throughput* gives a bank's rate for all-hit streams, atomic chains and misses that wait for their refill, and none while the bank replays.
+     - Slot 1 was eligible beside an older slot 0 of its line in 304 cycles of the twelve runs, against none on the frozen RTL, and it never issued or left the queue while slot 0 waited. In each differing run a trace of bank 2 (not part of the target) over the 80 cycles before the first change at the ports shows this eligibility as the bank's first change, 4 to 73 cycles before it. The outputs match the frozen RTL's in five runs, and the table below gives the other seven. Every response and the final memory image pass the reference model in all twelve runs, which is the bench's own pass.
    * - 27
+     - 28
      - Bank 3: ``readout_row`` resets to 2 instead of 0.
      - ``readout_row`` is read only while ``readout_active`` is high. ``readout_active`` rises only at ``readout_start``, which loads ``readout_row`` with 0 at the same edge, and the reset clears it.
-     - Bank 3 read out 1,779 victims (7,116 rows) over the twelve runs. On the copy ``readout_row`` was not 0 while idle in 26,343 cycles, it was never read while ``readout_active`` was low, and each row read was the one that its readout had reached. The outputs match the frozen RTL's in every cycle of every run.
+     - Bank 3 read out 2,035 victims (8,133 rows) over the twelve runs. On the copy ``readout_row`` was not 0 while idle in 29,841 cycles, it was never read while ``readout_active`` was low, and each row read was the one that its readout had reached. The outputs match the frozen RTL's in every cycle of every run.
    * - 93
+     - 93
      - Bank 2: ``wb_valid`` stays high after the fourth row of a write-back.
      - The AXI manager takes a row only from the bank at the head of its W order queue, because ``wb_ready`` is the registered one-hot of that head. A bank joins the queue only at its next AW handshake, which comes after the fill and after the AW acceptance that raises ``wb_valid`` anyway.
-     - Over 1,834 write-backs of bank 2 (7,328 rows), ``wb_valid`` was high outside the stream state in 147,820 cycles and ``wb_ready`` never was. The outputs match the frozen RTL's in every cycle of every run.
+     - Over 2,005 write-backs of bank 2 (8,012 rows), ``wb_valid`` was high outside the stream state in 155,169 cycles and ``wb_ready`` never was. The outputs match the frozen RTL's in every cycle of every run.
+   * - 110
+     - 110
+     - Bank 4: ``entry_error`` of every miss entry resets to 1 instead of 0.
+     - ``entry_error`` is read at the refill beats of its entry and, through ``replay_entry``, by the refill's tag write, the missing request and the queued replays of its line. All of these come after the entry's allocation, which clears the bit. A victim read also carries the bit of ``replay_entry``, which can be an entry never allocated, but nothing reads it for that kind.
+     - Bank 4 allocated 2,682 miss entries over the twelve runs, and its ``entry_error`` was read 11,996 times. On the copy it differed from a copy kept with a reset to 0 in 92,824 cycles, and never at a read. The outputs match the frozen RTL's in every cycle of every run.
 
-Mutant 10 changes the outputs in four runs. Cycles count the rising edges of ``clk_core`` from 0 at the first edge of the run, as the bench does. In ``errors`` and the two random runs the traffic that the bench generates depends on when requests are accepted and answered, so once the runs part they do not meet again, and ``errors`` ends at cycle 32,929 instead of 33,017.
+Mutant 10 changes the outputs in seven runs. Cycles count the rising edges of ``clk_core`` from 0 at the first edge of the run, as the bench does. The traffic that the bench generates depends on when requests are accepted and answered, so once a run parts from the frozen RTL's it does not meet it again, and the seven runs end up to 99 cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -257,21 +267,33 @@ Mutant 10 changes the outputs in four runs. Cycles count the rising edges of ``c
      - First difference
      - Cycles that differ
      - Change at the first difference
-   * - ``core_reset``
-     - 6,975
-     - 1
-     - The AW of a write-back of bank 2 becomes valid a cycle later, while ``axi_awready`` is low, so its handshake keeps its cycle.
-   * - ``errors``
-     - 5,681
-     - 12,905
-     - Core 4's responses with tags 4 and 5 leave in swapped order, at cycles 5,681 and 5,682.
+   * - ``workload``
+     - 3,937
+     - 6,147
+     - Core 3's ``req_ready`` is low in cycle 3,937, where it is high on the frozen RTL.
    * - ``random`` with seed 1
-     - 10,016
-     - 18,375
-     - Core 2's ``req_ready``, low at cycle 10,015, rises again at 10,017 instead of 10,016, and its response with tag 16 leaves at cycle 10,020 instead of 10,019.
-   * - ``random`` with seed 2
-     - 17,902
-     - 11,175
-     - Core 2's responses with tags 38 and 45 leave in swapped order, at cycles 17,902 to 17,904.
+     - 1,822
+     - 26,531
+     - Core 1's ``req_ready`` is low in cycles 1,822 and 1,823 instead of 1,824 and 1,825.
+   * - ``core_reset``
+     - 427
+     - 8,284
+     - Core 6's ``req_ready`` is low in cycle 427 instead of 428, and core 2's response with tag 32 leaves at cycle 431 instead of 430.
+   * - ``reg_reset``
+     - 427
+     - 10,683
+     - As in ``core_reset``, which runs the same traffic up to its reset.
+   * - ``flush``
+     - 704
+     - 9,917
+     - Core 3's ``req_ready`` is low in cycle 704 instead of 705, and core 7's response with tag 49 leaves at cycle 708 instead of 707.
+   * - ``errors``
+     - 2,118
+     - 30,866
+     - Core 7's ``req_ready`` is low in cycles 2,118 and 2,119 instead of 2,120 to 2,125.
+   * - ``review_refill`` with ``response_backlog``
+     - 8,921
+     - 6,622
+     - Core 3's ``req_ready`` is low in cycles 8,921 to 8,923 instead of from cycle 8,924.
 
-The equivalence checker was also run on each copy against the synthesized netlist of the frozen RTL, from the reset, with registers free. The same job proves the frozen RTL equal to that netlist in under two minutes. It gave no answer for mutants 10, 27 and 93 within budgets of 15 and 30 minutes. For mutant 27 it found no relation between the registers, which is expected, because the proof needs an invariant over ``readout_active`` and not a pairing of registers. For mutant 8 it reported one difference, at bit 1 of a data macro's address, which carries the refill beat number while the macro is idle. Its witness was incomplete, and the difference is of the idle-pin kind that the sign-off sets aside in its own analysis. The monitors and the output comparison cover only the twelve runs, so beyond them the reasons above rest on reading the RTL.
+The equivalence checker was also run on the copies of patches 8, 10, 27 and 93, on the RTL of commit d3c0c41, against the synthesized netlist of the frozen RTL, from the reset, with registers free. The same job proves the frozen RTL equal to that netlist in under two minutes. It gave no answer for mutants 10, 27 and 93 within budgets of 15 and 30 minutes. For mutant 27 it found no relation between the registers, which is expected, because the proof needs an invariant over ``readout_active`` and not a pairing of registers. For mutant 8 it reported one difference, at bit 1 of a data macro's address, which carries the refill beat number while the macro is idle. Its witness was incomplete, and the difference is of the idle-pin kind that the sign-off sets aside in its own analysis. It was not run on mutant 110 or on the RTL of commit 2c5a7ed. The monitors and the output comparison cover only the twelve runs, so beyond them the reasons above rest on reading the RTL.

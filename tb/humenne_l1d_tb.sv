@@ -2348,6 +2348,59 @@ module humenne_l1d_tb;
     hits_case("four misses and four waiting", 4, 4, 0, FULL_REPLAY_QUEUE_HIT_RATE, 20'h01A31);
   endtask
 
+  // Hits of one bank answered while the other banks replay to the same core
+  // The replays take most of the core's response port, so the responses of
+  // the hit bank back up, and the bank must stop taking hits until it has room.
+  localparam int BACKLOG_STREAM = 160;
+  localparam int BACKLOG_WAIT = 12;
+
+  task automatic backlog_case(int hit_bank, bit [19:0] base);
+    bit [27:0] resident [$];
+    longint longest = 0;
+    for (int set = 24; set < 28; set++) resident.push_back(line_at(20'h01B00, 5'(set), 3'(hit_bank)));
+    preload(resident);
+    axi.address_ready_percent = 100;
+    axi.withhold_reads = 1;
+
+    // Two misses in every other bank, each with a load behind it
+    for (int miss = 0; miss < 2; miss++) begin
+      for (int follower = 0; follower < 2; follower++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          if (bank != hit_bank)
+            issue(0, operation(OP_LOAD, word_address(line_at(base, 5'(miss), 3'(bank)), follower)));
+        end
+      end
+    end
+
+    // Stream hits from the same core and release R into the stream
+    model.observed.delete();
+    for (int i = 0; i < BACKLOG_STREAM; i++) begin
+      request_t load = operation(OP_LOAD, word_address(resident[i % 4], i % 8));
+      load.record = 1;
+      issue(0, load);
+    end
+    wait_cycles(40);
+    axi.withhold_reads = 0;
+    wait_idle("response backlog", 4000);
+    axi.address_ready_percent = 70;
+
+    // Check that the hits waited behind the replays
+    foreach (model.observed[i])
+      if (model.observed[i].response_cycle - model.observed[i].accept_cycle > longest)
+        longest = model.observed[i].response_cycle - model.observed[i].accept_cycle;
+    note($sformatf("response backlog: bank %0d, %0d hits, the longest answered after %0d cycles",
+                   hit_bank, model.observed.size(), longest));
+    if (model.observed.size() != BACKLOG_STREAM)
+      fail($sformatf("response backlog: bank %0d, %0d of %0d hits answered", hit_bank, model.observed.size(), BACKLOG_STREAM));
+    if (longest < LOAD_HIT_CYCLES + BACKLOG_WAIT)
+      fail($sformatf("response backlog: bank %0d, no hit waited %0d cycles for the replays", hit_bank, BACKLOG_WAIT));
+    model.observed.delete();
+  endtask
+
+  task automatic test_response_backlog();
+    for (int bank = 0; bank < NUM_BANKS; bank++) backlog_case(bank, 20'h01B10 + 20'(bank));
+  endtask
+
   // Run
 
   task automatic finish_run();
@@ -2388,6 +2441,7 @@ module humenne_l1d_tb;
       "atomic_chain": test_atomic_chain();
       "w_order": test_w_order();
       "hits_under_misses": test_hits_under_misses();
+      "response_backlog": test_response_backlog();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

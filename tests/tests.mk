@@ -131,12 +131,15 @@ equiv-broken: $(SYNTH_NETLIST)
 # Mutant survivors
 # Each survivor of the sign-off's mutant check is applied to a copy of the
 # RTL, and every bench run is repeated on the copy and on the frozen RTL with
-# an output trace and monitors bound in. Mutant 10 may reorder responses in
-# the runs named here, which the interface allows, so those runs need only
-# pass the bench.
+# an output trace and monitors bound in. Mutant 10 may move the req_ready
+# and responses of bank 2 by a cycle and reorder responses in the runs named
+# here, which the interface allows, so those runs need only pass the bench.
+# Patches 8, 10, 27 and 93 keep their numbers from an older draw of the
+# check, and the design review gives their numbers in the current one.
 SURVIVOR_DIR = build/mutant_survivors
-SURVIVORS = 8 10 27 93
-SURVIVOR_MAY_DIFFER = 10:core_reset 10:errors 10:random,seed=1 10:random,seed=2,interleave,wstall
+SURVIVORS = 8 10 27 93 110
+SURVIVOR_MAY_DIFFER = 10:workload 10:random,seed=1 10:core_reset 10:reg_reset 10:flush 10:errors \
+  10:review_refill,response_backlog
 SURVIVOR_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 SURVIVOR_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
   $(CLOCK_GATE_MODEL) tests/mutants/output_trace.sv tests/mutants/survivor_monitors.sv
@@ -148,7 +151,7 @@ SURVIVOR_JUDGE = $(SURVIVOR_SCRIPT) judge $(SURVIVOR_DIR) --runs $(SURVIVOR_DIR)
 # monitor count the event that it forbids.
 SURVIVOR_BROKEN = 6
 SURVIVOR_FAULTS = fault_8_edge:8:changed_before_edge fault_8_arrival:8:written_on_arrival fault_10:10:issued_behind \
-  fault_27:27:read_inactive fault_93:93:ready_outside_stream
+  fault_27:27:read_inactive fault_93:93:ready_outside_stream fault_110:110:used_stale
 survivor_fault_name = $(word 1,$(subst :, ,$(1)))
 
 # List the bench runs and make sure that rtl/ is the committed RTL

@@ -204,6 +204,68 @@ module write_back_monitor #(
 
 endmodule
 
+// Mutant 110: entry_error is used only after its entry was allocated
+module entry_error_monitor #(
+  parameter int BANK_ID = 0,
+  parameter int WATCHED_BANK = 4
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] allocate,
+  input logic       beat_done,
+  input logic       beat_error,
+  input logic [1:0] write_entry,
+  input logic [3:0] entry_error,
+  input logic       fire,
+  input logic [2:0] kind,
+  input logic [2:0] victim_kind,
+  input logic       from_entry,
+  input logic [1:0] replay_entry
+);
+
+  if (BANK_ID == WATCHED_BANK) begin : g_watched
+    longint allocations = 0;
+    longint uses = 0;
+    longint stale = 0;
+    longint used_stale = 0;
+    logic [3:0] expected = '0;
+
+    // Keep entry_error as a reset to 0 would leave it, and compare it where it is read
+    always @(posedge clk) begin
+      if (rst_n !== 1'b1) begin
+        expected = '0;
+      end else begin
+        if (entry_error !== expected) stale++;
+        if (fire && from_entry && kind != victim_kind) begin
+          uses++;
+          if (entry_error[replay_entry] !== expected[replay_entry]) begin
+            used_stale++;
+            $error("monitor 110: bank %0d replay of entry %0d used an error bit that its allocation did not set", BANK_ID, replay_entry);
+          end
+        end
+        if (beat_done) begin
+          uses++;
+          if (entry_error[write_entry] !== expected[write_entry]) begin
+            used_stale++;
+            $error("monitor 110: bank %0d refill beat of entry %0d used an error bit that its allocation did not set", BANK_ID, write_entry);
+          end
+          expected[write_entry] = expected[write_entry] || beat_error;
+        end
+        for (int entry = 0; entry < 4; entry++) begin
+          if (allocate[entry]) begin
+            allocations++;
+            expected[entry] = 1'b0;
+          end
+        end
+      end
+    end
+
+    final $display("survivor_monitor 110: allocations %0d uses %0d stale_cycles %0d forbidden %0d used_stale %0d",
+                   allocations, uses, stale, used_stale, used_stale);
+  end
+
+endmodule
+
 // Bind into every bank, where only the watched one counts
 bind bank refill_slot_monitor #(.BANK_ID(BANK_ID)) u_refill_slot_monitor (
   .clk         (clk),
@@ -254,4 +316,19 @@ bind bank write_back_monitor #(.BANK_ID(BANK_ID)) u_write_back_monitor (
   .aw_accept    (aw_accept),
   .wb_valid     (wb_valid),
   .wb_ready     (wb_ready)
+);
+
+bind bank entry_error_monitor #(.BANK_ID(BANK_ID)) u_entry_error_monitor (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .allocate     (allocate_into),
+  .beat_done    (beat_done),
+  .beat_error   (beat_error),
+  .write_entry  (refill_write_entry),
+  .entry_error  ({entry_error[3], entry_error[2], entry_error[1], entry_error[0]}),
+  .fire         (tag_stage_fire),
+  .kind         (tag_stage_operation.kind),
+  .victim_kind  (KIND_VICTIM_READ),
+  .from_entry   (main_state == MAIN_REFILL_TAG || main_state == MAIN_PRIMARY || main_state == MAIN_QUEUED),
+  .replay_entry (replay_entry)
 );

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-MONITORS = ("8", "10", "27", "93")
+MONITORS = ("8", "10", "27", "93", "110")
 MONITOR_LINE = re.compile(r"^survivor_monitor (\d+): (.*)$")
 MEMORY_LINE = re.compile(r"^[0-9.]+ ns: final: memory compared, (\d+) words, (\d+) mismatches$")
 PORT_LINE = re.compile(r"^\s*output\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$")

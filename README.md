@@ -144,5 +144,5 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - On release 1.2 the clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, The release 1.3 candidate sizes the leaf buffers up instead and delays the early leaves, for 78.2 ps (runs/clock-candidates-1.3.rst).
 - The branches behind the clock gates near the macro row are LVT BUFx4 to BUFx8, not the SLVT BUFx12f to BUFx24 of release 1.1, so the review's margin on cell sizes near the macro row (*Humenne-L1D Design Review*, row T3) is not kept as written; the leaf slew that it protected is held at 52 ps at SS by the repair stage's split. The sign-off's clocks check ran on the release layout only, not on each candidate.
 - The mean clock insertion of `clk_core` rose by 69.6 ps at SS and 31.0 ps at FF from release 1.1, so a top level built against release 1.1 must take release 1.2's timing models and figures (*Humenne-L1D Integration Notes*, section *Clocks*).
-- Four mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence; the equivalence checker gave no answer on three of them.
+- Five mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence. The equivalence checker, run on four of them on an earlier RTL, gave no answer on three.
 - About 24,000 inverters stay at the outputs of the QN-only scan flops, since two synthesis trials absorbed none (*Humenne-L1D Specification*, section *Outline*).
