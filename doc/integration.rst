@@ -192,7 +192,7 @@ Resets
      - reset, a running flush abandoned
      - kept, a running flush continues
    * - registers kept in ``clk_reg``
-     - kept, ``STATUS.CORE_IN_RESET`` set, accesses to ``clk_core`` registers answered at once with 0
+     - kept, ``STATUS.CORE_IN_RESET`` set one or two ``clk_reg`` cycles after ``rst_core_n`` falls, accesses to ``clk_core`` registers answered with 0 by their third cycle
      - reset, ``reg_ack`` low, the configuration sent to the core domain again afterwards
 
 Because transactions in flight are dropped, you must reset the cores and the AXI subordinate together with ``rst_core_n``.
