@@ -456,6 +456,8 @@ proc delay_early_leaves {} {
   set units [$::block getDefUnits]
   set earliest [dict create]
   set latest {}
+  set total 0.0
+  set count 0
   foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
@@ -466,6 +468,8 @@ proc delay_early_leaves {} {
     if {$latency eq {}} {
       give_up "no propagated clock at [get_full_name $pin]"
     }
+    set total [expr {$total + $latency}]
+    incr count
     if {$latest eq {} || $latency > $latest} {
       set latest $latency
     }
@@ -475,6 +479,8 @@ proc delay_early_leaves {} {
     }
   }
   set floor [expr {$latest - $::clock_early_limit}]
+  set ::clock_latest $latest
+  set ::clock_mean [expr {$total / $count}]
   set delayed 0
   dict for {net_name latency} $earliest {
     if {$latency >= $floor} {
@@ -506,29 +512,92 @@ proc delay_early_leaves {} {
   note [format "clock delay: %d leaves delayed, latest flop at %.1f ps, floor %.1f ps at SS" $delayed $latest $floor]
 }
 
-# Delay the clock of input registers that still miss setup
+# Delay the clock of input registers and clock gates that still miss setup
 # A register that captures an input port far from the port, such as a
 # B channel valid flag of a west bank about 300 um from the east edge, can
 # miss the port budget after every repair. Its clock pin gets a delay
-# buffer of its own, about 15 ps at SS, where the paths that it launches
+# buffer of its own, about 28 ps at SS, where the paths that it launches
 # keep clock_skew_room of slack, and the hold repair that follows sees the
-# later capture.
+# later capture. The sign-off holds every port register within 45.5 ps of
+# the mean insertion, so a register is delayed only while it ends at most
+# port_skew_limit after the mean.
+# A clock gate sits high in its tree, so an enable from an input or from a
+# register reaches it against an early clock. Its clock pin is delayed in
+# the same way, where the flops behind it keep clock_skew_room on the paths
+# that they launch and stay before the latest flop of the block.
 set clock_skew_room 40.0
+set port_skew_limit 38.0
+set clock_delay_estimate 30.0
+
+# Clock pins of the registers behind a clock gate, through its buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin_name eq "CLK"} {
+        lappend frontier [[$inst findITerm GCLK] getNet]
+      } elseif {$pin_name eq "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
 proc delay_port_captures {aim} {
   set units [$::block getDefUnits]
   set delayed 0
+  set gates 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $aim -group_path_count 50 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
-    if {![$start is_top_level_port]} {
-      continue
-    }
     set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
     set master [[$inst getMaster] getName]
     set clock [$inst findITerm CLK]
-    if {![string match *DFF* $master] && ![string match SDF* $master] || $clock eq "NULL"} {
+    if {$clock eq "NULL"} {
       continue
     }
-    set launched [find_timing_paths -path_delay max -scenes slow -from [sta::db_to_sta_pin $clock] -group_path_count 1]
+    if {[string match ICG* $master]} {
+      set sinks [gated_clock_pins $inst]
+      if {![llength $sinks]} {
+        continue
+      }
+      set latest_sink 0.0
+      foreach pin $sinks {
+        set latency [leaf_latency $pin]
+        if {$latency ne {} && $latency > $latest_sink} {
+          set latest_sink $latency
+        }
+      }
+      if {$latest_sink + $::clock_delay_estimate > $::clock_latest} {
+        continue
+      }
+      set launched [find_timing_paths -path_delay max -scenes slow -from $sinks -group_path_count 1]
+      set kind gate
+    } else {
+      if {![$start is_top_level_port] || (![string match *DFF* $master] && ![string match SDF* $master])} {
+        continue
+      }
+      set latency [leaf_latency [sta::db_to_sta_pin $clock]]
+      if {$latency eq {} || $latency + $::clock_delay_estimate > $::clock_mean + $::port_skew_limit} {
+        continue
+      }
+      set launched [find_timing_paths -path_delay max -scenes slow -from [sta::db_to_sta_pin $clock] -group_path_count 1]
+      set kind register
+    }
     if {[llength $launched] && [get_property [lindex $launched 0] slack] < $::clock_skew_room} {
       continue
     }
@@ -538,11 +607,15 @@ proc delay_port_captures {aim} {
     set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [sta::db_to_sta_pin $clock] \
       -location [list [expr {$x - 1.0}] $y] -buffer_name clock_skew -net_name clock_skew_net]
     [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-    incr delayed
-    note [format "clock skew: %s captures %s at %.1f ps, its clock delayed" [$inst getName] [get_full_name $start] \
-      [get_property $path slack]]
+    if {$kind eq "gate"} {
+      incr gates
+    } else {
+      incr delayed
+    }
+    note [format "clock skew: %s %s captures %s at %.1f ps, its clock delayed" $kind [$inst getName] \
+      [get_full_name $start] [get_property $path slack]]
   }
-  note "clock skew: $delayed input registers delayed"
+  note "clock skew: $delayed input registers and $gates clock gates delayed"
 }
 
 # Tie the test enables of the macros' clock gates low
