@@ -524,9 +524,15 @@ proc delay_early_leaves {} {
 # A clock gate sits high in its tree, so an enable from an input or from a
 # register reaches it against an early clock. Its clock pin is delayed in
 # the same way, where the flops behind it keep clock_skew_room on the paths
-# that they launch and stay before the latest flop of the block.
+# that they launch and end at most gate_skew_extra after the latest flop of
+# the block. On the layouts of the mended RTL the skew is 71 to 74 ps
+# without such delays, and one gate of bank 4's input buffer, whose enable
+# comes from the replay queue's compares, still missed setup by 14.9 ps
+# with an extra of 8 ps, because its flops would end 8.6 ps after the latest
+# one. Setup is a limit and the 80 ps skew a target, so the extra is 12 ps.
 set clock_skew_room 40.0
 set port_skew_limit 38.0
+set gate_skew_extra 12.0
 set clock_delay_estimate 30.0
 
 # Clock pins of the registers behind a clock gate, through its buffers
@@ -582,7 +588,7 @@ proc delay_port_captures {aim} {
           set latest_sink $latency
         }
       }
-      if {$latest_sink + $::clock_delay_estimate > $::clock_latest} {
+      if {$latest_sink + $::clock_delay_estimate > $::clock_latest + $::gate_skew_extra} {
         continue
       }
       set launched [find_timing_paths -path_delay max -scenes slow -from $sinks -group_path_count 1]
@@ -695,6 +701,165 @@ proc upsize_slow_drivers {report_file} {
   note "upsize: $swapped drivers sized up"
 }
 
+# Lead slow wires round the end of a macro row
+# M2 and M4 are blocked over the macros, so M6 is their only horizontal
+# layer, and over banks 3 and 4 the straps and the routed wires leave no M6
+# track free from one side to the other. A net that must cross there is
+# routed in detail far round (290 um for 41 um on a candidate layout),
+# while the repair times its global route straight across and only puts
+# in another buffer pair with another crossing net. A net that breaks a
+# slew limit or adds more than detour_wire_delay ps to a failing path, and
+# whose wire is more than detour_ratio times its span, gets two buffers at
+# the corners of the nearer end of the macros instead, so that none of its
+# pieces crosses them. The repair must not take these buffers out on the
+# global routes, so they are marked do-not-touch.
+set detour_ratio 2.0
+set detour_cell BUFx6f_ASAP7_75t_SL
+set detour_wire_delay 40.0
+set macro_groups {}
+foreach box [lsort -real -index 0 $macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  set last [lindex $macro_groups end]
+  if {[llength $last] && $x0 <= [lindex $last 2] + 0.01 && $y0 < [lindex $last 3] && $y1 > [lindex $last 1]} {
+    lassign $last gx0 gy0 gx1 gy1
+    lset macro_groups end [list $gx0 [expr {min($gy0, $y0)}] [expr {max($gx1, $x1)}] [expr {max($gy1, $y1)}]]
+  } else {
+    lappend macro_groups $box
+  }
+}
+
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  set length 0
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      incr length [expr {max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  return [expr {double($length) / [$::block getDefUnits]}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  set units [$::block getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc buffer_detours {report_file} {
+  # Collect the nets of slew violations and of slow wires on failing paths
+  set nets [dict create]
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  foreach {match pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lassign [split $pin_name /] inst_name mterm_name
+    set inst [$::block findInst $inst_name]
+    if {$inst ne "NULL" && [$inst findITerm $mterm_name] ne "NULL" && [[$inst findITerm $mterm_name] getNet] ne "NULL"} {
+      dict set nets [[[$inst findITerm $mterm_name] getNet] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne {} && [get_property $pin direction] eq "input"
+          && $arrival - $previous > $::detour_wire_delay} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] 1
+        }
+      }
+      set previous $arrival
+    }
+  }
+
+  set buffered 0
+  foreach name [dict keys $nets] {
+    set net [$::block findNet $name]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [pin_center $driver] driver_x driver_y
+    set sinks {}
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_center $iterm] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [routed_length $net]
+    if {$length <= $::detour_ratio * $span} {
+      continue
+    }
+
+    # Find the macros between the driver and its far sinks
+    foreach group $::macro_groups {
+      lassign $group gx0 gy0 gx1 gy1
+      if {$driver_y <= $gy0 || $driver_y >= $gy1 || ($driver_x > $gx0 && $driver_x < $gx1)} {
+        continue
+      }
+      set west [expr {$driver_x <= $gx0}]
+      set far {}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {$y > $gy0 && $y < $gy1 && ($west ? $x >= $gx1 : $x <= $gx0)} {
+          lappend far $sink
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+
+      # Place the buffers at the corners of the nearer end
+      set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
+      set middle_y [expr {($driver_y + $far_y) / 2.0}]
+      set offset [expr {$::macro_halo + 1.0}]
+      if {$middle_y - $gy0 <= $gy1 - $middle_y} {
+        set corner_y [expr {$gy0 - $offset}]
+      } else {
+        set corner_y [expr {$gy1 + $offset}]
+      }
+      set near_x [expr {$west ? $gx0 - $offset : $gx1 + $offset}]
+      set far_x [expr {$west ? $gx1 + $offset : $gx0 - $offset}]
+      if {[llength [overlapped_macro [expr {$near_x - $::macro_halo}] [expr {$corner_y - $::macro_halo}] \
+                      [expr {$near_x + $::macro_halo}] [expr {$corner_y + $::macro_halo}]]]
+          || [llength [overlapped_macro [expr {$far_x - $::macro_halo}] [expr {$corner_y - $::macro_halo}] \
+                         [expr {$far_x + $::macro_halo}] [expr {$corner_y + $::macro_halo}]]]} {
+        note [format "detour: %s routed %.1f um for a span of %.1f um, no room at the macros' end" $name $length $span]
+        break
+      }
+      set far_buffer [insert_buffer -buffer_cell $::detour_cell -load_pins [lmap sink $far {sta::db_to_sta_pin [lindex $sink 0]}] \
+        -location [list $far_x $corner_y] -buffer_name macro_detour -net_name macro_detour_net]
+      set far_input [get_pins -of_objects [get_cells [get_full_name $far_buffer]] -filter "direction == input"]
+      set near_buffer [insert_buffer -buffer_cell $::detour_cell -load_pins $far_input \
+        -location [list $near_x $corner_y] -buffer_name macro_detour -net_name macro_detour_net]
+      [sta::sta_to_db_inst $far_buffer] setDoNotTouch 1
+      [sta::sta_to_db_inst $near_buffer] setDoNotTouch 1
+      note [format "detour: %s routed %.1f um for a span of %.1f um, %d sinks led by %s and %s at y = %.1f" \
+        $name $length $span [llength $far] [get_full_name $near_buffer] [get_full_name $far_buffer] $corner_y]
+      incr buffered
+      break
+    }
+  }
+  note "detour: $buffered nets led round the end of the macros"
+}
+
 # Free the scan_out buffers
 # They were kept from repair only until the chain order after the clock
 # tree, and one left 238 um from its port needs repair like any driver.
@@ -745,6 +910,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set setup_margin 4.0
   set hold_margin 14.5
   global_route -start_incremental
+  if {$round == 1} {
+    buffer_detours $flow_dir/reports/eco_electrical_before.txt
+  } else {
+    buffer_detours $flow_dir/reports/eco_electrical.txt
+  }
 
   unset_case_analysis $scan_enable
   repair_design
