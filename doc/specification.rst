@@ -535,7 +535,7 @@ The plan estimated about 30,000 scan flops at 0.3645 um² (``SDFHx1``) and 55,00
      - 385.2 x 154.1 um
      - 378.000 x 151.200 um die
 
-The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The netlist of the RTL freeze differs from the first synthesis in that inferred clock gates replaced about 24,000 enable multiplexers.
+The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The mended RTL of release 1.3 synthesizes to 118,990 cells and 39,053 registers with an area of 31,639.7 um² by the synthesis report, against 119,470 cells, 39,097 registers and 31,670.4 um² for the frozen RTL in the same synthesis. The netlist of the RTL freeze differs from the first synthesis in that inferred clock gates replaced about 24,000 enable multiplexers.
 
 The cell count is above the plan for two reasons. First, the design has about 40,000 flops instead of 30,000. The replay queue and the held requests of the miss entries store whole requests, and each bank also has a response queue and two 512-bit buffers (refill and victim). Second, synthesis adds about 23,500 inverters, because the kit's flops that have a scan twin have only an inverted output. The bank count cannot be lowered to save area, because four banks need a 48-bit tag word and the tag macro is 46 bits wide.
 
@@ -1198,7 +1198,7 @@ The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M
 Release 1.3
 ===========
 
-Release 1.2 met its power targets but left the top level little margin. The sign-off read +8.6 ps of setup at SS and +5.9 ps of hold at FF, the hand-off views, which carry the flow's own extraction, read -1.08 ps of setup, ``clk_core`` had 162.6 ps of skew at SS, the 16 core scan chains ran from 1,276 to 2,860 flops, the layout had no spare cells and the GDS changed with every write. Release 1.3 is a new layout of the same frozen RTL against the targets below. They are the release's own and tighter than the limits, which stay as they are.
+Release 1.2 met its power targets but left the top level little margin. The sign-off read +8.6 ps of setup at SS and +5.9 ps of hold at FF, the hand-off views, which carry the flow's own extraction, read -1.08 ps of setup, ``clk_core`` had 162.6 ps of skew at SS, the 16 core scan chains ran from 1,276 to 2,860 flops, the layout had no spare cells and the GDS changed with every write. Release 1.3 is a new layout against the targets below, of the RTL with five faults against *Humenne-L1D Interface* mended (the W order limit, the read data of a write's acknowledge, the resets used as data in the other clock, and the bank admission that slowed atomic chains and hits under misses). They are the release's own and tighter than the limits, which stay as they are.
 
 .. list-table::
    :header-rows: 1
