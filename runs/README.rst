@@ -394,7 +394,34 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - layout of the mended RTL, A (rtl-mends-1.3.rst)
+     - c817d6a
+     - GDS; whole sign-off stopped in the constraint audit: 20 checks pass, slack and electrical fail
+     - -29.3 (SS), -22.4 (SS, sign-off)
+     - -178.3
+     - +14.8 (FF)
+     - 
+     - 0
+     - 
+   * - layout of the mended RTL, B (rtl-mends-1.3.rst)
+     - 06cd810
+     - GDS; own checks pass
+     - -24.6 (SS)
+     - -91.0
+     - +16.7 (FF), +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - layout of the mended RTL, D (rtl-mends-1.3.rst)
+     - ceb0484
+     - GDS; sign-off slack (42 of 42), electrical, power and frozen pass, about 122.1 mW; own checks pass except the 81.2 ps skew
+     - +4.1 (SS), +2.0 (SS, sign-off)
+     - 0
+     - +14.8 (FF), +12.2 (FF, sign-off)
+     - 
+     - 0
+     - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build).
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build). runs/mended_layout_1.3.png is the final layout of the mended RTL, commit ceb0484 (``make route_images`` on its build).
 
 runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check, which the release 1.2 run compared, 25 of 25. It is not edited by hand.
