@@ -414,7 +414,7 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
    * - layout of the mended RTL, D (rtl-mends-1.3.rst)
      - ceb0484
-     - GDS; sign-off slack (42 of 42), electrical, power and frozen pass, about 122.1 mW; own checks pass except the 81.2 ps skew
+     - GDS; sign-off slack (42 of 42), electrical, power, frozen and routing pass, about 122.1 mW; own checks pass except the 81.2 ps skew
      - +4.1 (SS), +2.0 (SS, sign-off)
      - 0
      - +14.8 (FF), +12.2 (FF, sign-off)

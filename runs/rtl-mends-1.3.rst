@@ -155,6 +155,12 @@ Layout D had the sign-off's ``--only`` checks below (``signoff run ... -j 6 --on
    PASS  electrical   13 of 13 items passed, 3971 s
    PASS  slack        42 of 42 items passed, 3977 s
 
+A run of its own (``--only routing``) gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2049 s
+
 The timer's reports give a worst setup slack of +2.0 ps in ``func`` at SS (``axi_rdata[124]`` into ``u_axi_manager.r_data_q[0][124]``) and +170.7 ps in ``shift``, and a worst hold slack of +12.2 ps at FF in both modes (a bank 1 row register into its data macro's write data). The worst slew is 310 ps. The ir check's first solve gave 17.9 mV (2.56%) on VDD. The run then started the constraint audit of both modes at SS for its clocks, ir and goals checks, and it was stopped with the session, so it gave no power figure, no VSS solve and no verdict on clocks and goals. The power check's instance table sums to 87.72 mW, of which the macros' Liberty power is 32.12 mW, and the configuration adds 3.5 mW for each data macro and 0.8 mW for each tag macro, 34.4 mW in all, so the workload draws about 122.1 mW against the goal of 117 mW and the candidate's 116.85 mW. Layout A's table sums to 87.74 mW. Setup misses the +10 ps goal and power the 117 mW goal, which signoff/pending lists.
 
 .. list-table::
@@ -179,4 +185,4 @@ The timer's reports give a worst setup slack of +2.0 ps in ``func`` at SS (``axi
    * - ``make digests``
      - ``final.def`` 9ac17e2a..., ``final.v`` 6745f276..., ``final.gds`` d4516376...
 
-Not run on D: the constraint audit of the routed layout, routing (in CI), drc, lvs, gatesim, the hand-off views and a CI trial.
+Not run on D: the constraint audit of the routed layout, drc, lvs, gatesim, the hand-off views and a CI trial.

@@ -31,7 +31,7 @@ The figures below are of the layout of commit ceb0484, built at `THREADS=8`, who
 
 The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*. Still open or weak on the layout of the mended RTL:
 
-- No whole sign-off has finished on a layout of the mended RTL, and no release run has judged one. On the layout that the sources build, the constraint audit (sdc, constrained, exceptions), the clocks, routing, levels, faults and record checks and the deck DRC and LVS have not run; the routing check runs in CI. The record check will fail until runs/signoff.csv is renewed, which signoff/pending lists.
+- No whole sign-off has finished on a layout of the mended RTL, and no release run has judged one. On the layout that the sources build, the constraint audit (sdc, constrained, exceptions), the clocks, levels, faults and record checks and the deck DRC and LVS have not run; the routing check passed, 6 of 6 items. The record check will fail until runs/signoff.csv is renewed, which signoff/pending lists.
 - The skew of `clk_core` at SS is 81.2 ps, 1.2 ps over the aim, because the repair stage delays the clock gate of bank 4's input buffer, whose enable now comes through the replay queue's compares in the tag stage, so that it meets setup. `make clock-check` fails on it, and signoff/pending lists it.
 - Over the data macros of banks 3 and 4 no M6 track is free from one side to the other. The repair stage leads six nets round the south end of the macro row through buffers that it keeps, and the routing stage takes 41 minutes against about 19 on the candidate.
 - The hand-off views were not written or checked on this layout.
