@@ -224,7 +224,11 @@ module axi_manager
   logic                  order_pop;
   logic [NUM_BANKS-1:0]  head_onehot;
 
+  logic [ORDER_BITS:0]   order_count_kept;
+
+  // axi_awready selects between two finished counts, so the port reaches the count through one mux.
   assign order_push = aw_valid_q && axi_awready;
+  assign order_count_kept = order_count - (ORDER_BITS + 1)'(order_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,7 +242,7 @@ module axi_manager
       if (order_pop) begin
         order_read <= order_read + 1'b1;
       end
-      order_count <= order_count + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop);
+      order_count <= order_push ? order_count_kept + 1'b1 : order_count_kept;
     end
   end
 
@@ -370,8 +374,11 @@ module axi_manager
     end
   end
 
+  // Write the entry that r_write points at in every cycle that rready is high, whether or not a beat
+  // arrives. While r_ready_q is high at most one entry is valid, so r_write points at a free entry,
+  // and the enables of the wide registers start at flops instead of at axi_rvalid.
   always_ff @(posedge clk) begin
-    if (r_push) begin
+    if (r_ready_q) begin
       r_id_q[r_write] <= axi_rid;
       r_data_q[r_write] <= axi_rdata;
       r_error_q[r_write] <= axi_rresp != 2'b00;

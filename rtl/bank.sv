@@ -148,16 +148,17 @@ module bank
     end
   end
 
-  // Write the free slot whether or not a request arrives
+  // Write the free slots whether or not a request arrives
   // An empty slot may take anything, and leaving in_valid and in_ready out of the enable keeps the
-  // crossbar loop off the enables of the whole buffer.
+  // crossbar loop off the enables of the whole buffer. A request arrives only while in_ready_q is
+  // high, and then at most one request is buffered, so slot 0 takes the incoming request when the
+  // buffer is empty or its only request leaves, and slot 1 when its one request stays. The enables
+  // take the count flops and the pop through one gate, not through the count after the pop.
   always_ff @(posedge clk) begin
-    if (buffer_pop && buffer_count == 2'd2) begin
-      buffer_request[0] <= buffer_request[1];
-    end else if (buffer_after_pop == 2'd0) begin
-      buffer_request[0] <= incoming;
+    if (buffer_count == 2'd0 || buffer_pop) begin
+      buffer_request[0] <= (buffer_count == 2'd2) ? buffer_request[1] : incoming;
     end
-    if (buffer_after_pop == 2'd1) begin
+    if (buffer_count == 2'd1 && !buffer_pop) begin
       buffer_request[1] <= incoming;
     end
   end
@@ -465,6 +466,7 @@ module bank
   operation_t          data_stage_operation;
   logic                data_stage_valid;
   logic                data_stage_bypass;
+  logic                data_stage_kept;
   logic                data_stage_follower;
   logic                data_stage_needs_data;
   logic                data_stage_request_kind;
@@ -538,11 +540,26 @@ module bank
   // Give the port to the tag stage whenever it holds an operation that reads the tag, even if the
   // operation waits for another reason, so the address does not wait for the data-macro holds.
   // A read of a waiting operation is discarded, and hold_tag still frees the port for the drain.
+  logic tag_port_use;
   logic tag_port_read;
 
+  // Read the tag word of the input buffer's head once while it waits
+  // The head stays the same until it leaves, and the macro's word changes only when the macro is
+  // written, so the word of a waiting head is read once and kept in a register until the head
+  // leaves or the macro is written. The port stays with the tag stage while the kept word stands in
+  // for a read, so the drains of the tag write buffer wait as they do for a read.
+  logic                      tag_skip;
+  logic                      read_held_q;
+  logic                      keep_valid_q;
+  logic                      word_ready;
+  logic [TAG_WORD_WIDTH-1:0] tag_keep_word;
+
   assign sweeping = main_state == MAIN_SWEEP;
-  assign tag_port_read = tag_stage_needs_tag && !hold_tag;
-  assign tag_drain = tag_buffer_valid && !tag_port_read && !sweeping;
+  assign tag_port_use = tag_stage_needs_tag && !hold_tag;
+  assign word_ready = read_held_q || keep_valid_q;
+  assign tag_skip = word_ready && tag_stage_from_buffer && tag_port_use;
+  assign tag_port_read = tag_port_use && !tag_skip;
+  assign tag_drain = tag_buffer_valid && !tag_port_use && !sweeping;
   assign tag_ce = sweeping || tag_port_read || tag_drain;
   assign tag_we = sweeping || tag_drain;
   assign tag_wdata = sweeping ? '0 : tag_buffer_word;
@@ -550,10 +567,28 @@ module bank
   always_comb begin
     if (sweeping) begin
       tag_addr = sweep_set;
-    end else if (tag_port_read) begin
+    end else if (tag_port_use) begin
       tag_addr = tag_stage_set;
     end else begin
       tag_addr = tag_buffer_set;
+    end
+  end
+
+  // The word read for a waiting head is in tag_rdata in the next cycle, and stays kept until the
+  // head leaves (the pop) or the macro is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held_q <= 1'b0;
+      keep_valid_q <= 1'b0;
+    end else begin
+      read_held_q <= tag_port_read && tag_stage_from_buffer && !tag_stage_fire;
+      keep_valid_q <= word_ready && !buffer_pop && !tag_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_held_q) begin
+      tag_keep_word <= tag_rdata;
     end
   end
 
@@ -593,7 +628,7 @@ module bank
   assign address_line = data_stage_operation.request.addr[ADDR_WIDTH-1:ADDR_SET_LSB];
 
   // Take the buffered tag word when the tag stage saw its set there
-  assign tag_word = data_stage_bypass ? tag_buffer_word : tag_rdata;
+  assign tag_word = data_stage_bypass ? tag_buffer_word : (data_stage_kept ? tag_keep_word : tag_rdata);
   assign way0_valid = tag_word[TW_VALID];
   assign way0_dirty = tag_word[TW_DIRTY];
   assign way0_tag = tag_word[TW_TAG_LSB +: TAG_WIDTH];
@@ -903,6 +938,7 @@ module bank
     if (tag_stage_fire) begin
       data_stage_operation <= tag_stage_operation;
       data_stage_bypass <= bypass_next;
+      data_stage_kept <= tag_skip;
       data_stage_locked <= locked_next;
       data_stage_set_busy <= set_busy_next;
       data_stage_queue_match <= queue_match_next;
@@ -1005,7 +1041,19 @@ module bank
   // Capture the row with the addressed word in the low half
   // A follower read no row, so the leader's result is kept instead. The row register then also serves
   // as the hold register of a chain, which keeps the operand select out of the execute stage.
-  always_ff @(posedge clk) begin
+  // Only the execute stage reads the register, in the cycle after row_stage_execute, and a chain
+  // continues only with row_stage_execute high, so a gate of its own clocks the register in those
+  // cycles alone.
+  logic row_clock;
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (row_stage_execute),
+    .test_en (scan_en),
+    .gclk    (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
     if (chain_continues) begin
       row_register <= {row_register[127:64], new_word};
     end else if (row_stage_request.addr[ADDR_WORD_BIT]) begin
@@ -1619,6 +1667,10 @@ module bank
 
   replay_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
     queue_push |-> 32'(queue_count) < REPLAY_DEPTH);
+
+  // A kept tag word belongs to a head that is still in the input buffer
+  kept_word_has_head: assert property (@(posedge clk) disable iff (!rst_n)
+    word_ready |-> buffer_count != 2'd0);
 
   // Input buffer never overflows
   input_buffer_has_room: assert property (@(posedge clk) disable iff (!rst_n)
