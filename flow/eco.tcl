@@ -570,7 +570,12 @@ proc delay_port_captures {aim} {
   set gates 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $aim -group_path_count 50 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
-    set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+    # A path that ends at an output port has no capture register to delay
+    set end_pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$end_pin eq "NULL"} {
+      continue
+    }
+    set inst [$end_pin getInst]
     set master [[$inst getMaster] getName]
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} {

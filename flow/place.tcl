@@ -12,6 +12,19 @@ foreach lib $slow_libs {
 }
 read_db $flow_dir/grid.odb
 read_sdc $func_sdc
+
+# Budget the AXI outputs for their late launch while the clocks are ideal
+# The AXI manager's output registers sit behind clock gates near the end of
+# the built tree. On the layout of commit d494eb1 the AW address registers
+# launched 88.5 ps after the register that the port budgets count from
+# (34.0 ps of it shared), and placement, timing them on ideal clocks with
+# over 50 ps to spare, had left them 150 to 230 um from their pins, which
+# the routed layout missed by up to 79 ps after repair. Placement therefore
+# gives the AXI outputs 100 ps less of the cycle; the later stages read the
+# constraints as written.
+set axi_output_place_margin 100
+set_output_delay {*}[at_mean_arrival clk_core] -max [expr {500 + $axi_output_place_margin}] \
+  [get_ports -filter "direction == output" axi_*]
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
