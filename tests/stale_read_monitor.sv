@@ -14,6 +14,7 @@ module stale_read_monitor
   input logic [SET_BITS-1:0]        tag_addr,
   input logic                       tag_needed,
   input logic                       tag_bypass,
+  input logic                       tag_kept,
   input logic [SET_BITS-1:0]        tag_set,
   input logic                       sram_ce,
   input logic                       sram_we,
@@ -39,6 +40,7 @@ module stale_read_monitor
   longint data_stale = 0;
 
   logic                       tag_read = 1'b0;
+  bit                         tag_fresh [NUM_SETS];
   logic [SET_BITS-1:0]        tag_read_set;
   logic                       data_read = 1'b0;
   logic [DATA_ADDR_WIDTH-1:0] data_read_row;
@@ -52,7 +54,16 @@ module stale_read_monitor
     if (sram_ce !== 1'b1) data_idle++;
 
     // Check a tag word taken from the macro
-    if (rst_n === 1'b1 && tag_needed === 1'b1 && tag_bypass !== 1'b1) begin
+    // A kept word stands for the last read of its set, which no write to that set may follow
+    if (rst_n === 1'b1 && tag_needed === 1'b1 && tag_bypass !== 1'b1 && tag_kept === 1'b1) begin
+      tag_uses++;
+      if (!tag_fresh[tag_set]) begin
+        tag_stale++;
+        if (tag_stale <= REPORTED)
+          $error("stale_read_monitor: bank %0d uses a kept tag word of set %0d, written since its last read", BANK_ID,
+                 tag_set);
+      end
+    end else if (rst_n === 1'b1 && tag_needed === 1'b1 && tag_bypass !== 1'b1) begin
       tag_uses++;
       if (!tag_read || tag_read_set !== tag_set) begin
         tag_stale++;
@@ -80,6 +91,7 @@ module stale_read_monitor
     // Record what the macros did at this edge
     tag_read = tag_ce === 1'b1 && tag_we === 1'b0;
     tag_read_set = tag_addr;
+    if (tag_ce === 1'b1 && !$isunknown(tag_addr)) tag_fresh[tag_addr] = tag_we === 1'b0;
     data_read = sram_ce === 1'b1 && sram_we === 1'b0;
     data_read_row = sram_addr;
     victim_way = data_way;
@@ -98,6 +110,7 @@ bind bank stale_read_monitor #(.BANK_ID(BANK_ID)) u_stale_read_monitor (
   .tag_addr   (tag_addr),
   .tag_needed (data_stage_needs_tag),
   .tag_bypass (data_stage_bypass),
+  .tag_kept   (data_stage_kept),
   .tag_set    (data_stage_set),
   .sram_ce    (sram_ce),
   .sram_we    (sram_we),

@@ -221,10 +221,12 @@ mutant-survivors-broken: survivor-prepare survivor-runs-frozen survivor-runs-mut
 # The macros' clocks are gated by their chip enables, so the models' read
 # data no longer turns unknown after an idle edge. A monitor bound into every
 # bank instead counts each use of tag or data read data whose previous edge
-# was not a read of the same address.
+# was not a read of the same address, and each use of a kept tag word whose
+# set was written since its last read.
 STALE_READ_DIR = build/stale_reads
 STALE_READ_BENCH = $(filter-out tests/mutants/%,$(SURVIVOR_BENCH)) tests/stale_read_monitor.sv
 STALE_READ_BROKEN = $(STALE_READ_DIR)/broken
+STALE_KEPT_BROKEN = $(STALE_READ_DIR)/kept_broken
 NUM_BANKS := $(shell sed -nE 's/^ *parameter int NUM_BANKS = ([0-9]+);.*/\1/p' rtl/humenne_l1d_pkg.sv)
 
 # Run every bench run on one RTL: $(call stale_read_runs,FOLDER,RTL_FILES)
@@ -284,9 +286,25 @@ stale-reads-broken:
 	  || { echo "stale-reads-broken: the monitor did not flag stale uses of both macros"; exit 1; }
 	@echo "stale-reads-broken: the check failed as it must"
 
-.NOTPARALLEL: stale-reads stale-reads-broken
+# Show the check failing on a copy of the RTL whose kept tag word outlives
+# a write of the macro
+# The bench fails on this copy too; the check must flag the kept word.
+stale-reads-kept-broken:
+	@rm -rf $(STALE_KEPT_BROKEN) && mkdir -p $(STALE_KEPT_BROKEN)
+	@cp -r rtl $(STALE_KEPT_BROKEN)/rtl
+	@patch -s -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(STALE_KEPT_BROKEN) -i $(abspath tests/cases/stale_kept.patch) \
+	  || { echo "stale-reads-kept-broken: tests/cases/stale_kept.patch does not apply to rtl/"; exit 1; }
+	@echo "stale-reads-kept-broken: $$(head -1 tests/cases/stale_kept.patch)"
+	$(call stale_read_runs,$(STALE_KEPT_BROKEN),$(subst rtl/,$(STALE_KEPT_BROKEN)/rtl/,$(RTL_FILES)))
+	@grep -h -m1 "stale_read_monitor: .* uses a kept tag word" $(STALE_KEPT_BROKEN)/*/sim.log | head -1
+	@awk '{ tag += $$6 } END { printf "stale-reads-kept-broken: %d stale tag uses\n", tag; exit !(tag > 0) }' \
+	    $(STALE_KEPT_BROKEN)/results.txt \
+	  || { echo "stale-reads-kept-broken: the monitor did not flag a stale kept word"; exit 1; }
+	@echo "stale-reads-kept-broken: the check failed as it must"
 
-.PHONY: stale-reads stale-reads-broken
+.NOTPARALLEL: stale-reads stale-reads-broken stale-reads-kept-broken
+
+.PHONY: stale-reads stale-reads-broken stale-reads-kept-broken
 
 # Register block alone
 # Writes acknowledged with zero data, and core and register resets that start
