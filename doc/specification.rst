@@ -236,7 +236,7 @@ Locks and queueing take precedence over the parity check, so an operation that w
 Tag word and write buffer
 -------------------------
 
-Every tag word that the data stage writes goes into the one-entry tag write buffer, which drains in the next cycle in which the tag stage leaves the port free. The tag stage reads the macro for any waiting operation that needs the tag, even one that is held for another reason, and the read of a held operation is discarded.
+Every tag word that the data stage writes goes into the one-entry tag write buffer, which drains in the next cycle in which the tag stage leaves the port free. The tag stage reads the macro for any waiting operation that needs the tag, even one that is held for another reason, and the read of a held operation is discarded. The input buffer's head is an exception: it stays the same until it leaves, so the word read for it while it waits is kept in a 46-bit register, and the tag stage reads the macro for it again only after the macro was written. While the kept word stands in for a read the port stays with the tag stage, so the tag write buffer drains exactly when it would after a read.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +300,9 @@ No flop reset reaches the valid and dirty bits, which live in the tag macro. Whi
 Clock gates
 -----------
 
-The refill buffer and the victim buffer are loaded through ``clock_gate`` cells, because they are wide and written only during misses.
+The refill buffer and the victim buffer are loaded through ``clock_gate`` cells, because they are wide and written only during misses. So is the row register, which only the execute stage reads, in the cycle after ``row_stage_execute``, the gate's enable.
 
-Each SRAM wrapper also clocks its macro through a ``clock_gate`` cell enabled by the macro's chip enable. The macro's Liberty model charges its clock pin on every edge, enabled or not, and on the testbench's workload a bank enables its tag macro in about 51% and its data macro in about 57% of the cycles. The gate changes nothing at the macro's pins in an enabled cycle, and in an idle cycle the read data, which no logic reads then, holds its last value. The macros are on no scan chain, so the gate's test enable is tied low. The testbench's macro models make the read data unknown after an idle clock edge, and the gate removes those edges, so a read of stale data would no longer show as an unknown value in simulation. The benches passed on the ungated macros before the gates went in, which is the only evidence that no such read exists.
+Each SRAM wrapper also clocks its macro through a ``clock_gate`` cell enabled by the macro's chip enable. The macro's Liberty model charges its clock pin on every edge, enabled or not, and on the testbench's workload a bank enables its tag macro in about 52% and its data macro in about 61% of the cycles (simulation of the RTL, seed 1, from reset to the end of the run). The gate changes nothing at the macro's pins in an enabled cycle, and in an idle cycle the read data, which no logic reads then, holds its last value. The macros are on no scan chain, so the gate's test enable is tied low. The testbench's macro models make the read data unknown after an idle clock edge, and the gate removes those edges, so a read of stale data would no longer show as an unknown value in simulation. The benches passed on the ungated macros before the gates went in, which is the only evidence that no such read exists.
 
 Rules from model checking
 -------------------------
@@ -338,7 +338,7 @@ Each bank's arbiter grants one of the eight skid buffer heads a cycle, round-rob
 
 Both crossbars close a grant loop in one cycle, from a queue head to its arbiter and back to pop the head. The longest runs from core 0 to bank 7, across most of the die width and back. These loops decide where the arbiters are placed, and SLVT cells may be used on them. If a loop cannot close at placement, the seventh cycle of load latency that the requirements allow goes to a registered grant.
 
-The AXI manager arbitrates AR and AW round-robin over the banks into output registers. Each output register loads only when it is empty, which keeps ``axi_arready`` and ``axi_awready`` off the arbiters. An AW is taken only while fewer than eight writes wait for W beats, counting the writes in the eight-entry W order queue and a write whose last beat waits in the W output register. The manager pushes the bank number into that queue at each AW handshake, takes the four victim rows of the bank at the queue's head, one a cycle, and assembles them into two beats. R enters a two-entry input buffer, which gives the full beat rate with ``axi_rready`` from a register, and a beat's number within its line is taken from ``axi_rlast``. R is steered to its bank by ID. B is registered once before it reaches the banks.
+The AXI manager arbitrates AR and AW round-robin over the banks into output registers. Each output register loads only when it is empty, which keeps ``axi_arready`` and ``axi_awready`` off the arbiters. An AW is taken only while fewer than eight writes wait for W beats, counting the writes in the eight-entry W order queue and a write whose last beat waits in the W output register. The manager pushes the bank number into that queue at each AW handshake, takes the four victim rows of the bank at the queue's head, one a cycle, and assembles them into two beats. R enters a two-entry input buffer, which gives the full beat rate with ``axi_rready`` from a register, and a beat's number within its line is taken from ``axi_rlast``. While ``axi_rready`` is high at most one entry is full, so the free entry loads the R channel in every such cycle and its valid flag marks a beat, which keeps ``axi_rvalid`` off the entries' clock gates. R is steered to its bank by ID. B is registered once before it reaches the banks.
 
 Crossings and resets
 ====================
@@ -1198,7 +1198,7 @@ The power grid takes its share of these tracks. A VSS and VDD pair of 0.544 um M
 Release 1.3
 ===========
 
-Release 1.2 met its power targets but left the top level little margin. The sign-off read +8.6 ps of setup at SS and +5.9 ps of hold at FF, the hand-off views, which carry the flow's own extraction, read -1.08 ps of setup, ``clk_core`` had 162.6 ps of skew at SS, the 16 core scan chains ran from 1,276 to 2,860 flops, the layout had no spare cells and the GDS changed with every write. Release 1.3 is a new layout against the targets below, of the RTL with five faults against *Humenne-L1D Interface* mended (the W order limit, the read data of a write's acknowledge, the resets used as data in the other clock, and the bank admission that slowed atomic chains and hits under misses). They are the release's own and tighter than the limits, which stay as they are.
+Release 1.2 met its power targets but left the top level little margin. The sign-off read +8.6 ps of setup at SS and +5.9 ps of hold at FF, the hand-off views, which carry the flow's own extraction, read -1.08 ps of setup, ``clk_core`` had 162.6 ps of skew at SS, the 16 core scan chains ran from 1,276 to 2,860 flops, the layout had no spare cells and the GDS changed with every write. Release 1.3 is a new layout of the RTL as *Humenne-L1D Interface* states it, against the targets below. They are the release's own and tighter than the limits, which stay as they are.
 
 .. list-table::
    :header-rows: 1
