@@ -535,7 +535,7 @@ The plan estimated about 30,000 scan flops at 0.3645 um² (``SDFHx1``) and 55,00
      - 385.2 x 154.1 um
      - 378.000 x 151.200 um die
 
-The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The mended RTL of release 1.3 synthesizes to 118,990 cells and 39,053 registers with an area of 31,639.7 um² by the synthesis report, against 119,470 cells, 39,097 registers and 31,670.4 um² for the frozen RTL in the same synthesis. The netlist of the RTL freeze differs from the first synthesis in that inferred clock gates replaced about 24,000 enable multiplexers.
+The macro area of the synthesis is the Liberty figure, which is about 280 um² below the macros' outlines. The RTL of release 1.3 (commit d494eb1) synthesizes to 120,405 cells and 39,445 registers with an area of 31,841.5 um² by the synthesis report, against 119,470 cells, 39,097 registers and 31,670.4 um² for the frozen RTL in the same synthesis. The netlist of the RTL freeze differs from the first synthesis in that inferred clock gates replaced about 24,000 enable multiplexers.
 
 The cell count is above the plan for two reasons. First, the design has about 40,000 flops instead of 30,000. The replay queue and the held requests of the miss entries store whole requests, and each bank also has a response queue and two 512-bit buffers (refill and victim). Second, synthesis adds about 23,500 inverters, because the kit's flops that have a scan twin have only an inverted output. The bank count cannot be lowered to save area, because four banks need a 48-bit tag word and the tag macro is 46 bits wide.
 
@@ -1302,7 +1302,7 @@ The place stage puts the clusters down after the global placement that follows t
 Scan chains
 -----------
 
-A pattern load takes as many shift cycles as the longest chain. Release 1.2 gave each bank slice two chains, and the slices hold from 2,552 to 5,720 flops, so the longest chain had 2,860 flops. The place stage now sorts the 39,036 ``clk_core`` flops from west to east and cuts them into 16 runs of 2,439 or 2,440 flops, two to each slice pitch, which the chains take in the order of their ``scan_in`` ports. Every slice holds more flops than a run, so a chain crosses at most one slice border. The longest chain takes 24.40 us to load at the 10 ns shift period, against 28.60 us before.
+A pattern load takes as many shift cycles as the longest chain. Release 1.2 gave each bank slice two chains, and the slices hold from 2,552 to 5,720 flops, so the longest chain had 2,860 flops. The place stage now sorts the ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch, which the chains take in the order of their ``scan_in`` ports; on the layout of commit e954764 that is 39,380 flops in runs of 2,461 or 2,462. Every slice holds more flops than a run, so a chain crosses at most one slice border. The longest chain takes 24.62 us to load at the 10 ns shift period, against 28.60 us on release 1.2.
 
 A chain now meets flops of several bank slices' clock trees. The ``SI`` pin of each scan flop of the kit has a hold check without a condition, whose table is the larger of its two checks with ``SE`` high, so the functional hold repair times every scan hop with the functional clock arrivals, and ``make scan-hops`` confirms on the sign-off's parasitics that lifting the scan enable's case analysis changes no hop.
 

@@ -87,7 +87,7 @@ Timing figures of the layout flow are its own analyses; the sign-off's timing is
 
 ## RTL freeze
 
-The RTL was frozen as of commit d3c0c41. Commit a3b9df8 then gated the macros' clocks, for a reason from the third whole sign-off's power report. Commits 5f12d1b, 827dd3c and e3f28ed mend five faults against the interface, each shown by a test that failed before the mend (runs/rtl-mends-1.3.rst): the W order limit of the AXI manager, the read data of a write's acknowledge and the resets used as data in the other clock in the register block, and the bank's admission, which slowed atomic chains and hits under misses. Commit e3f28ed is the last commit that changes rtl/. The outline fixed with it is 378.000 x 151.200 um, 58.0% of the core for the frozen netlist's cells and macros, and the locked limits hold the die area as a goal. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen as of commit d3c0c41. Commit a3b9df8 then gated the macros' clocks, for a reason from the third whole sign-off's power report. Commits 5f12d1b, 827dd3c and e3f28ed mend five faults against the interface, each shown by a test that failed before the mend (runs/rtl-mends-1.3.rst): the W order limit of the AXI manager, the read data of a write's acknowledge and the resets used as data in the other clock in the register block, and the bank's admission, which slowed atomic chains and hits under misses. Commit d494eb1 then changed the bank and the AXI manager for the power and timing causes that runs/power-split-1.3.rst gives, with every output port the same in every cycle of every bench run; it is the last commit that changes rtl/. The outline fixed with it is 378.000 x 151.200 um, 58.0% of the core for the frozen netlist's cells and macros, and the locked limits hold the die area as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -114,7 +114,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make gds-repeat` | merges the final DEF again in a folder of its own and compares the two GDS files byte for byte (`make gds-repeat-broken` shows it failing) |
 | `make check_floorplan CHECK_LAYOUT=final` | the floorplan, scan and spare checks on the final layout; `make spare-table` writes the committed spare cluster table flow/spares.tsv from the floorplan and the settings |
 | `make timing-gap` | times one corner and mode on the flow's extraction, the sign-off's SPEF or the hand-off's views, for comparing them path by path (runs/diagnosis-1.3.rst) |
-| `make stale-reads` | every bench run with a monitor that fails on a use of macro read data without an enabled read before it (outside CI; `make stale-reads-broken` shows it failing) |
+| `make stale-reads` | every bench run with a monitor that fails on a use of macro read data without an enabled read before it, or of a kept tag word whose set was written since its last read (outside CI; `make stale-reads-broken` and `make stale-reads-kept-broken` show it failing) |
 
 `.ci/run` installs the system packages that CI uses and calls `make ci`. `build/` holds every generated file and is never committed.
 
@@ -141,9 +141,9 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 - The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. On release 1.1's layout the release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%); on release 1.2's only the release run's draw was checked, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire. On the layout of the mended RTL no M6 track over the pair is free from one side to the other, and the router took a few crossing nets round the macros (254 um of wire for 41 um, 615.5 ps of slew), which the repair, timing global routes, could not see. The repair stage now leads such nets round the nearer end of the macro row through two buffers that it keeps (runs/rtl-mends-1.3.rst); any further change that adds nets across the pair will meet the same limit.
 - On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
-- The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, and loads, executes and victim captures in the row stage.
+- The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, read or kept, and loads, executes and victim captures in the row stage.
 - The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst). The routing stage of the mended RTL's placement takes 41 minutes (2,488 s), so CI will take longer again; no CI trial has run on it.
-- On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us where balanced chains would take 24.40 us. The layout of the mended RTL balances them at 2,436 to 2,437 flops, 24.37 us a load.
+- On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us. The layout of commit e954764 balances them at 2,461 to 2,462 flops, 24.62 us a load.
 - On release 1.2 the hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off. On the release 1.3 candidate they read +4.42 ps.
 - In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
 - The GDS of release 1.2 and earlier carries its write time, so a rebuild of those sources differs in its file digest, and they are compared by the digest with the write times cleared (`make digests`). The merge now writes every time stamp as zero.
