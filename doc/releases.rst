@@ -29,10 +29,10 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
      - SIGNOFF FAIL, not signed off (runs/signoff-third.rst); ``--release`` was not run
      - static IR drop 3.93% (27.5 mV) on VDD and 3.89% (27.3 mV) on VSS against 3%, clock slew at TT 68.8 ps on 5 of 39,097 register clock pins against 60 ps, and no record of figures
 
-Layout of the mended RTL
-========================
+Layout that the sources build
+=============================
 
-The sources from commit ceb0484 build a layout of the RTL in which five faults against *Humenne-L1D Interface* are mended: the W order limit of the AXI manager, the read data of a write's acknowledge and the resets used as data in the other clock in the register block, and the bank admission that slowed atomic chains and hits under misses. It is not a release, and no tag marks it. A whole sign-off of its first layout (commit c817d6a) was stopped in the constraint audit with slack and electrical failing, and the layout of commit ceb0484, whose repair stage mends both, passes the sign-off's slack, electrical, power and frozen checks but misses the release 1.3 goals of +10 ps of setup (+2.0 ps) and 117 mW (about 122.1 mW) and the 80 ps skew aim (81.2 ps). runs/rtl-mends-1.3.rst records the runs. Release 1.2 stays the release to use.
+The sources from commit e954764 build a layout of the RTL of commit d494eb1, whose behaviour at the ports is that of *Humenne-L1D Interface* as it now stands. It is not a release, and no tag marks it. It is not signed off: its whole sign-off passed 25 checks, among them slack, power, ir, electrical, drc, lvs and frozen, and was stopped in the constraint audit, so sdc, constrained, exceptions, clocks, levels, goals, faults and record gave no verdict; the routing check ran on its own. By the checks that passed it meets the release 1.3 goals of power (113.60 mW), setup (+10.2 ps), hold (+11.2 ps) and IR drop (2.39% and 2.31%), and the own clock check fails only on the mean insertion delay below. Release 1.2 stays the release to use until release 1.3 has its clean-clone run at the release bars, its record and its tag. runs/power-split-1.3.rst records the layout.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +41,13 @@ The sources from commit ceb0484 build a layout of the RTL in which five faults a
    * - File
      - SHA-256
    * - ``final.def``
-     - ``9ac17e2abb37d239f825dadf4da5a596425d9536af4b89f0e9781a60a6d115df``
+     - ``a6506ad58476f7a8e071de953b0b305f3c723930d8fbed9a623e5a4ca1d31b56``
    * - ``final.v``
-     - ``6745f276a8eb1dbc5dc1061da856473f41879c7ad3203f02ef978f1290e40275``
+     - ``5ff2069ab267308ccba8362ef9dd2bf9acc02783d04e1fab7061e20a911e7eb3``
    * - ``final.gds``
-     - ``d451637640a3d5f828483ef288e150bea58b7870c7471fd2ce76fc75d14f58dc``
+     - ``1e4ee16a492fb2893d1ad14d59f81c7f54fa88d32d7218cf0200d30daf9cfed5``
 
-The interface changes against release 1.2 in its behaviour and its clock insertion. A bank takes hits at one a cycle while misses wait, with the cases of a nearly full replay queue that *Humenne-L1D Interface*, section *Ordering*, states, and atomic chains run at one a cycle. An access raised in the first cycles of a core reset is acknowledged by its third cycle. By the flow's clock report of the repair stage, the mean insertion of ``clk_core`` is 534.3 ps at SS and 334.0 ps at FF, 9.3 ps and 2.3 ps below release 1.2, and that of ``clk_reg`` 66.2 ps and 37.9 ps.
+The interface changes against release 1.2 in its behaviour and its clock insertion. A bank takes hits at one a cycle while misses wait, with the cases of a nearly full replay queue that *Humenne-L1D Interface*, section *Ordering*, states, and atomic chains run at one a cycle. An access raised in the first cycles of a core reset is acknowledged by its third cycle. By the flow's clock report of the repair stage, the mean insertion of ``clk_core`` is 557.4 ps at SS and 344.1 ps at FF, 13.8 ps and 7.8 ps above release 1.2, and that of ``clk_reg`` 63.1 ps and 36.1 ps.
 
 Release 1.2
 ===========

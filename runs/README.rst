@@ -421,7 +421,25 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - layout of the RTL of d494eb1 (power-split-1.3.rst)
+     - d494eb1
+     - repair stage stopped with a Tcl error on an output-port endpoint; AW address registers 150 to 230 um from their pins
+     - -76.3 (SS, routing stage), -79.1 (SS, repair)
+     - -515.8
+     - +9.1 (FF, routing stage)
+     - 
+     - 0
+     - 
+   * - layout of the RTL of d494eb1 with the AXI output budget at placement (power-split-1.3.rst)
+     - e954764
+     - GDS; whole sign-off stopped in the constraint audit with 25 checks passed and none failed; 113.60 mW; own checks pass except the mean insertion (557.4 / 344.1 ps)
+     - +6.0 (SS), +10.2 (SS, sign-off)
+     - 0
+     - +16.3 (FF), +11.2 (FF, sign-off)
+     - 
+     - 0
+     - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build). runs/mended_layout_1.3.png is the final layout of the mended RTL, commit ceb0484 (``make route_images`` on its build).
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build). runs/mended_layout_1.3.png is the final layout of the mended RTL, commit ceb0484, and runs/layout_1.3_e954764.png that of commit e954764 (``make route_images`` on each build).
 
 runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check, which the release 1.2 run compared, 25 of 25. It is not edited by hand.

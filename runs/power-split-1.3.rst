@@ -138,3 +138,35 @@ Both layouts were built from synthesis at ``THREADS=8``. Synthesis of the RTL of
 The own checks on the layout of e954764 (``make`` of each, in that build, while the whole sign-off ran): reset-x, reg-block, check-gds, check-vt, check_floorplan (placed and final), check-sources, scan-shift (17 chains), equiv-layout (EQUIVALENT, ``scan_en`` at 0) and gds-repeat pass; clock-check fails on the mean insertion only, 557.4 ps at SS and 344.1 ps at FF against 544.6 and 337.3 ps.
 
 The mean insertion rose because the clock tree stage aligns each tap to the latest tap's flop mean: tap 2's subtree reaches its flops 316.5 ps after the tap's input against 202 to 252 ps for the other taps, so every other tap took three or four delay buffers. On the repaired layout the latest flops are bank 2's row register behind its new gate. The tree below tap 2 was not changed here.
+
+Hand-off views
+--------------
+
+``make handoff`` on the build of commit e954764 wrote every view (LEF, GDS, netlists, Liberty and SPEF at SS and FF, SDC of both modes) and passed every check. Timed as delivered: worst setup +4.05 ps (``func`` at SS, ``core6_req_tag[1]`` into ``u_core6.entry_tag[0][1]``), worst hold +16.34 ps (FF, a scan input of bank 3's row register), every one of 39,461 register clock pins clocked; the timing models on the delivered budgets +20.65 ps setup and +49.34 ps hold at SS, +152.78 ps and +18.27 ps at FF, within 0.47 ps over and 1.38 ps under the block's port slacks.
+
+Whole sign-off
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in the checkout of commit c44e622 (no uncommitted change) on the build of that commit, whose stages were all up to date by their content stamps, from 18:41. runs/signoff-e954764.rst gives its check lines. By the time it was stopped, at the end of the working session, 25 checks had passed and none had failed; antenna and rebuilt were not applicable. The constraint audit of both modes at SS, which the sdc, constrained, exceptions, clocks, levels and goals checks wait for, had taken 1 hour 46 minutes for its first pass over the ports and was in its second; the routing check, whose tiles wait for the audit's sessions, had not started. The record check did not run, so runs/signoff.csv was not renewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal (sign-off configuration)
+     - Target
+     - Figure of the passed checks
+   * - power on the workload
+     - at most 117 mW
+     - 113.60 mW (power; ``scripts/power_groups.py`` on its table: macros 64.93, clock tree 17.43, flops 15.28, repair buffers 7.15, logic 5.89, clock gates 1.54, hold buffers 0.72, port buffers 0.67)
+   * - static IR drop
+     - at most 2.7% a rail
+     - VDD 2.39% (16.7 mV), VSS 2.31% (16.2 mV), at bank 4's tag macro (ir)
+   * - setup at SS
+     - at least +10 ps
+     - +10.2 ps, ``func``, ``core6_req_tag[1]`` into ``u_core6.entry_tag[0][1]``; ``shift`` +163.2 ps (slack)
+   * - hold at FF
+     - at least +10 ps
+     - +11.2 ps, both modes, ``g_bank[3].u_bank.entry_request[0][61]`` into its replay queue (slack)
+
+Against the layout of ceb0484 the workload draws 8.5 mW less: macros -1.6 mW, clock tree -1.9 mW, flops -1.6 mW, logic -2.7 mW, and hold and repair buffers -0.6 mW. The kept tag words account for about 1.2 mW of the macros' share by the enable counts above. The rest was not split among the changes; the row registers' gate stops 1,024 flops' clock and, with it, the macro model's idle read data at the atomic units and the merge, and no clock gate was delayed on this layout.

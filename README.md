@@ -8,36 +8,35 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
-The sources now build a layout of the **mended RTL**, in which five faults against the interface are mended, each shown by a test that failed before the mend (see *RTL freeze* below and runs/rtl-mends-1.3.rst). It is **not signed off**, and **release 1.2 (tag `v1.2`) stays the signed-off layout**. The release 1.3 candidate of the frozen RTL (layout of commit 7d461d9) met every release 1.3 target by the sign-off's `--only` checks and the own checks, but it carries the five faults, and the sources no longer build it.
+The sources build the layout of commit e954764, from the RTL of commit d494eb1. It is **not signed off**. A whole sign-off, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the checkout of commit c44e622 with no uncommitted change and the build of that commit (every stage up to date by its content stamp), passed 25 checks (lock, size, design, structure, placement, bench, grid, coverage, equiv, crossings, frozen, rtl, electrical, macros, parasitics, slack, corners, lvs, power, gatesim, ir, drc on 122 windows and mutants; antenna and rebuilt not applicable) and was stopped after about four hours in the constraint audit of both modes at SS, which had finished its first pass over the ports and begun its second, so it gave **no verdict**. The sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks did not finish in it; the routing check run on its own (`--only routing`) {{ROUTING}}. The figures of the passed checks meet every release 1.3 goal that the configuration holds. **Release 1.2 (tag `v1.2`) stays the signed-off release**, and release 1.3 is not released: the clean-clone run at the release bars, its record, the release list entry and the tag have not been done.
 
-A whole sign-off (`signoff run` of every check at `-j 5`) ran on the first layout of the mended RTL, that of commit c817d6a, built in a clean build folder. It was stopped after 2 hours 20 minutes with the constraint audit of both modes still running, so it gave **no verdict**. 20 checks passed (lock, design, size, structure, bench, coverage, placement, grid, equiv, crossings, frozen, rtl, lvs, power, gatesim, macros, parasitics, corners, mutants and drc on 122 windows), antenna and rebuilt were not applicable, and two failed: slack, with -22.4 ps of setup in `func` at SS from `axi_rvalid` to the clock gate of an AXI R buffer (5 endpoints), and electrical, with three slews of up to 539 ps on wires that the router took round the macros of banks 3 and 4. The sdc, constrained, exceptions, clocks, ir, routing, levels, goals, faults and record checks did not finish. The repair stage was then changed for both failures (commits 06cd810 and ceb0484), and the layout that the sources now build has had the sign-off's `--only` checks and the own checks named in the table.
+The figures below are of that layout, built at `THREADS=8` (final DEF `a6506ad5...`, netlist `5ff2069a...`, GDS `1e4ee16a...`, by `make digests`). The sign-off figures are of that whole sign-off's passed checks; the others are of the flow's reports and the own checks on the same build.
 
-The figures below are of the layout of commit ceb0484, built at `THREADS=8`, whose repair stage differs from that of the whole sign-off's layout (runs/rtl-mends-1.3.rst). Its final DEF, netlist and GDS have the SHA-256 digests `9ac17e2a...`, `6745f276...` and `d4516376...`.
+| Release 1.3 target | Target | Layout of commit e954764 | Release 1.2 |
+|---|---|---|---|
+| Setup at SS, both modes, sign-off | at least +10 ps | +10.2 ps (`func`, `core6_req_tag[1]` into `u_core6.entry_tag[0][1]`), +163.2 ps (`shift`); slack 42 of 42 | +8.6 ps |
+| Hold at FF, both modes, sign-off | at least +10 ps | +11.2 ps (both modes, a bank 3 miss entry into its replay queue) | +5.9 ps |
+| Hand-off views timed as delivered, SS and FF, both modes | no negative slack, no unclocked register | worst setup +4.05 ps (`func` at SS), worst hold +16.34 ps (FF), 0 of 39,461 register clock pins unclocked; models +20.65 / +18.27 ps (`make handoff`, every check passed) | -1.08 ps setup |
+| Skew of `clk_core` at SS | at most 80 ps | 62.0 ps (`make clock-check`) | 162.6 ps |
+| Flop clock-pin slew at SS; port registers from the mean at FF | at most 52 ps; at most 40 ps | 51.9 ps; 19.3 ps | 51.2 ps; 27.9 ps |
+| Mean insertion of `clk_core`, flow's clock report | at most 544.6 ps SS and 337.3 ps FF | **557.4 / 344.1 ps, 12.8 / 6.8 ps over** (`make clock-check` fails; integration notes, *Clocks*) | 543.6 / 336.3 ps |
+| 16 `clk_core` scan chains | within 2% of their mean, at most 2,489 flops | 2,461 to 2,462 flops, 24.62 us a load (`make check_floorplan`, `make scan-shift`) | 1,276 to 2,860, 28.60 us |
+| Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters, 1,628 gates and 296 tie cells, every logic cell within 18.63 um (`make check_floorplan CHECK_LAYOUT=final`) | none |
+| Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | 113.60 mW by the power check's instance table with the 34.4 mW that the configuration adds for the macros (macros 64.93, clock tree 17.43, flops 15.28, repair buffers 7.15, logic 5.89, clock gates 1.54, hold buffers 0.72, port buffers 0.67); VDD 2.39% (16.7 mV), VSS 2.31% (16.2 mV), both at bank 4's tag macro (ir 2 of 2, `make ir-report`) | 115.91 mW; 2.43% / 2.36% |
+| Pins, pin order, outline | release 1.1's | frozen 3 of 3 | held |
+| CI on a fresh clone | within 180 minutes | no trial on this layout; its layout stages take about 40 minutes | 58 minutes |
+| GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`) | differs by write time |
 
-| Release 1.3 target | Target | Mended RTL, commit ceb0484 | Candidate of the frozen RTL, commit 7d461d9 | Release 1.2 |
-|---|---|---|---|---|
-| Setup at SS, both modes, sign-off | at least +10 ps | **+2.0 ps** (`func`, `axi_rdata[124]` into the AXI R buffer), +170.7 ps (`shift`), below the target; slack 42 of 42 | +10.5 ps (`func`), +134.5 ps (`shift`) | +8.6 ps |
-| Hold at FF, both modes, sign-off | at least +10 ps | +12.2 ps (both modes, a bank 1 row register into its data macro) | +13.8 ps | +5.9 ps |
-| Hand-off views timed as delivered, SS and FF, both modes | no negative slack, no unclocked register | not run on this layout (`make handoff`) | worst setup +4.42 ps, worst hold +15.30 ps, 0 of 39,113 clock pins unclocked; models +4.93 / +21.28 ps | -1.08 ps setup |
-| Skew of `clk_core` at SS | at most 80 ps | **81.2 ps, 1.2 ps over** (`make clock-check`) | 78.2 ps | 162.6 ps |
-| Flop clock-pin slew at SS; port registers from the mean at FF | at most 52 ps; at most 40 ps | 51.6 ps; 21.8 ps | 51.0 ps; 22.9 ps | 51.2 ps; 27.9 ps |
-| Mean insertion of `clk_core`, flow's clock report | at most 544.6 ps SS and 337.3 ps FF | 534.3 / 334.0 ps, 9.3 / 2.3 ps below release 1.2 and 27.3 / 18.6 ps above the candidate (integration notes, *Clocks*) | 507.0 / 315.4 ps | 543.6 / 336.3 ps |
-| 16 `clk_core` scan chains | within 2% of their mean, at most 2,489 flops | 2,436 to 2,437 flops, 24.37 us a load (`make check_floorplan`, `make scan-shift`) | 2,439 to 2,440 flops, 24.40 us | 1,276 to 2,860, 28.60 us |
-| Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters as on the candidate, every logic cell within 18.87 um (`make check_floorplan CHECK_LAYOUT=final`) | 148 clusters, 1,628 gates and 296 tie cells, every logic cell within 18.93 um | none |
-| Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | **about 122.1 mW**, over the goal (87.72 mW in the power check's cells and macros plus the 34.4 mW that the configuration adds for the macros; the run gave no figure); VDD 2.56% (17.9 mV) by the first solve, VSS not solved | 116.85 mW; 2.43% / 2.36% (17.0 / 16.5 mV) | 115.91 mW; 2.43% / 2.36% |
-| Pins, pin order, outline | release 1.1's | frozen 3 of 3 | frozen 3 of 3 | held |
-| CI on a fresh clone | within 180 minutes | no trial run; the routing stage now takes 41 minutes | passed in 80 minutes (4,823 s) | 58 minutes |
-| GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`) | the same file on two merges and a fresh-clone CI build | differs by write time |
+The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*. Open on this layout:
 
-The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*. Still open or weak on the layout of the mended RTL:
-
-- No whole sign-off has finished on a layout of the mended RTL, and no release run has judged one. On the layout that the sources build, the constraint audit (sdc, constrained, exceptions), the clocks, levels, faults and record checks and the deck DRC and LVS have not run; the routing check passed, 6 of 6 items. The record check will fail until runs/signoff.csv is renewed, which signoff/pending lists.
-- The skew of `clk_core` at SS is 81.2 ps, 1.2 ps over the aim, because the repair stage delays the clock gate of bank 4's input buffer, whose enable now comes through the replay queue's compares in the tag stage, so that it meets setup. `make clock-check` fails on it, and signoff/pending lists it.
-- Over the data macros of banks 3 and 4 no M6 track is free from one side to the other. The repair stage leads six nets round the south end of the macro row through buffers that it keeps, and the routing stage takes 41 minutes against about 19 on the candidate.
-- The hand-off views were not written or checked on this layout.
-- **Power is over the 117 mW goal**: the sign-off's power check writes 87.72 mW for the cells and the macros' Liberty power, and with the 34.4 mW that the configuration adds for the macros the workload draws about 122.1 mW, against 116.85 mW on the candidate (summed from the check's instance table, since the run gave no figure before it was stopped). The macros' Liberty share is 32.12 mW. A request held in the tag stage reads its tag word again every cycle, and the repair stage adds about 7,100 hold cells as on the candidate; the rise was not split by cause.
-- **Setup at SS is +2.0 ps**, below the +10 ps target, on `axi_rdata` paths into the AXI R buffer. The flow met its +4 ps aim on its own extraction (+4.1 ps), and the sign-off reads these port paths lower, since its timer takes another register as the reference of the port budgets.
-- Two input registers of the AXI manager (`u_axi_manager.order_count[2]` and `[3]`), which capture `axi_awready`, and the clock gates of the AXI R buffers meet setup only with a clock delay of their own.
+- **Mean clock insertion**: `clk_core` reaches its flops 557.4 ps after the clock pin at SS and 344.1 ps at FF on average, 12.8 and 6.8 ps over the release 1.3 bound of 1 ps above release 1.2. A top level balanced to release 1.2 loses 13.8 ps of setup at every `clk_core` output at SS, so it must take this layout's timing models. The clock tree stage aligns every tap to the latest tap's flops, and tap 2's subtree is 316.5 ps deep against 202 to 252 ps for the other taps (runs/power-split-1.3.rst). `make clock-check` fails on it, and signoff/pending lists it.
+- No whole sign-off has reached its verdict on this layout: sdc, constrained, exceptions, clocks, levels, goals, faults and record have not judged it, the constraint audit at SS did not finish in the nearly four hours that the run had, and runs/signoff.csv still holds release 1.2's figures, which signoff/pending lists under the record check.
+- Setup and hold at sign-off are +10.2 and +11.2 ps, within 0.2 and 1.2 ps of the +10 ps goals, and the hand-off views, which carry the flow's own extraction, read +4.05 ps of setup.
+- Release 1.3 is not released: no clean-clone run at the release bars, no record of it, no release list entry and no tag. No CI trial has run on this layout.
+- The sign-off's crossings check does not judge reset-domain crossings, so `make reg-block` stands in for it and signoff/pending lists the item with a tool reason.
+- Placement times the AXI outputs with 100 ps more output delay than the constraints, because their registers launch late on the built tree and placement sees ideal clocks; without it the AW address registers were placed up to 230 um from their pins and missed by up to 79 ps after repair.
+- Over the data macros of banks 3 and 4 no M6 track is free from one side to the other. The repair stage leads nets that the router took round the macros along the south end of the macro row through buffers that it keeps (9 nets on this layout).
+- The response queues' head registers (592 flops) load in every cycle in which the head is free, so they run on the clock in most cycles; their enable carries the late pop of the response crossbar, and no gate was tried on them.
 - The hand-off's `shift` constraints hold the scan enable at its loads and leave the clock gates' test enables free with a false path, which stands for the mode's constant scan enable rather than a proof or a testbench assertion.
 
 ### Release 1.2
@@ -137,12 +136,12 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 ## Known weaknesses
 
 - Static IR drop is 17.0 mV on VDD and 16.5 mV on VSS against the 21 mV limit, so a package or top-level drop of about 4 mV up to the feed points takes the block to the limit. Bank 3's tag macro is the worst instance, and two thirds of the drop there is the macros' own current, whose models are typical only (*Humenne-L1D Specification*, section *IR budget*).
-- On release 1.2, hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each. The release 1.3 candidate reads +10.5 and +13.8 ps at sign-off and +4.4 and +15.3 ps on the flow's extraction. The layout of the mended RTL (commit ceb0484) reads +2.0 and +12.2 ps at sign-off and +4.1 and +14.8 ps on the flow's extraction.
+- On release 1.2, hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each. The layout of commit e954764 reads +10.2 and +11.2 ps at sign-off and +6.0 and +16.3 ps on the flow's extraction.
 - The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. On release 1.1's layout the release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%); on release 1.2's only the release run's draw was checked, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
-- The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire. On the layout of the mended RTL no M6 track over the pair is free from one side to the other, and the router took a few crossing nets round the macros (254 um of wire for 41 um, 615.5 ps of slew), which the repair, timing global routes, could not see. The repair stage now leads such nets round the nearer end of the macro row through two buffers that it keeps (runs/rtl-mends-1.3.rst); any further change that adds nets across the pair will meet the same limit.
+- The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire. On the layouts of the mended RTL no M6 track over the pair is free from one side to the other, and the router takes a few crossing nets round the macros (254 um of wire for 41 um, 615.5 ps of slew, on the first of them), which the repair, timing global routes, cannot see. The repair stage leads such nets round the nearer end of the macro row through two buffers that it keeps (runs/rtl-mends-1.3.rst); any further change that adds nets across the pair will meet the same limit.
 - On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, read or kept, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst). The routing stage of the mended RTL's placement takes 41 minutes (2,488 s), so CI will take longer again; no CI trial has run on it.
+- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst). On the layout of commit ceb0484, whose routing stage took 41 minutes (2,488 s), CI passed in 8,893 s (commit 354b7e5). The routing stage of the layout of commit e954764 takes 12 minutes (692 s) and its repair stage 6 minutes; no CI trial has run on it.
 - On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us. The layout of commit e954764 balances them at 2,461 to 2,462 flops, 24.62 us a load.
 - On release 1.2 the hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off. On the release 1.3 candidate they read +4.42 ps.
 - In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
