@@ -32,7 +32,7 @@ Each release hands off one routed layout of ``humenne_l1d``. A release is built 
 Layout that the sources build
 =============================
 
-The sources from commit e954764 build a layout of the RTL of commit d494eb1, whose behaviour at the ports is that of *Humenne-L1D Interface* as it now stands. It is not a release, and no tag marks it. It is not signed off: its whole sign-off passed 25 checks, among them slack, power, ir, electrical, drc, lvs and frozen, and was stopped in the constraint audit, so sdc, constrained, exceptions, clocks, levels, goals, faults and record gave no verdict; the routing check ran on its own. By the checks that passed it meets the release 1.3 goals of power (113.60 mW), setup (+10.2 ps), hold (+11.2 ps) and IR drop (2.39% and 2.31%), and the own clock check fails only on the mean insertion delay below. Release 1.2 stays the release to use until release 1.3 has its clean-clone run at the release bars, its record and its tag. runs/power-split-1.3.rst records the layout.
+The sources from commit e954764 build a layout of the RTL of commit d494eb1, whose behaviour at the ports is that of *Humenne-L1D Interface* as it now stands. It is not a release, and no tag marks it. It is not signed off: its whole sign-off passed 25 checks, among them slack, power, ir, electrical, drc, lvs and frozen, and was stopped in the constraint audit, so sdc, constrained, exceptions, clocks, levels, goals, faults and record gave no verdict; the routing check, run on its own, passed 6 of 6 items. By the checks that passed it meets the release 1.3 goals of power (113.60 mW), setup (+10.2 ps), hold (+11.2 ps) and IR drop (2.39% and 2.31%), and the own clock check fails only on the mean insertion delay below. Release 1.2 stays the release to use until release 1.3 has its clean-clone run at the release bars, its record and its tag. runs/power-split-1.3.rst records the layout.
 
 .. list-table::
    :header-rows: 1

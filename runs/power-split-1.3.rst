@@ -147,7 +147,7 @@ Hand-off views
 Whole sign-off
 --------------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in the checkout of commit c44e622 (no uncommitted change) on the build of that commit, whose stages were all up to date by their content stamps, from 18:41. runs/signoff-e954764.rst gives its check lines. By the time it was stopped, at the end of the working session, 25 checks had passed and none had failed; antenna and rebuilt were not applicable. The constraint audit of both modes at SS, which the sdc, constrained, exceptions, clocks, levels and goals checks wait for, had taken 1 hour 46 minutes for its first pass over the ports and was in its second; the routing check, whose tiles wait for the audit's sessions, had not started. The record check did not run, so runs/signoff.csv was not renewed.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in the checkout of commit c44e622 (no uncommitted change) on the build of that commit, whose stages were all up to date by their content stamps, from 18:41. runs/signoff-e954764.rst gives its check lines. By the time it was stopped, at the end of the working session, 25 checks had passed and none had failed; antenna and rebuilt were not applicable. The constraint audit of both modes at SS, which the sdc, constrained, exceptions, clocks, levels and goals checks wait for, had taken 1 hour 46 minutes for its first pass over the ports and was in its second; the routing check, whose tiles wait for the audit's sessions, had not started. Run on its own (``signoff run --only routing -j 4``, beside the whole run), the routing check passed 6 of 6 items in 1,788 s, with 2.0412e+06 um of wire. The record check did not run, so runs/signoff.csv was not renewed.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
-The sources build the layout of commit e954764, from the RTL of commit d494eb1. It is **not signed off**. A whole sign-off, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the checkout of commit c44e622 with no uncommitted change and the build of that commit (every stage up to date by its content stamp), passed 25 checks (lock, size, design, structure, placement, bench, grid, coverage, equiv, crossings, frozen, rtl, electrical, macros, parasitics, slack, corners, lvs, power, gatesim, ir, drc on 122 windows and mutants; antenna and rebuilt not applicable) and was stopped after about four hours in the constraint audit of both modes at SS, which had finished its first pass over the ports and begun its second, so it gave **no verdict**. The sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks did not finish in it; the routing check run on its own (`--only routing`) {{ROUTING}}. The figures of the passed checks meet every release 1.3 goal that the configuration holds. **Release 1.2 (tag `v1.2`) stays the signed-off release**, and release 1.3 is not released: the clean-clone run at the release bars, its record, the release list entry and the tag have not been done.
+The sources build the layout of commit e954764, from the RTL of commit d494eb1. It is **not signed off**. A whole sign-off, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the checkout of commit c44e622 with no uncommitted change and the build of that commit (every stage up to date by its content stamp), passed 25 checks (lock, size, design, structure, placement, bench, grid, coverage, equiv, crossings, frozen, rtl, electrical, macros, parasitics, slack, corners, lvs, power, gatesim, ir, drc on 122 windows and mutants; antenna and rebuilt not applicable) and was stopped after about four hours in the constraint audit of both modes at SS, which had finished its first pass over the ports and begun its second, so it gave **no verdict**. The sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks did not finish in it; the routing check run on its own (`--only routing`, 1,788 s) passed, 6 of 6 items, with 2.041 m of wire. The figures of the passed checks meet every release 1.3 goal that the configuration holds. **Release 1.2 (tag `v1.2`) stays the signed-off release**, and release 1.3 is not released: the clean-clone run at the release bars, its record, the release list entry and the tag have not been done.
 
 The figures below are of that layout, built at `THREADS=8` (final DEF `a6506ad5...`, netlist `5ff2069a...`, GDS `1e4ee16a...`, by `make digests`). The sign-off figures are of that whole sign-off's passed checks; the others are of the flow's reports and the own checks on the same build.
 
