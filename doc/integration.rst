@@ -176,7 +176,7 @@ The port budgets count from the mean clock arrival at the block's registers, not
 Resets
 ======
 
-``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released through synchronizers inside the block. You must hold each of them low for at least 20 ns, and both clocks must run while a reset is asserted. After ``rst_core_n`` rises, ``coreN_req_ready`` is first high after the 34th rising edge of ``clk_core``, counting the first edge that samples the reset high as edge 0, because each bank clears its tag macro first. Each reset can be asserted alone, with the effects below (*Humenne-L1D Interface*, section *Resets*).
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released through synchronizers inside the block. You must hold each of them low for at least the length that *Humenne-L1D Specification*, section *Minimum reset length*, gives (20 ns at the target periods), and both clocks must run while a reset is asserted. After ``rst_core_n`` rises, ``coreN_req_ready`` is first high after the 34th rising edge of ``clk_core``, counting the first edge that samples the reset high as edge 0, because each bank clears its tag macro first. Each reset can be asserted alone, with the effects below (*Humenne-L1D Interface*, section *Resets*).
 
 .. list-table::
    :header-rows: 1
