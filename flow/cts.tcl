@@ -194,6 +194,88 @@ puts "cts: [llength $macro_pins] macro clock gates taken off clk_core"
 
 set trunk_insts {}
 
+# Split each clock gate whose sinks lie far apart
+# Placement spreads some gated registers along their data paths, such as
+# each bank's 512 victim rows along the way to the AXI write data. The tree
+# builder balances a gate's whole branch to its farthest sink, and the
+# builder of the tap above balances every other sink of the tap to the
+# deepest branch: on the layout of commit e954764 the branch of bank 0's
+# victim buffer gate spanned 272 um and was 298 ps deep, its tap's flops
+# arrived 316 ps after the tap against 201 to 251 ps for the other taps,
+# and every other tap was delayed to match. A gate whose sinks span more
+# than gate_span (half the perimeter of their box) therefore gets copies:
+# the sinks are halved at the median of the longer side of their box until
+# each part fits, and each part after the first is driven by a copy of the
+# gate on the same clock, enable and test enable, placed at the part's
+# middle. The sign-off proves a copied gate as the same enable.
+set gate_span 80.0
+proc sink_parts {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $::gate_span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_parts [lrange $sorted 0 [expr {$half - 1}]]] [sink_parts [lrange $sorted $half end]]]
+}
+set split_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [lsearch -exact $macro_gates $inst] < 0} {
+    lappend split_gates $inst
+  }
+}
+set gates_split 0
+set gate_copies 0
+foreach inst $split_gates {
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set parts [sink_parts $sinks]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr gates_split
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+    $net setSigType [$output getSigType]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $part {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [dbu [expr {$sum_x / [llength $part]}]] [dbu [expr {$sum_y / [llength $part]}]]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "cts: $gates_split clock gates split into $gate_copies more copies, none of whose sinks span over $gate_span um"
+
 # Move each clock gate to its flops
 # The branch behind a gate starts at the gate, so a gate left far from
 # its flops gets a long wire inside the branch, which the router detoured
