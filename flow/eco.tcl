@@ -353,7 +353,23 @@ proc split_slow_leaves {} {
       }
     }
     set cloned [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    # A leaf buffer that a clock gate drives is not copied
+    # Copies load the leaf buffer's input net. Behind a gate that net is the
+    # gate's own output, and on a candidate layout two copies of a BUFx16f
+    # leaf put its ICGx1 at 160 ps and the leaf's 15 flops 120 ps after
+    # every other flop (still 42 ps after them with the gate at ICGx3). The
+    # groups of such a leaf get buffers of their own below the leaf buffer,
+    # one stage more, as a leaf with no buffer does.
+    set gate_fed 0
+    if {$cloned} {
+      set above [[[$driver getInst] findITerm A] getNet]
+      set gate_driver [expr {$above eq "NULL" ? "NULL" : [$above getFirstOutput]}]
+      set gate_fed [expr {$gate_driver ne "NULL" && [string match ICG* [[[$gate_driver getInst] getMaster] getName]]}]
+    }
     set keep_first [expr {$cloned && $sinks == [llength $entries]}]
+    if {$gate_fed} {
+      set keep_first 0
+    }
 
     # Size up the leaf buffer before splitting its leaf
     # A stronger buffer changes no wire above it. Copies of the buffer,
@@ -394,7 +410,7 @@ proc split_slow_leaves {} {
         [$driver getInst] setLocation [expr {int(round($x * $units))}] [expr {int(round($y * $units))}]
         note [format "clock split: %d flops of %s at %.1f ps kept on its buffer, moved to %.1f %.1f" \
           [llength $loads] $net_name $worst $x $y]
-      } elseif {$cloned} {
+      } elseif {$cloned && !$gate_fed} {
         # A copy of the leaf's buffer beside the leaf's buffer in the tree,
         # so that the group's flops gain no stage and keep their latency
         set leaf_buffer [$driver getInst]
