@@ -893,6 +893,113 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Take back hold cells that the port paths no longer need
+# The first round pads the AXI read data and the core inputs with up to
+# seven hold cells each, against clock arrivals that the later steps of
+# the round move. On the layout of commit 31681fc axi_rdata[144] kept
+# 48.3 ps of hold slack at FF through its four hold cells, about 270 ps at
+# SS, and the sign-off read +7.7 ps of setup on it, under the +10 ps goal:
+# the sign-off reads port paths as little as 2.76 ps better than this
+# extraction, so they want 7.5 ps here, not the 4 ps of the other paths.
+# From the second round on, each hold cell on a path from an input port
+# with less than port_setup_aim of setup slack at SS is removed, largest
+# first, while the worst hold slack through it at FF, less its own delay
+# there, stays above the hold margin (and above the margin and
+# port_hold_extra at the core inputs), until the path meets the aim.
+set port_setup_aim 8.0
+set port_hold_extra 30.0
+proc hold_cell_delay {cell} {
+  set worst {}
+  set paths [find_timing_paths -path_delay min -through [get_pins $cell/Y] -scenes fast -group_path_count 1]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set input {}
+  set output {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name eq "$cell/A"} {
+      set input [get_property $point arrival]
+    } elseif {$name eq "$cell/Y"} {
+      set output [get_property $point arrival]
+    }
+  }
+  if {$input eq {} || $output eq {}} {
+    return {}
+  }
+  return [list [get_property $path slack] [expr {$output - $input}]]
+}
+proc trim_port_hold_cells {aim margin core_extra} {
+  # Take each path's port, endpoint and hold cells first, since a removal
+  # destroys the timer's paths
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $aim -group_path_count 2000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set cell [get_full_name [$pin instance]]
+      if {[string match hold* $cell]} {
+        lappend cells $cell
+      }
+    }
+    if {[llength $cells]} {
+      lappend candidates [list [get_full_name $start] [get_property $path endpoint] $cells]
+    }
+  }
+  set removed 0
+  set kept 0
+  set saved 0.0
+  foreach candidate $candidates {
+    lassign $candidate start_name endpoint cells
+    set need [expr {[string match core* $start_name] ? $margin + $core_extra : $margin}]
+    set measured {}
+    foreach cell $cells {
+      if {[llength [get_cells -quiet $cell]] != 1} {
+        continue
+      }
+      set figures [hold_cell_delay $cell]
+      if {$figures ne {}} {
+        lappend measured [list $cell {*}$figures]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 2 $measured] {
+      set cell [lindex $entry 0]
+      set now [find_timing_paths -path_delay max -to $endpoint -scenes slow -group_path_count 1]
+      if {![llength $now] || [get_property [lindex $now 0] slack] >= $aim} {
+        break
+      }
+      if {[llength [get_cells -quiet $cell]] != 1} {
+        continue
+      }
+      set figures [hold_cell_delay $cell]
+      if {$figures eq {}} {
+        continue
+      }
+      lassign $figures hold delay
+      if {$hold - $delay < $need} {
+        continue
+      }
+      remove_buffers [get_cells $cell]
+      if {[llength [get_cells -quiet $cell]]} {
+        incr kept
+        continue
+      }
+      incr removed
+      set saved [expr {$saved + $delay}]
+      note [format "hold trim: %s removed from %s, hold %.1f ps less %.1f ps at FF" $cell $start_name $hold $delay]
+    }
+  }
+  note [format "hold trim: %d hold cells removed, %.1f ps of delay at FF, %d that the remover kept" $removed $saved $kept]
+}
+
 # Repair and route again while the extracted routes still fail
 # Wires that the router takes round the crowded macro row can come out
 # far longer than the repair foresaw, so a second round repairs what the
@@ -943,6 +1050,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed_design [placement_record]
   note_step "repair_design" $placed_before $placed_design
 
+  if {$round > 1} {
+    trim_port_hold_cells $port_setup_aim $hold_margin $port_hold_extra
+  }
   repair_timing -setup -setup_margin $setup_margin
 
   # Put repeaters on long wires from macro outputs that still end a failing path
@@ -989,7 +1099,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # times the sign-off's capacitance at FF: on release 1.2 the sign-off
   # read up to 30.45 ps less hold slack there. Their minimum input delay
   # is lowered by port_hold_extra for this repair only.
-  set port_hold_extra 30.0
   set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_extra}] \
     [get_ports -filter "direction == input" core*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
