@@ -81,6 +81,51 @@ define prove_equal
 	@echo "equiv: exit status $$(cat $(1)/status)"
 endef
 
+# Job of the second step for a layout netlist: the netlist against its copy
+# with the clock gates' copies folded back, register by register
+EQUIV_COPIES_JOB_LINES = \
+  "input_paths:" \
+  "  - ['in/folded.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'humenne_l1d'" \
+  "verilog_design2_top: 'humenne_l1d'" \
+  "liberty_files: [$(subst $(verif_space),$(verif_comma) ,$(patsubst %,'%',$(EQUIV_LIBS)))]" \
+  "coarse_cells: true" \
+  "clock: ['clk_core', 'clk_reg']" \
+  "control_rule: off" \
+  "cloned_gates: allow" \
+  "clock_gates: as_enables" \
+  "constants: {scan_en: 0}" \
+  "threads: $(VERIF_THREADS)" \
+  "budget_wall_s: 1800" \
+  "report_json: report.json" \
+  "log_file: equiv.log"
+
+# Prove a layout netlist equal to the RTL: $(call prove_layout_equal,FOLDER,NETLIST)
+# The tree stage copies clock gates whose flops lie far apart, and the
+# checker relates no register behind a copy to the RTL (no answer in 1800 s
+# on the first such layout). The proof therefore takes two steps: the netlist
+# with each copy folded back into its gate (tests/fold_gate_copies.py) is
+# proved equal to the RTL, and the netlist equal to the folded one, register
+# by register, with copies of a gate allowed to power up alike and gates read
+# as the enables of their flops. FOLDER/status holds the first step's exit
+# status and FOLDER/copies/status the second's; only 0 in both is a proof.
+define prove_layout_equal
+	@test -s $(2) || { echo "equiv: no netlist $(2)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@python3 tests/fold_gate_copies.py $(2) $(1)-folded.v
+	$(call prove_equal,$(1),$(1)-folded.v)
+	@mkdir -p $(1)/copies/in
+	@tclsh tests/remove_output.tcl $(2) scan_out $(1)/copies/in/net.v
+	@tclsh tests/remove_output.tcl $(1)-folded.v scan_out $(1)/copies/in/folded.v
+	@cp $(1)/in/ref.v.boxes $(1)/copies/in/ref.v.boxes
+	@printf '%s\n' $(EQUIV_COPIES_JOB_LINES) > $(1)/copies/job.yaml
+	@echo "equiv: proving $(2) equal to its folded copy, log in $(1)/copies/equiv.log"
+	@cd $$(readlink -f $(1)/copies) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h 'Verdict' $(1)/copies/run.log $(1)/copies/equiv.log 2>/dev/null | tail -1 || tail -5 $(1)/copies/run.log
+	@echo "equiv: exit status $$(cat $(1)/copies/status)"
+endef
+
 # Bench run with the output trace and the survivor monitors:
 # $(call simulate_bench,TOP,FILES,PLUSARGS,LOG)
 # One simulation thread and one build thread still keep about two cores busy.
