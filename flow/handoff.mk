@@ -124,9 +124,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner)))
 
 # Prove the netlist without physical cells equal to the RTL
 handoff-equiv: $(HANDOFF_BASE).v
-	$(call prove_equal,$(HANDOFF_WORK)/equiv,$<)
-	@echo "handoff: equivalence took $$(( $$(stat -c %Y $(HANDOFF_WORK)/equiv/status) - $$(stat -c %Y $(HANDOFF_WORK)/equiv/job.yaml) )) s"
-	@test $$(cat $(HANDOFF_WORK)/equiv/status) -eq 0 \
+	$(call prove_layout_equal,$(HANDOFF_WORK)/equiv,$<)
+	@echo "handoff: equivalence took $$(( $$(stat -c %Y $(HANDOFF_WORK)/equiv/copies/status) - $$(stat -c %Y $(HANDOFF_WORK)/equiv/job.yaml) )) s"
+	@test $$(cat $(HANDOFF_WORK)/equiv/status) -eq 0 && test $$(cat $(HANDOFF_WORK)/equiv/copies/status) -eq 0 \
 	  && echo "handoff: pass  equivalence of $< with the RTL" \
 	  || { echo "handoff: FAIL  equivalence of $< with the RTL, log in $(HANDOFF_WORK)/equiv"; exit 1; }
 

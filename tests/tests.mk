@@ -111,8 +111,8 @@ equiv: $(SYNTH_NETLIST)
 	@test $$(cat $(VERIF_DIR)/equiv/synth/status) -eq 0
 
 equiv-layout: $(LAYOUT_NETLIST)
-	$(call prove_equal,$(VERIF_DIR)/equiv/layout,$(LAYOUT_NETLIST))
-	@test $$(cat $(VERIF_DIR)/equiv/layout/status) -eq 0
+	$(call prove_layout_equal,$(VERIF_DIR)/equiv/layout,$(LAYOUT_NETLIST))
+	@test $$(cat $(VERIF_DIR)/equiv/layout/status) -eq 0 && test $$(cat $(VERIF_DIR)/equiv/layout/copies/status) -eq 0
 
 # Show the proof failing on a netlist with two outputs swapped
 EQUIV_BROKEN = $(VERIF_DIR)/equiv_broken
@@ -125,8 +125,18 @@ equiv-broken: $(SYNTH_NETLIST)
 	  || { echo "equiv-broken: the proof did not end as not equivalent"; exit 1; }
 	@echo "equiv-broken: the check failed as it must"
 
+# Show the second step failing on a copy of a clock gate with another enable
+EQUIV_COPIES_BROKEN = $(VERIF_DIR)/equiv_copies_broken
+equiv-copies-broken: $(LAYOUT_NETLIST)
+	@mkdir -p $(EQUIV_COPIES_BROKEN)
+	@python3 tests/fold_gate_copies.py --fault $(LAYOUT_NETLIST) $(EQUIV_COPIES_BROKEN)/faulty.v
+	$(call prove_layout_equal,$(EQUIV_COPIES_BROKEN)/proof,$(EQUIV_COPIES_BROKEN)/faulty.v)
+	@test $$(cat $(EQUIV_COPIES_BROKEN)/proof/copies/status) -eq 1 \
+	  || { echo "equiv-copies-broken: the second step did not end as not equivalent"; exit 1; }
+	@echo "equiv-copies-broken: the check failed as it must"
+
 .PHONY: reset-x reset-x-rtl reset-x-synth reset-x-layout reset-x-broken scan-shift scan-shift-broken \
-  equiv equiv-layout equiv-broken
+  equiv equiv-layout equiv-broken equiv-copies-broken
 
 # Mutant survivors
 # Each survivor of the sign-off's mutant check is applied to a copy of the
