@@ -169,7 +169,7 @@ The table gives the insertion delay from the clock pin to the clock pins of the 
 
 Release 1.2 changes the insertion delay of ``clk_core`` from release 1.1's 474.0 ps to 543.6 ps at SS and from 305.3 ps to 336.3 ps at FF, and that of ``clk_reg`` from 63.6 to 64.9 ps at SS and from 36.5 to 36.9 ps at FF. A top level balanced to release 1.1's figures would take 69.6 ps of setup at SS from every input of ``clk_core``, more than the block's slack, so it must take the figures and timing models of release 1.2 again. The skew at SS grew from 61.6 to 162.6 ps: the repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer, and where many copies hang on one net, as under bank 3's victim buffer gate, that net arrives late. The block's own timing counts these arrivals. The two clocks are asynchronous, and every crossing between them is handled inside the block.
 
-The layout that the sources now build (commit e954764, not released) changes the insertion delay again. The flow's clock report of its final repair gives ``clk_core`` a mean of 557.4 ps at SS (534.5 to 596.6 ps, skew 62.0 ps) and 344.1 ps at FF (319.8 to 363.6 ps, skew 43.8 ps), 13.8 ps and 7.8 ps above release 1.2, and ``clk_reg`` 63.1 ps at SS and 36.1 ps at FF. A top level balanced to release 1.2's figures clocks its registers 13.8 ps before the block's mean at SS, which takes that much setup slack from every ``clk_core`` output and hold slack from every input, so take the figures and timing models of the layout that you receive. Its SRAM clock pins lie from 9.6 ps below to 6.4 ps above the flop mean at SS, and its 4,458 port registers of ``clk_core`` within 35.3 ps of the mean at SS and 19.3 ps at FF.
+The layout that the sources now build (commit 08eeeda, not released) changes the insertion delay again. The flow's clock report of its final repair gives ``clk_core`` a mean of 478.3 ps at SS (449.9 to 525.7 ps, skew 75.8 ps) and 296.8 ps at FF (275.0 to 325.0 ps, skew 50.1 ps), 65.3 ps and 39.5 ps below release 1.2, and ``clk_reg`` 63.2 ps at SS and 36.2 ps at FF. A top level balanced to release 1.2's figures clocks its registers 65.3 ps after the block's mean at SS, which takes that much setup slack from every ``clk_core`` input and hold slack from every ``clk_core`` output, so take the figures and timing models of the layout that you receive. Its SRAM clock pins lie from 6.5 ps below to 15.4 ps above the flop mean at SS and from 5.4 ps below to 9.9 ps above it at FF, and its 4,456 port registers of ``clk_core`` within 35.1 ps of the mean at SS and 27.7 ps at FF.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. You therefore align the clock at your launching and capturing registers of each interface to that mean, that is to the arrival at the block's clock pin plus 543.6 ps at SS and 336.3 ps at FF for ``clk_core``. The 4,456 port registers of ``clk_core`` lie within 41.7 ps of the mean at SS and 27.9 ps at FF, inside the 45.5 ps (5% of the period) that the flow allows, and the 48 of ``clk_reg`` within 0.5 ps. The timing models carry the insertion delay as clock tree path arcs on each clock pin, so a clock tree tool can balance to them directly.
 
@@ -240,9 +240,9 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R``, and every output is loaded wit
 Scan
 ====
 
-The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. Chains 0 to 15 are clocked by ``clk_core`` and chain 16 by ``clk_reg``. Every flop except the eight synchronizer flops that are kept plain and the ten flops of the reset synchronizers is on a chain (39,427 scan flops on the layout of commit e954764). In shift both clocks run at 10 ns with ``scan_en`` high, and no chain mixes the clocks. In function mode ``scan_en`` must be held low.
+The block has 17 scan chains with the ports ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en``. Chains 0 to 15 are clocked by ``clk_core`` and chain 16 by ``clk_reg``. Every flop except the eight synchronizer flops that are kept plain and the ten flops of the reset synchronizers is on a chain (39,427 scan flops on the layout of commit 08eeeda). In shift both clocks run at 10 ns with ``scan_en`` high, and no chain mixes the clocks. In function mode ``scan_en`` must be held low.
 
-The chains are balanced for release 1.3. The placement sorts the 39,380 ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch of the die, and the runs take the chains in the order of their ``scan_in`` pins from south to north along the west edge. Every slice holds more flops than a run, so a run crosses at most one slice border. Once the clock tree stands, each chain is ordered by the tap of its bank slice's tree, then by clock leaf, and along columns within a leaf. This keeps the members and so the lengths of the chains. The figures below are those of the layout of commit e954764: the x spans from its stitch, the lengths and inversions from the scan shift test on its final netlist.
+The chains are balanced for release 1.3. The placement sorts the 39,380 ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch of the die, and the runs take the chains in the order of their ``scan_in`` pins from south to north along the west edge. Every slice holds more flops than a run, so a run crosses at most one slice border. Once the clock tree stands, each chain is ordered by the tap of its bank slice's tree, then by clock leaf, and along columns within a leaf. This keeps the members and so the lengths of the chains. The figures below are those of the layout of commit 08eeeda, whose placement and stitch equal those of commit e954764: the x spans from the stitch, the lengths and inversions from the scan shift test on its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +357,11 @@ The chains are balanced for release 1.3. The placement sorts the 39,380 ``clk_co
      - 47
      - yes
 
-The x spans are the places of the first and last flop of each run at the stitch, before the later steps of the placement moved them slightly. On the layout of commit e954764 the longest chain has 2,462 flops, so a load or unload takes 24.62 us at the 10 ns shift period, against 28.60 us on release 1.2, whose longest chain had 2,860 flops. Every ``clk_core`` chain is within 0.03% of the mean of 2,461.25 flops, and the floorplan check holds each to within 2% of the mean and at most 2,489 flops. Plan your scan test time on the load time of the layout that you receive.
+The x spans are the places of the first and last flop of each run at the stitch, before the later steps of the placement moved them slightly. On the layout of commit 08eeeda the longest chain has 2,462 flops, so a load or unload takes 24.62 us at the 10 ns shift period, against 28.60 us on release 1.2, whose longest chain had 2,860 flops. Every ``clk_core`` chain is within 0.03% of the mean of 2,461.25 flops, and the floorplan check holds each to within 2% of the mean and at most 2,489 flops. Plan your scan test time on the load time of the layout that you receive.
 
-A chain that crosses a slice border, and a chain whose flops sit behind clock gates of other slices' trees, hops between clock trees. The flow repairs hold with ``scan_en`` held low. The library gives the ``SI`` pin of each scan flop a hold check without a condition, which is the larger of its checks with ``scan_en`` high and low and stays in force in that mode, so every scan hop is timed and repaired with the functional clock arrivals. Their hold slack at FF and SS, hop by hop, is listed for the scan work's candidate layout in the run record *Balanced scan chains for release 1.3*; ``make scan-hops`` was not run on the layout of commit e954764.
+A chain that crosses a slice border, and a chain whose flops sit behind clock gates of other slices' trees, hops between clock trees. The flow repairs hold with ``scan_en`` held low. The library gives the ``SI`` pin of each scan flop a hold check without a condition, which is the larger of its checks with ``scan_en`` high and low and stays in force in that mode, so every scan hop is timed and repaired with the functional clock arrivals. Their hold slack at FF and SS, hop by hop, is listed for the scan work's candidate layout in the run record *Balanced scan chains for release 1.3*. On the layout of commit 08eeeda ``make scan-hops``, on the parasitics that a sign-off run extracted from it, times the 5,595 hops between clock leaves (22 across slice borders, 5,146 between the trees of clock gates and 427 between leaves): the worst hold slack is 16.05 ps at FF and 35.68 ps at SS, and no hop changes with ``scan_en`` free.
 
-The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit e954764 the twelve chains of 2,461 flops and the ``clk_reg`` chain of 47 invert, and the four chains of 2,462 flops (6 to 9) do not, as the scan shift test found. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
+The kit's scan flops have only an inverted output (``QN``), and each flop's ``QN`` drives the next flop's ``SI``, so the data inverts at every flop. A bit shifted in is held by the *i*-th flop from ``scan_in`` with *i* - 1 inversions, and a value captured in that flop leaves ``scan_out`` with *L* - *i* + 1 inversions for a chain of *L* flops, plus any inverters that the layout put into the chain. The scan shift test shifts a pseudo-random pattern through each chain and expects at ``scan_out`` the input delayed by exactly *L* cycles, inverted for an inverting chain. On the layout of commit 08eeeda the twelve chains of 2,461 flops and the ``clk_reg`` chain of 47 invert, and the four chains of 2,462 flops (6 to 9) do not, as the scan shift test found. Your test patterns should take the inversions from the delivered netlist rather than from this rule.
 
 Hand-off views
 ==============

@@ -483,7 +483,7 @@ If the macro row cannot be routed over (see `Track budget`_), the fallback is th
 Clocking
 --------
 
-``clk_core`` enters at the west edge and is balanced to every flop and macro clock pin of the core domain. The clock gate of each macro is placed beside the macro's clock pin and driven by a copy of the nearest leaf buffer, chosen so that the macro pin meets the flops' mean arrival. The tree is built on placement estimates, which read every leaf under 50 ps of slew. Once routed, a few leaves whose flops straddle the macro row came out above 70 ps at SS, so the repair stage gives the flops of any leaf above 52 ps at SS a buffer of their own. ``clk_reg`` serves only the register block and its synchronizers at the west edge. Budgets count from the mean clock arrival at the block's registers, and minimum delays are 0.
+``clk_core`` enters at the west edge and is balanced to every flop and macro clock pin of the core domain. The clock gate of each macro is placed beside the macro's clock pin and driven by a copy of the nearest leaf buffer, chosen so that the macro pin meets the flops' mean arrival. The tree is built as eight taps, one for each bank slice, each delayed until its flops meet the mean of the latest tap's flops, so the deepest branch below any tap sets the insertion of the whole block. Placement spreads some gated registers along their data paths, such as each bank's 512 victim rows along the way to the AXI write data over up to 272 um, and one gate's branch across such a spread was 298 ps deep. The tree stage therefore splits each clock gate whose sinks span more than 80 um (half the perimeter of their box) into copies on the same clock, enable and test enable, one for each part of a median split of the sinks, placed at the part's middle (runs/clock-insertion-1.3.rst). The tree is built on placement estimates, which read every leaf under 50 ps of slew. Once routed, a few leaves whose flops straddle the macro row came out above 70 ps at SS, so the repair stage gives the flops of any leaf above 52 ps at SS a buffer of their own. ``clk_reg`` serves only the register block and its synchronizers at the west edge. Budgets count from the mean clock arrival at the block's registers, and minimum delays are 0.
 
 In ``shift`` both clocks run at 10 ns with ``scan_en`` high. No scan chain mixes the two domains (see *Humenne-L1D Interface*, section *Scan*), so shift needs no lockup latch. Constraint files are written in ps and fF, as the kit's Liberty is.
 
@@ -1260,12 +1260,12 @@ The repair stage closes timing on its own extraction, which the hand-off SPEF an
      - down to -30.45 ps
      - 14.5 ps, with the minimum input delay lowered by a further 30 ps
 
-The setup margin is 10 - 6.3 = 3.7 ps, rounded up to 4 ps, where 6.3 ps is the smallest gap of the worst path over release 1.2 and its candidates. A margin of 7.5 ps, from the smallest gap of a port path, resized about 6,000 cells in the first repair round and left router violations, so input registers that still miss the aim get a clock delay of their own instead (see `Clock skew`_). The hold margin is 10 + 4.1 = 14.1 ps, rounded up to 14.5 ps, which covers the register paths. The core input paths lose up to 30.45 ps at sign-off, mostly on short nets driven by small inverters, so their minimum input delay is lowered by 30 ps during the hold repair alone. The timing models err by about 1.3 ps against the block, which the margins cover. The hold cells that the margins add count against the power goal.
+The setup margin is 10 - 6.3 = 3.7 ps, rounded up to 4 ps, where 6.3 ps is the smallest gap of the worst path over release 1.2 and its candidates. A margin of 7.5 ps, from the smallest gap of a port path, resized about 6,000 cells in the first repair round and left router violations, so input registers that still miss the aim get a clock delay of their own instead (see `Clock skew`_). The hold margin is 10 + 4.1 = 14.1 ps, rounded up to 14.5 ps, which covers the register paths. The core input paths lose up to 30.45 ps at sign-off, mostly on short nets driven by small inverters, so their minimum input delay is lowered by 30 ps during the hold repair alone. From its second round the repair stage takes back hold cells from paths that start at an input port and have less than 8 ps of setup at SS, 10 ps less the smallest port-path gap rounded up, while the worst hold slack through each cell at FF less its delay stays above the hold margin (44.5 ps at the core inputs): the later steps of the round move the clock arrivals that the first hold repair counted on, and on the layout of commit 31681fc the AXI read data inputs kept 41 to 53 ps of hold slack behind four hold cells while the sign-off read +7.7 ps of setup on them (runs/clock-insertion-1.3.rst). The timing models err by about 1.3 ps against the block, which the margins cover. The hold cells that the margins add count against the power goal.
 
 Clock skew
 ----------
 
-On release 1.2 the repair stage hung copies of slow leaves' buffers on the nets above them, which took the latest flop from 590.8 to 679.7 ps. The repair stage now sizes a slow leaf's buffer up, two steps where the leaf is more than a tenth over the 52 ps aim and one step otherwise, and splits only a leaf whose buffer is already ``BUFx16f``. Feeding the copies from the level above was tried and lengthened the upper nets (runs/clock-candidates-1.3.rst).
+On release 1.2 the repair stage hung copies of slow leaves' buffers on the nets above them, which took the latest flop from 590.8 to 679.7 ps. The repair stage now sizes a slow leaf's buffer up, two steps where the leaf is more than a tenth over the 52 ps aim and one step otherwise, and splits only a leaf whose buffer is already ``BUFx16f``. Feeding the copies from the level above was tried and lengthened the upper nets (runs/clock-candidates-1.3.rst). Behind a clock gate the net above the leaf buffer is the gate's own output, and two copies there took an ``ICGx1`` to 160 ps and its flops 120 ps after every other flop, so the groups of such a leaf get a buffer of their own below the leaf buffer instead, one stage more (runs/clock-insertion-1.3.rst).
 
 The routed tree itself spreads over more than 80 ps at SS, because the ungated leaves of tap 7 at the east edge and the single leaves of a few bank 6 and 7 gates arrive about 30 ps before the mean. The repair stage therefore delays every leaf whose earliest flop lies more than 76 ps before the latest flop of the block with one ``BUFx4`` ahead of its leaf buffer, about 15 ps at SS. The east-edge leaves capture the AXI inputs, so this also returns setup to the port paths. An input register that still misses the setup aim after a repair round gets a delay buffer on its own clock pin, where the paths that it launches keep 40 ps of slack.
 
@@ -1302,7 +1302,7 @@ The place stage puts the clusters down after the global placement that follows t
 Scan chains
 -----------
 
-A pattern load takes as many shift cycles as the longest chain. Release 1.2 gave each bank slice two chains, and the slices hold from 2,552 to 5,720 flops, so the longest chain had 2,860 flops. The place stage now sorts the ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch, which the chains take in the order of their ``scan_in`` ports; on the layout of commit e954764 that is 39,380 flops in runs of 2,461 or 2,462. Every slice holds more flops than a run, so a chain crosses at most one slice border. The longest chain takes 24.62 us to load at the 10 ns shift period, against 28.60 us on release 1.2.
+A pattern load takes as many shift cycles as the longest chain. Release 1.2 gave each bank slice two chains, and the slices hold from 2,552 to 5,720 flops, so the longest chain had 2,860 flops. The place stage now sorts the ``clk_core`` flops from west to east and cuts them into 16 runs of equal length, two to each slice pitch, which the chains take in the order of their ``scan_in`` ports; on the layout of commit 08eeeda that is 39,380 flops in runs of 2,461 or 2,462. Every slice holds more flops than a run, so a chain crosses at most one slice border. The longest chain takes 24.62 us to load at the 10 ns shift period, against 28.60 us on release 1.2.
 
 A chain now meets flops of several bank slices' clock trees. The ``SI`` pin of each scan flop of the kit has a hold check without a condition, whose table is the larger of its two checks with ``SE`` high, so the functional hold repair times every scan hop with the functional clock arrivals, and ``make scan-hops`` confirms on the sign-off's parasitics that lifting the scan enable's case analysis changes no hop.
 

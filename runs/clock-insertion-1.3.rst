@@ -123,3 +123,10 @@ The layout stages ran at ``THREADS=8`` from the placement of e954764, which the 
      - 171,265
 
 ``make clock-check`` passes all five bounds on it. The mean insertion falls by 79.1 ps at SS and 47.3 ps at FF from e954764, and by 65.3 ps and 39.5 ps from release 1.2, an interface change that the integration notes and the release list name. The skew rose from 62.0 to 75.8 ps, within the 80 ps target: the taps are delayed in steps of one ``BUFx4``, about 20 ps, and land up to 15.7 ps from their aim, and the repair stage delays every leaf more than 76 ps before the latest flop.
+
+Setup at sign-off and the hold trim (commit 08eeeda)
+----------------------------------------------------
+
+The whole sign-off of the layout of 31681fc (runs/signoff-31681fc.rst) passed slack 42 of 42 but read +7.7 ps of setup at SS, under the +10 ps goal, on ``axi_rdata[144]`` and ``axi_rdata[192]`` into the AXI read buffer; its five worst ``clk_core`` setup paths were all ``axi_rdata`` inputs. Each of them runs through four hold cells from the repair stage's first round, 269 ps at SS. The analysis session, reading the repair stage database with the stage's own extraction and constraints, found 41 to 53 ps of hold slack at FF left on those paths and 79 to 101 ps on the core inputs that were also under 8 ps of setup (the core inputs' hold repair counts 30 ps more than the constraints). The capture registers at the east edge hang on tap 7, whose flops arrive early at SS and late at FF against the register that the port budgets count from (451 against 514 ps at SS, 333 against 276 ps at FF for ``r_data_q[0][144]``), because the taps are aligned at SS only.
+
+Commit 08eeeda makes the repair stage, from its second round on, remove hold cells from paths that start at an input port and have less than 8 ps of setup at SS (the sign-off reads port paths as little as 2.76 ps better than the stage's extraction), largest first, while the worst hold slack through the cell at FF, less its own delay there, stays above the 14.5 ps margin (44.5 ps at the core inputs). On the routed database of 31681fc it removed 16 hold cells from 16 port paths, 485.1 ps at FF in all; the remover refused two on ``core1_req_valid``. A first version stopped with a Tcl error, because it kept the timer's path objects across a removal. The stage ends at setup +4.0 ps and hold +16.6 ps on its own extraction, the clock report is the same to 0.1 ps, and the layout has 171,302 instances (final DEF ``0ccd34eb...``, netlist ``26ff5dca...``, GDS ``ed5f1db9...``).
