@@ -64,3 +64,17 @@ The routing check, run on its own beside it (``signoff run signoff/humenne_l1d.t
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    figures: wire_length_um=2.0412e+06
    SIGNOFF PARTIAL humenne_l1d (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Constraint audit run on its own
+-------------------------------
+
+``signoff run signoff/humenne_l1d.toml -j 4 --only sdc,constrained,exceptions,clocks --out build/signoff/audit-e954764`` on the same build, in the checkout of commit b7973b7 (the constraint files are unchanged up to commit 08eeeda), from 23:42 to 04:37 the next day. The audit of both modes at SS started 27 minutes in, after the timing sessions, and took the rest. Its lines, as printed::
+
+   signoff 1.6d: humenne_l1d (block, asap7); logs in build/signoff/audit-e954764
+   PASS  exceptions   3 of 3 items passed, 17711 s
+   PASS  clocks       16 of 16 items passed, 17715 s
+   PASS  constrained  19 of 19 items passed, 17715 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_reg_n
+   PASS  sdc          23 of 23 items passed, 17721 s
+   figures: timed_endpoints=1.6646e+05 exceptions=8 excepted_endpoints=744 max_delays_ns=0.9
+   SIGNOFF PARTIAL humenne_l1d (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, electrical, rebuilt, levels, goals, faults, record
