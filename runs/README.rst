@@ -439,7 +439,34 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
      - 0
      - 
+   * - layout with the clock gates split (clock-insertion-1.3.rst)
+     - 94ca310
+     - repair stage; skew 195.5 ps at SS from leaf copies behind a gate; mean insertion 478.3 / 296.9 ps
+     - -53.6 (SS, routing stage), +4.0 (SS, repair)
+     - 0
+     - +16.6 (FF)
+     - 
+     - 0
+     - 
+   * - layout of the split clock gates and gate-fed leaves split below (clock-insertion-1.3.rst)
+     - 31681fc
+     - GDS; whole sign-off stopped with 23 checks passed, setup +7.7 ps at sign-off under the +10 ps goal (signoff-31681fc.rst); own checks pass but the eqcheck equivalence, which gives no answer
+     - +4.0 (SS), +7.7 (SS, sign-off)
+     - 0
+     - +16.6 (FF), +14.5 (FF, sign-off)
+     - 
+     - 0
+     - 
+   * - layout with hold cells taken back from the port paths (clock-insertion-1.3.rst)
+     - 08eeeda
+     - GDS; sign-off run without the constraint audit: 26 checks passed, none failed, SIGNOFF PARTIAL (signoff-08eeeda.rst); 112.42 mW; own checks pass
+     - +4.0 (SS), +10.7 (SS, sign-off)
+     - 0
+     - +16.6 (FF), +14.5 (FF, sign-off)
+     - 
+     - 0
+     - 
 
-Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build). runs/mended_layout_1.3.png is the final layout of the mended RTL, commit ceb0484, and runs/layout_1.3_e954764.png that of commit e954764 (``make route_images`` on each build).
+Synthesized areas are the netlist's cell area without the 11,781 um2 of macros. The pictures runs/placed_layout.png and runs/placed_congestion.png are of the commit 6437405 placement, and runs/routed_layout.png is the final layout of commit 2d613d6, release 1.2 (``make route_images`` on the CI build of runs/ci-fifth.rst). runs/candidate_layout_1.3.png is the final layout of the release 1.3 candidate I5, commit 7d461d9 (``make route_images`` on its build). runs/mended_layout_1.3.png is the final layout of the mended RTL, commit ceb0484, runs/layout_1.3_e954764.png that of commit e954764, and runs/layout_1.3_08eeeda.png that of commit 08eeeda (``make route_images`` on each build).
 
 runs/signoff.csv is generated: the fifth whole sign-off wrote it (``make signoff SIGNOFF_FLAGS=--record``, that is ``signoff run --record``), and the record run of candidate B4 (``signoff run --only placement,size,power,ir,slack,electrical,routing --record``) renewed the figures of those checks: power, cell area, wire length and the slacks. It holds the figures for the sign-off's record check, which the release 1.2 run compared, 25 of 25. It is not edited by hand.

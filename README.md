@@ -8,34 +8,35 @@ The picture is the final layout of release 1.2, that of commit 2d613d6 (378.000 
 
 ## Status
 
-The sources build the layout of commit e954764, from the RTL of commit d494eb1. It is **not signed off**. A whole sign-off, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the checkout of commit c44e622 with no uncommitted change and the build of that commit (every stage up to date by its content stamp), passed 25 checks (lock, size, design, structure, placement, bench, grid, coverage, equiv, crossings, frozen, rtl, electrical, macros, parasitics, slack, corners, lvs, power, gatesim, ir, drc on 122 windows and mutants; antenna and rebuilt not applicable) and was stopped after about four hours in the constraint audit of both modes at SS, which had finished its first pass over the ports and begun its second, so it gave **no verdict**. The sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks did not finish in it; the routing check run on its own (`--only routing`, 1,788 s) passed, 6 of 6 items, with 2.041 m of wire. The figures of the passed checks meet every release 1.3 goal that the configuration holds. **Release 1.2 (tag `v1.2`) stays the signed-off release**, and release 1.3 is not released: the clean-clone run at the release bars, its record, the release list entry and the tag have not been done.
+The sources build the layout of commit 08eeeda from the RTL of commit d494eb1. It is **not signed off**: no whole sign-off has reached its verdict on it, since a whole run takes more than five hours on this machine. **Release 1.2 (tag `v1.2`) is the signed-off release**; release 1.3 is not released. A sign-off run of every check but the constraint audit's (sdc, constrained, exceptions, clocks), levels and record, started in a clean checkout of commit 08eeeda on its build, passed all 26 checks that it ran (lock, design, size, bench, structure, coverage, placement, grid, equiv, mutants, crossings, frozen, rtl, gatesim, lvs, drc on 122 windows, power, macros, ir, electrical, parasitics, slack 42 of 42, corners, routing 6 of 6, goals 6 of 6 and faults) and ended SIGNOFF PARTIAL (runs/signoff-08eeeda.rst).
 
-The figures below are of that layout, built at `THREADS=8` (final DEF `a6506ad5...`, netlist `5ff2069a...`, GDS `1e4ee16a...`, by `make digests`). The sign-off figures are of that whole sign-off's passed checks; the others are of the flow's reports and the own checks on the same build.
+The figures below are of that layout, built at `THREADS=8` (final DEF `0ccd34eb...`, netlist `26ff5dca...`, GDS `ed5f1db9...`, by `make digests`). The sign-off figures are of the run named above, the others of the flow's reports and the own checks on the same build.
 
-| Release 1.3 target | Target | Layout of commit e954764 | Release 1.2 |
+| Release 1.3 target | Target | Layout of commit 08eeeda | Release 1.2 |
 |---|---|---|---|
-| Setup at SS, both modes, sign-off | at least +10 ps | +10.2 ps (`func`, `core6_req_tag[1]` into `u_core6.entry_tag[0][1]`), +163.2 ps (`shift`); slack 42 of 42 | +8.6 ps |
-| Hold at FF, both modes, sign-off | at least +10 ps | +11.2 ps (both modes, a bank 3 miss entry into its replay queue) | +5.9 ps |
-| Hand-off views timed as delivered, SS and FF, both modes | no negative slack, no unclocked register | worst setup +4.05 ps (`func` at SS), worst hold +16.34 ps (FF), 0 of 39,461 register clock pins unclocked; models +20.65 / +18.27 ps (`make handoff`, every check passed) | -1.08 ps setup |
-| Skew of `clk_core` at SS | at most 80 ps | 62.0 ps (`make clock-check`) | 162.6 ps |
-| Flop clock-pin slew at SS; port registers from the mean at FF | at most 52 ps; at most 40 ps | 51.9 ps; 19.3 ps | 51.2 ps; 27.9 ps |
-| Mean insertion of `clk_core`, flow's clock report | at most 544.6 ps SS and 337.3 ps FF | **557.4 / 344.1 ps, 12.8 / 6.8 ps over** (`make clock-check` fails; integration notes, *Clocks*) | 543.6 / 336.3 ps |
+| Setup at SS, both modes, sign-off | at least +10 ps | +10.7 ps (`func`, `axi_rdata[207]` into `u_axi_manager.r_data_q[0][207]`), +152.4 ps (`shift`) | +8.6 ps |
+| Hold at FF, both modes, sign-off | at least +10 ps | +14.5 ps (`func`; a bank 6 row register into its data macro) | +5.9 ps |
+| Hand-off views timed as delivered, SS and FF, both modes | no negative slack, no unclocked register | worst setup +3.89 ps (`func` at SS), worst hold +16.59 ps (FF), 0 of 39,461 register clock pins unclocked; models +8.30 / +18.16 ps (`make handoff` checks of the views, timing and models; its equivalence step was not run again on this layout; `make equiv-layout` proves the same netlist) | -1.08 ps setup |
+| Skew of `clk_core` at SS | at most 80 ps | 75.8 ps (`make clock-check`) | 162.6 ps |
+| Flop clock-pin slew at SS; port registers from the mean at FF | at most 52 ps; at most 40 ps | 51.9 ps; 27.7 ps | 51.2 ps; 27.9 ps |
+| Mean insertion of `clk_core`, flow's clock report | at most 544.6 ps SS and 337.3 ps FF | 478.3 / 296.8 ps, 65.3 / 39.5 ps below release 1.2 (`make clock-check`; an interface change, integration notes, *Clocks*) | 543.6 / 336.3 ps |
 | 16 `clk_core` scan chains | within 2% of their mean, at most 2,489 flops | 2,461 to 2,462 flops, 24.62 us a load (`make check_floorplan`, `make scan-shift`) | 1,276 to 2,860, 28.60 us |
-| Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters, 1,628 gates and 296 tie cells, every logic cell within 18.63 um (`make check_floorplan CHECK_LAYOUT=final`) | none |
-| Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | 113.60 mW by the power check's instance table with the 34.4 mW that the configuration adds for the macros (macros 64.93, clock tree 17.43, flops 15.28, repair buffers 7.15, logic 5.89, clock gates 1.54, hold buffers 0.72, port buffers 0.67); VDD 2.39% (16.7 mV), VSS 2.31% (16.2 mV), both at bank 4's tag macro (ir 2 of 2, `make ir-report`) | 115.91 mW; 2.43% / 2.36% |
+| Spare cells | about 1%, a spare of each kind within about 20 um | 148 clusters, 1,628 gates and 296 tie cells, every logic cell within 18.87 um (`make check_floorplan CHECK_LAYOUT=final`) | none |
+| Power on the workload; static IR drop | at most 117 mW; at most 2.7% a rail | 112.42 mW by the power check's instance table with the 34.4 mW that the configuration adds for the macros (macros 64.92, clock tree 16.58, flops 14.96, repair buffers 6.93, logic 5.83, clock gates 1.82, hold buffers 0.70, port buffers 0.67, by `scripts/power_groups.py`); VDD 2.38% (16.6 mV), VSS 2.31% (16.2 mV), both at bank 3's tag macro (ir 2 of 2, `make ir-report`) | 115.91 mW; 2.43% / 2.36% |
 | Pins, pin order, outline | release 1.1's | frozen 3 of 3 | held |
-| CI on a fresh clone | within 180 minutes | no trial on this layout; its layout stages take about 40 minutes | 58 minutes |
+| CI on a fresh clone | within 180 minutes | no trial on this layout; its layout stages take about 45 minutes | 58 minutes |
 | GDS | the same file digest on every build | two merges of the final DEF gave the same file (`make gds-repeat`) | differs by write time |
 
-The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*. Open on this layout:
+The margins and their derivation are in *Humenne-L1D Specification*, section *Release 1.3*; runs/clock-insertion-1.3.rst records how this layout was reached. Open on this layout:
 
-- **Mean clock insertion**: `clk_core` reaches its flops 557.4 ps after the clock pin at SS and 344.1 ps at FF on average, 12.8 and 6.8 ps over the release 1.3 bound of 1 ps above release 1.2. A top level balanced to release 1.2 loses 13.8 ps of setup at every `clk_core` output at SS, so it must take this layout's timing models. The clock tree stage aligns every tap to the latest tap's flops, and tap 2's subtree is 316.5 ps deep against 202 to 252 ps for the other taps (runs/power-split-1.3.rst). `make clock-check` fails on it, and signoff/pending lists it.
-- No whole sign-off has reached its verdict on this layout: sdc, constrained, exceptions, clocks, levels, goals, faults and record have not judged it, the constraint audit at SS did not finish in the nearly four hours that the run had, and runs/signoff.csv still holds release 1.2's figures, which signoff/pending lists under the record check.
-- Setup and hold at sign-off are +10.2 and +11.2 ps, within 0.2 and 1.2 ps of the +10 ps goals, and the hand-off views, which carry the flow's own extraction, read +4.05 ps of setup.
-- Release 1.3 is not released: no clean-clone run at the release bars, no record of it, no release list entry and no tag. No CI trial has run on this layout.
+- No whole sign-off verdict: sdc, constrained, exceptions, clocks, levels and record have not judged this layout, and runs/signoff.csv holds release 1.2's figures (signoff/pending). The constraint files are those of commit e954764, on whose layout a run of sdc, constrained, exceptions and clocks alone passed all four (runs/signoff-e954764.rst); clocks judges the tree and was not run on this one.
+- Setup at sign-off is +10.7 ps, 0.7 ps above the +10 ps goal, on the AXI read data inputs, whose capture registers at the east edge arrive early at SS and late at FF against the register that the port budgets count from, so their hold cells take most of their setup budget; the hand-off views read +3.89 ps.
+- The mean insertion of `clk_core` is 65.3 ps lower at SS and 39.5 ps lower at FF than release 1.2's, so a top level balanced to release 1.2 must take this layout's timing models and figures; skew is 75.8 ps against the 80 ps target, up from 62.0 ps on the layout of e954764, because the taps are delayed in steps of about 20 ps.
+- The equivalence checker relates no register behind a copy of a clock gate to the RTL, so the own proof of a layout netlist takes two steps through the netlist with the copies folded back (`make equiv-layout`, `make equiv-copies-broken`). The sign-off's equiv and rtl checks take the netlist in one step.
+- Release 1.3 is not released: no whole sign-off verdict, no clean-clone run at the release bars, no release list entry and no tag. No CI trial has run on this layout.
 - The sign-off's crossings check does not judge reset-domain crossings, so `make reg-block` stands in for it and signoff/pending lists the item with a tool reason.
 - Placement times the AXI outputs with 100 ps more output delay than the constraints, because their registers launch late on the built tree and placement sees ideal clocks; without it the AW address registers were placed up to 230 um from their pins and missed by up to 79 ps after repair.
-- Over the data macros of banks 3 and 4 no M6 track is free from one side to the other. The repair stage leads nets that the router took round the macros along the south end of the macro row through buffers that it keeps (9 nets on this layout).
+- Over the data macros of banks 3 and 4 no M6 track is free from one side to the other. The repair stage leads nets that the router took round the macros along the south end of the macro row through buffers that it keeps (17 nets on this layout).
 - The response queues' head registers (592 flops) load in every cycle in which the head is free, so they run on the clock in most cycles; their enable carries the late pop of the response crossbar, and no gate was tried on them.
 - The hand-off's `shift` constraints hold the scan enable at its loads and leave the clock gates' test enables free with a false path, which stands for the mode's constant scan enable rather than a proof or a testbench assertion.
 
@@ -95,7 +96,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, with its parts side by side: function checks, coverage, mutants and the survivors' evidence, full-size placement held to the floorplan targets and the sign-off's feed points, the early constraint check, routing and repair to GDS, the router's verdict and the sign-off's slack on the routed layout, the GDS layer and SLVT checks, and equivalence of the last netlist |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (about 3 hours at patience 9, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off (more than five hours on this machine, most of it the constraint audit at SS) and the own checks (outside CI); `SIGNOFF_JOBS=` sets its parallel jobs (5 by default); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` makes the sign-off write runs/signoff.csv |
 | `make digests` | the SHA-256 of the final DEF and netlist, and of the GDS with its write times cleared, for comparing rebuilds with the release list |
 | `make drc-seeds drc-windows` | the deck DRC on four further draws of windows (`make -j 4`, outside CI), and the windows that each run and all of them checked |
 | `make pin-table PIN_DEF=... PIN_LAYOUT=...` | writes the frozen pin table `flow/pins.tsv` from a layout's DEF (the committed table is release 1.1's, from its final DEF); `make floorplan-broken` shows the floorplan refusing a table that lacks a port or names no port |
@@ -106,7 +107,7 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 | `make grid-ir-split` | the same analysis with the macros' and the cells' current apart, and with the cells of each channel removed (`make grid-ir-broken` shows it failing) |
 | `make grid-straps` | a grid candidate with extra M6 or M7 straps in given boxes, in a folder of its own for `make place` |
 | `make model` | the two Murphi models of the bank (outside CI, about five minutes) |
-| `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence |
+| `make reset-x scan-shift equiv` | the own checks: four-state reset simulation, scan shift through every chain, equivalence; `make equiv-layout` proves the final netlist in two steps, the netlist with its clock gate copies folded back (`tests/fold_gate_copies.py`) against the RTL and the netlist against that one (`make equiv-copies-broken` shows the second step failing on a copy with another enable) |
 | `make reg-block` | the register block alone, with the flops that a reset reaches late held for one edge: zero read data in a write's acknowledge, one acknowledge an access and one core-side write a write whenever a reset starts (in CI; `make reg-block-broken` shows it failing on the register block before its mend) |
 | `make scan-hops` | the hold slack at FF and SS of every scan hop between clock leaves of the final layout, on the parasitics of a sign-off slack run (`SCAN_HOPS_SIGNOFF=`), with scan_en at 0 and free; `make check_floorplan-broken` shows the floorplan check failing on chains of unequal length and on a final layout with one spare cell removed |
 | `make clock-check` | holds the clock report of the final repair stage to the release 1.3 bounds: skew at most 80 ps at SS, mean insertion at most 1 ps above release 1.2's, port registers within 40 ps of the mean at FF, flop clock-pin slew at most 52 ps (`make clock-check-broken` shows it failing) |
@@ -136,19 +137,19 @@ The project needs the installed tools named in tools/README.rst (synthesis, plac
 ## Known weaknesses
 
 - Static IR drop is 17.0 mV on VDD and 16.5 mV on VSS against the 21 mV limit, so a package or top-level drop of about 4 mV up to the feed points takes the block to the limit. Bank 3's tag macro is the worst instance, and two thirds of the drop there is the macros' own current, whose models are typical only (*Humenne-L1D Specification*, section *IR budget*).
-- On release 1.2, hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each. The layout of commit e954764 reads +10.2 and +11.2 ps at sign-off and +6.0 and +16.3 ps on the flow's extraction.
+- On release 1.2, hold passes with 5.9 ps at FF (an input of core 5) and setup with 8.6 ps at SS at sign-off; the flow's own extracted setup slack is -1.1 ps (TNS -3.7 ps), which the sign-off's extraction reads as +8.6 ps. Release 1.1 had 8.9 ps of each. The layout of commit 08eeeda reads +10.7 and +14.5 ps at sign-off, 0.7 ps above the setup goal on the AXI read data inputs, and +4.0 and +16.6 ps on the flow's extraction.
 - The sign-off's deck DRC checks a draw of 122 of the die's 608 windows, favouring the denser ones. On release 1.1's layout the release run and four further draws (`make drc-seeds`) together checked 361 of the 608 windows (59.4%); on release 1.2's only the release run's draw was checked, so chip-level DRC on the whole die remains the integrator's. 140,484 markers in 15 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAM macros are black boxes with typical timing views only, so macro paths, power and IR drop are estimates.
 - The routing is fragile at the centre of the die, where the data macros of banks 3 and 4 stand back to back and only M6 crosses them. The netlist with the macro clock gates left 37 router violations at bank 3's pin edge until the placement thinned the cells beside every pin edge. The setup repair at global routing adds several thousand buffers for the detours. On candidate layouts with the wider clock branches, one scan wire across that pair stayed above the 320 ps slew limit after every repair round, since its driver was already at the strongest size (runs/power-candidates-1.2.rst); the release layout has no such wire. On the layouts of the mended RTL no M6 track over the pair is free from one side to the other, and the router takes a few crossing nets round the macros (254 um of wire for 41 um, 615.5 ps of slew, on the first of them), which the repair, timing global routes, cannot see. The repair stage leads such nets round the nearer end of the macro row through two buffers that it keeps (runs/rtl-mends-1.3.rst); any further change that adds nets across the pair will meet the same limit.
 - On release 1.1's layout the macros' clock pins saw up to 65 ps of slew at SS from their gates (44 ps at TT), read from the sign-off's timing tables of `--only clocks`; this was not measured again on release 1.2, whose macro gates and their sizes are unchanged. The sign-off's clock slew check counts register clock pins only.
 - The testbench's macro models no longer show a read of stale read data as unknown values, because the gates remove the idle edges. `make stale-reads` (outside CI) checks the read paths that it knows of: tag words in the data stage, read or kept, and loads, executes and victim captures in the row stage.
-- The whole sign-off takes about three hours from a clean checkout, most of it the constraint audit of both modes at SS, so CI runs only the checks that fit its budget; the record check is therefore not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst). On the layout of commit ceb0484, whose routing stage took 41 minutes (2,488 s), CI passed in 8,893 s (commit 354b7e5). The routing stage of the layout of commit e954764 takes 12 minutes (692 s) and its repair stage 6 minutes; no CI trial has run on it.
-- On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us. The layout of commit e954764 balances them at 2,461 to 2,462 flops, 24.62 us a load.
+- The whole sign-off takes more than five hours on this machine: in the runs on the layouts of commits e954764 and 31681fc the six timing sessions of the modes and corners ran one after another, and the constraint audit of both modes at SS, which starts after them, traces every port twice, in about 1 h 45 min for each pass (runs/signoff-e954764.rst). CI therefore runs only the checks that fit its budget, and the record check is not run in CI. CI takes about 44 minutes on an otherwise quiet machine against its 30-minute aim, of which the sign-off's routing check on the routed layout takes about 28 minutes one strip after another (runs/ci-fourth.rst), and 58 minutes beside a whole sign-off (runs/ci-fifth.rst). On the release 1.3 candidate it took 80 minutes, partly beside other runs, since the routing stage of the new placement takes about 19 minutes and the repair stage routes again four times in its first round (runs/ci-sixth.rst). On the layout of commit ceb0484, whose routing stage took 41 minutes (2,488 s), CI passed in 8,893 s (commit 354b7e5). On the layout of commit e954764 (routing stage 692 s) CI passed in 4,803 s. The routing stage of the layout of commit 08eeeda takes 552 s and its repair stage 618 s, beside other runs; no CI trial has run on it.
+- On release 1.2 the scan chains are unbalanced, from 1,276 flops (bank 3's slice) to 2,860 (bank 2's), so a load takes 28.60 us. The layout of commit 08eeeda balances them at 2,461 to 2,462 flops, 24.62 us a load.
 - On release 1.2 the hand-off's constraint checks, which time the layout on the flow's extraction, read -1.08 ps of setup at SS in `func`, against +8.6 ps on the sign-off's extraction; the flow's own repair stage ends at -1.1 ps. Only the sign-off's figure is signed off. On the release 1.3 candidate they read +4.42 ps.
 - In the release run the ir check's first solve of VDD read 32.1 mV (4.59%); the sign-off wrote the solve again and ran it after the constraint audit, and that solve gave the verdict, 17.0 mV, as did the same script rerun by hand on the same database and the record run. What made the first solve differ was not found (runs/release-1.2.rst).
 - The GDS of release 1.2 and earlier carries its write time, so a rebuild of those sources differs in its file digest, and they are compared by the digest with the write times cleared (`make digests`). The merge now writes every time stamp as zero.
 - On release 1.2 the clock skew of `clk_core` at SS is 162.6 ps by the flow's clock report (release 1.1: 61.6 ps). The repair stage gives each group of flops of a slow leaf a copy of the leaf's buffer on the buffer's own input net, and under bank 3's victim buffer gate many copies load one net, which then arrives late. Timing counts these arrivals and the port registers stay within 41.7 ps of the mean at SS, The release 1.3 candidate sizes the leaf buffers up instead and delays the early leaves, for 78.2 ps (runs/clock-candidates-1.3.rst).
 - The branches behind the clock gates near the macro row are LVT BUFx4 to BUFx8, not the SLVT BUFx12f to BUFx24 of release 1.1, so the review's margin on cell sizes near the macro row (*Humenne-L1D Design Review*, row T3) is not kept as written; the leaf slew that it protected is held at 52 ps at SS by the repair stage's split. The sign-off's clocks check ran on the release layout only, not on each candidate.
-- The mean clock insertion of `clk_core` rose by 69.6 ps at SS and 31.0 ps at FF from release 1.1, so a top level built against release 1.1 must take release 1.2's timing models and figures (*Humenne-L1D Integration Notes*, section *Clocks*).
+- The mean clock insertion of `clk_core` rose by 69.6 ps at SS and 31.0 ps at FF from release 1.1 to release 1.2, so a top level built against release 1.1 must take release 1.2's timing models and figures. The layout of commit 08eeeda lowers it by 65.3 ps at SS and 39.5 ps at FF from release 1.2, so a top level balanced to release 1.2 must take that layout's models and figures in turn (*Humenne-L1D Integration Notes*, section *Clocks*).
 - Five mutants survive the bench. None changes what the ports show in a zero-delay simulation beyond timing that the specification leaves free. *Humenne-L1D Design Review*, section *Mutant survivors*, gives the reason for each, and `make mutant-survivors` (in CI) reruns the evidence. The equivalence checker, run on four of them on an earlier RTL, gave no answer on three.
 - A bank takes a request that could wait behind a miss one cycle late while three or four requests are queued in its replay queue, and holds it while four are queued and no miss entry is free, because the four-entry queue must have an entry for it by the data stage; *Humenne-L1D Interface*, section *Ordering*, states the cases. The bench checks one hit a cycle for one to four misses, a fifth waiting and up to four requests queued on the missing line, and only reports the rate with four queued and no entry free.
 - The register domain now sees a core reset through a synchronizer, one or two `clk_reg` cycles after `rst_core_n` falls, so an access raised in the first cycles of a core reset is acknowledged by its third cycle rather than its first. The sign-off's crossings check does not judge reset-domain crossings, so `make reg-block` stands in for it and signoff/pending lists the item with a tool reason.
