@@ -450,7 +450,7 @@ Every run that decided something, with the stage it reached. Slacks are worst se
      - 
    * - layout of the split clock gates and gate-fed leaves split below (clock-insertion-1.3.rst)
      - 31681fc
-     - GDS; whole sign-off stopped with 23 checks passed, setup +7.7 ps at sign-off under the +10 ps goal (signoff-31681fc.rst); own checks pass but the eqcheck equivalence, which gives no answer
+     - GDS; whole sign-off stopped with 23 checks passed, setup +7.7 ps at sign-off under the +10 ps goal (signoff-31681fc.rst); own checks pass but the hand-off equivalence proof, which gave no answer in one step
      - +4.0 (SS), +7.7 (SS, sign-off)
      - 0
      - +16.6 (FF), +14.5 (FF, sign-off)
